@@ -1,0 +1,319 @@
+Colesberg-SPC interface
+=======================
+
+This document gives what is seen at the ports and registers of ``spc``. The
+function behind them is described in the Colesberg-SPC specification.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ENGINE_COUNT
+     - 6 (3 to 8)
+     - number of canceller engines
+   * - SCAN_CHAINS
+     - 12
+     - number of scan chains
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - north, centre
+     - core clock, 1.35 GHz
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - north, centre
+     - core reset, active low
+   * - lane_clkN (N = 0 to 3)
+     - in
+     - 1
+     -
+     - west, lane N's quarter
+     - recovered clock of lane N, 312.5 MHz
+   * - lane_rst_nN
+     - in
+     - 1
+     - asynchronous
+     - west
+     - reset of lane N, active low
+   * - lane_dataN
+     - in
+     - 32
+     - lane_clkN
+     - west
+     - lane word, valid from 0.25 ns to 1.4 ns after the rising edge at the pin
+   * - smp_valid
+     - out
+     - 1
+     - core_clk
+     - east
+     - a sample is on smp_tag and smp_data
+   * - smp_tag
+     - out
+     - 2
+     - core_clk
+     - east
+     - path number of the sample
+   * - smp_data
+     - out
+     - 32
+     - core_clk
+     - east
+     - residual, I in 31:16 and Q in 15:0
+   * - pclk
+     - in
+     - 1
+     -
+     - north, east third
+     - register bus clock, 100 MHz
+   * - presetn
+     - in
+     - 1
+     - asynchronous
+     - north, east third
+     - register bus reset, active low
+   * - psel, penable, pwrite
+     - in
+     - 1
+     - pclk
+     - north, east third
+     - APB3 control
+   * - paddr
+     - in
+     - 12
+     - pclk
+     - north, east third
+     - byte address
+   * - pwdata
+     - in
+     - 32
+     - pclk
+     - north, east third
+     - write data
+   * - prdata
+     - out
+     - 32
+     - pclk
+     - north, east third
+     - read data
+   * - pready, pslverr
+     - out
+     - 1
+     - pclk
+     - north, east third
+     - APB3 response
+   * - scan_en
+     - in
+     - 1
+     - every clock
+     - south
+     - scan shift enable, also the engines' clock gate test enable
+   * - test_mode
+     - in
+     - 1
+     - static
+     - south
+     - bypasses the reset synchronizers
+   * - scan_in
+     - in
+     - 12
+     - chain's clock
+     - south
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 12
+     - chain's clock
+     - south
+     - scan chain outputs, 0 until the chains are stitched
+
+Sample output
+-------------
+
+One sample leaves per valid cycle, with no backpressure. Every output of the
+sample interface is 0 in a cycle in which smp_valid is 0. Samples of one path
+leave in the order in which they arrived, and at least four cycles apart. A
+group's samples leave in consecutive cycles in path order, with a gap where a
+path is not admitted. While the core is in reset, smp_valid is 0.
+
+The latency of the reference lane is RELEASE + 7 + p core cycles from the
+cycle in which its entry became visible to the core, where p is the lane
+number. From the lane pin it adds the receiver's two lane cycles and the
+pointer synchronizer, and repeats to within one core cycle.
+
+Register bus
+------------
+
+The register bus is APB3. Every access inserts wait states: pready is low in
+the first cycle of the access phase and rises when the core has performed the
+access, usually after three to five pclk cycles. pslverr is set for an access
+to a reserved address and for any access while the core is in reset. While
+presetn is low, pready, pslverr and prdata are 0 and no access is taken.
+paddr[1:0] are ignored. Reserved addresses read as 0 and ignore writes.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5350_0164
+     - [31:16] 0x5350, [15:8] version 0x01, [7:4] ENGINE_COUNT, [3:0] lane count 4
+   * - 0x004
+     - MODE
+     - RW
+     - 0x0000_0000
+     - [4:0] mode number, [8] a mode is loaded (RO)
+   * - 0x008
+     - LANES
+     - RW
+     - 0x0100_0000
+     - [3:0] ENABLE per lane, [5:4] REF_LANE, [27:16] FRAME_LEN
+   * - 0x00C
+     - RELEASE
+     - RW
+     - 0x0000_0040
+     - [6:0] RELEASE in core cycles, 16 to 127
+   * - 0x010
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [3:0] locked in the core's view, [7:4] admitted, [9:8] active reference lane,
+       [10] scheduler running, [11] clear in progress, [23:16] engine enables in force
+   * - 0x014
+     - ERRORS
+     - RW1C
+     - 0x0000_0000
+     - [3:0] deskew error, [7:4] overflow, [11:8] parity error, [15:12] lock lost,
+       [19:16] timeout
+   * - 0x018
+     - GROUPS
+     - RO
+     - 0x0000_0000
+     - number of groups issued since core reset, modulo 2^32
+   * - 0x01C
+     - MODE_GROUP
+     - RO
+     - 0x0000_0000
+     - GROUPS at the first group of the mode in force
+   * - 0x800 to 0xFFF
+     - TABLE
+     - RW
+     - undefined
+     - mode table, entry j = paddr[10:3], paddr[2] selects the half
+
+Register details
+~~~~~~~~~~~~~~~~
+
+MODE. A write loads mode pwdata[4:0] as the specification describes and
+completes only after the new mode has taken effect and its clear has started.
+The read value gives the mode last loaded and bit 8 set once a mode has been
+loaded since core reset.
+
+LANES. ENABLE bit N enables lane N; a disabled lane stays unlocked and writes
+nothing. REF_LANE selects the reference lane. FRAME_LEN is the number of
+samples per frame, 4 to 4095. A write changes FRAME_LEN only if every ENABLE bit
+was 0 before the write, so that the lanes see a static value, and ENABLE can be
+set in the same write. A write to LANES that changes REF_LANE restarts the
+scheduler.
+
+RELEASE. The release delay in core cycles. Values below 16 are taken as 16.
+Values above 66 can overflow a buffer when the skew reaches 12 words. A write
+restarts the scheduler, and the value takes effect at that restart.
+
+ERRORS. Each bit is set by its event and cleared by writing 1 to it. Deskew
+error N: lane N's entry was missing or failed its identity check in a group.
+Overflow N: lane N's overflow level was seen. Parity error N: an entry of lane
+N failed its parity check. Lock lost N: lane N stopped being locked in the
+core's view while it was enabled. Timeout N: lane N timed out.
+
+TABLE. Entry j holds a 64-bit word. A write to the low half (paddr[2] = 0)
+only loads a holding register. A write to the high half writes {pwdata, holding
+register} into entry j. A read of either half reads entry j and returns that
+half.
+
+Mode table word
+~~~~~~~~~~~~~~~
+
+Word 8m + e holds engine e's settings in mode m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:0
+     - F, NCO frequency word (phase step per group, one aggressor cycle = 2^40)
+   * - 44:40
+     - kp, proportional shift
+   * - 49:45
+     - ki, integral shift
+   * - 53:50
+     - mu, template step shift
+   * - 54
+     - engine enable
+   * - 63:55
+     - not used, kept as written
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A table access and a mode load on the single-port table
+     - They never overlap, because both come from the register bus and a MODE
+       write completes only after its load. A table write to the words of the
+       mode in force changes nothing until the next MODE write.
+   * - A MODE write during a clear
+     - The new mode takes effect at its own switch edge and the clear restarts
+       from address 0.
+   * - A read and a write of one bin in one cycle
+     - The read returns the value being written (bypass).
+   * - Two updates of one bin in flight
+     - The later write-back adds its correction to the earlier one's result.
+   * - An update in flight at a clear's start
+     - It is discarded, so the cleared bin stays 0.
+   * - A register access during a core reset
+     - It ends at once with pslverr and is not performed.
+   * - An access in progress when core_rst_n is asserted
+     - It ends with pslverr. It may have been performed before the reset.
+   * - An access in progress when presetn is asserted
+     - It is dropped on the bus side. It may have been performed, and is never
+       performed twice.
+   * - A change of reference lane during traffic
+     - The group in progress finishes, and the scheduler restarts at the new
+       reference lane's next frame start. Samples between are discarded.
+   * - A write of LANES that sets ENABLE and FRAME_LEN while every lane is
+       disabled
+     - Both take effect.

@@ -1,0 +1,714 @@
+Colesberg-SPC specification
+===========================
+
+Colesberg-SPC is the receive spur canceller of a multimode handset modem. It sits
+between the four serial lanes of the RF transceiver and the channel filters.
+Each lane delivers 32-bit words on its own recovered clock. The block deletes
+fill words, aligns the four lanes, and issues one complex sample per core cycle.
+Canceller engines (ENGINE_COUNT of them, six in this design) each track one
+aggressor clock with a numerically controlled oscillator (NCO) and a
+second-order phase-locked loop (PLL), and predict that aggressor's spur from a
+learned template. The summing stage subtracts every prediction from the sample.
+The residual leaves on the east edge and also updates every template and every
+loop.
+
+The block is one flat level, ``spc``, on ASAP7 with routing on M1 to M7, at
+1.35 GHz. The ports and registers are specified in the interface document
+(Colesberg-SPC interface). This document describes the function, the pipeline,
+the clocking and the floorplan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lane_dataN --> lane receiver N --> elastic buffer N (32 x 46)          (lane_clkN)
+                                           |
+   ------------------------------------------------------------------------ core_clk
+                                           v
+                   deskew and slot scheduler (release delay line)
+                                           |
+                            sample x, path p, slot timing
+                          /                                 \
+            canceller engines 0..E-1                  sample delay
+          (NCO, PLL, 4 template banks)                      |
+                          \                                 /
+                           summing stage: e = x - sum(y) --> smp_*
+                                           |
+                           residual e broadcast to every engine
+
+Four paths at 245.76 MS/s give 983.04 million samples per second, which fill
+983 of every 1,350 million core cycles.
+
+Lane words and receivers
+------------------------
+
+Word format
+~~~~~~~~~~~
+
+A lane word is 32 bits. A sample carries I in bits 31:16 and Q in bits 15:0,
+both two's complement and limited to -32767 to +32767. A word whose upper half
+is 0x8000 is therefore never a sample. Such a control word is decoded from its
+lower half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:16
+     - Bits 15:12
+     - Bits 11:0
+   * - Sample
+     - I, not 0x8000
+     - Q[15:12]
+     - Q[11:0]
+   * - Alignment marker
+     - 0x8000
+     - 0x1
+     - frame number
+   * - Fill
+     - 0x8000
+     - any value but 0x1
+     - any
+
+The transmitter sends a marker, then FRAME_LEN samples, then the next marker,
+with frame numbers that count up by one modulo 4096. Fill words are inserted
+anywhere for rate matching and are deleted. The link carries at most three
+control words in a row. All four lanes carry the same sample instants with
+markers at the same instants, and differ only by their skew and by their fill.
+
+Lock
+~~~~
+
+Each receiver captures its lane's word on every rising edge of its lane clock,
+classifies it in the next cycle and writes samples into its elastic buffer.
+``count`` is the number of samples received since the last marker.
+
+While unlocked, the receiver searches. A marker that arrives with ``count``
+equal to FRAME_LEN increments a marker counter, and any other marker sets the
+counter to 1. A sample that arrives with ``count`` equal to FRAME_LEN sets the
+counter to 0. Every marker sets ``count`` to 0 and takes its frame number. When
+the counter reaches 3 the lane is locked, and the next sample is the first
+sample of a frame.
+
+While locked, every sample is written. A sample with ``count`` equal to
+FRAME_LEN means that the marker is missing: it starts the next frame, with the
+frame number incremented, and counts as an error. A marker with ``count``
+below FRAME_LEN is misplaced: it counts as an error and is otherwise ignored. A
+marker in its place clears the error count. A second error in a row unlocks the
+lane. The word that causes it is not written, and the search starts over with it
+(a marker sets the counter to 1).
+
+A write into a full buffer (32 entries) is dropped. It unlocks the lane and sets
+the lane's overflow level, which stays set until the lane locks again. The lane
+is realigned at a frame start after it locks again.
+
+A disabled lane (LANES.ENABLE clear) stays unlocked and writes nothing.
+FRAME_LEN is static while every lane is disabled, so the receivers read it
+without a synchronizer.
+
+Buffer entry
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - sample
+   * - 43:32
+     - frame number
+   * - 44
+     - frame start (first sample after its marker, or after a missing one)
+   * - 45
+     - parity, the exclusive OR of bits 44:0
+
+The write pointer is six bits (five address bits and a wrap bit) and crosses to
+the core in Gray code. The read pointer crosses back the same way. Both cross
+through two-flop synchronizers.
+
+Core side of a buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+The core converts the synchronized write pointer to binary. An entry is visible
+to the core from the cycle in which the synchronized pointer passes it, and the
+occupancy is the difference of the two pointers.
+
+A lane is locked in the core's view when all of the following hold: the lane is
+enabled, its synchronized lock level is 1, the core side of its buffer is out of
+reset, and it has not timed out. A lane times out when its synchronized lock
+level is 1 and its synchronized write pointer has not moved for 64 core cycles.
+The longest legal run without a sample is four words (three control words and
+the marker run), 17.3 core cycles, so 64 leaves margin for the synchronizer and
+the ppm offset. The timeout clears when the pointer moves again. This keeps a
+lane whose clock stopped with its reset released from stalling the other paths.
+
+While a lane is not locked in the core's view, its read pointer follows the
+synchronized write pointer, so its buffer is flushed.
+
+Deskew and slot scheduler
+-------------------------
+
+Reference lane
+~~~~~~~~~~~~~~
+
+The active reference lane is LANES.REF_LANE when that lane is locked in the
+core's view, and otherwise the lowest-numbered locked lane. The scheduler runs
+while there is an active reference lane. Its words time the release of groups.
+
+Groups and slots
+~~~~~~~~~~~~~~~~
+
+A group is the samples of one sample instant. It takes four consecutive core
+cycles, called slots, one for each path in path order (path p is lane p). Slot p
+reads lane p's buffer if lane p is admitted, and is empty otherwise. Groups
+never overlap: a group starts only when the previous one has ended. Lane words
+arrive at least 4.32 core cycles apart, so one path's samples are at least four
+cycles apart.
+
+The scheduler keeps the identity of the next group, a frame number F and a
+position i within the frame (0 to FRAME_LEN - 1). After each group i is
+incremented, and it wraps to 0 with F incremented at FRAME_LEN.
+
+Release delay line
+~~~~~~~~~~~~~~~~~~
+
+The scheduler stamps each entry of the active reference lane with the core
+cycle (an 8-bit count) in which it became visible. A group is released when all
+of these hold:
+
+* the reference lane's entry at its read pointer is visible,
+* its age (the cycle count minus its stamp, modulo 256) is at least RELEASE,
+* the previous group has ended.
+
+The group's entry of the reference lane therefore issues exactly RELEASE core
+cycles after it became visible, because entries arrive more than four cycles
+apart. The latency from the reference lane's pin to the output is RELEASE plus a
+fixed pipeline, and it repeats to within one core cycle, the sampling
+uncertainty of the pointer synchronizer. RELEASE is read from its register at
+every restart.
+
+Restart, seek and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A restart happens when the active reference lane changes (including from none
+or to none), when RELEASE or REF_LANE is written, and when the reference lane's
+entry fails its identity check or is missing at release. At a restart the group
+in progress finishes, the stamps are discarded, the reference lane's buffer is
+flushed, and every lane leaves the groups and seeks.
+
+A locked lane that is not admitted seeks. It reads the entry at its read pointer
+whenever one is visible and no read of its own is in flight. An entry without
+the frame start flag is discarded. An entry with the flag is kept at the head
+(the read pointer stays on it) with its frame number H.
+
+After a restart the scheduler waits until the reference lane has a head. That
+entry is the first trigger: its group is released by the rule above with the
+identity (H, 0), and the scheduler runs. Samples between the restart and that
+frame start are discarded. This keeps the latency of the new reference lane at
+RELEASE plus the pipeline, and prevents groups from being lost, repeated or
+overlapped when the reference lane changes.
+
+At the start of every group with i = 0, each lane with a head is compared with
+the group's frame number F. A lane whose head equals F is admitted and reads
+that entry in its slot. A lane whose head is older than F (F - H modulo 4096
+from 1 to 2047) discards its head and seeks again. A lane whose head is newer
+waits.
+
+Identity check and deskew error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every entry that a group reads is checked two cycles after its read. Its frame
+number must equal F and its frame start flag must equal (i = 0). An admitted
+lane whose entry is not visible at its slot, or fails the check, gets a deskew
+error (a sticky flag), its slot is empty, and it leaves the groups and seeks
+again. For the reference lane the same case causes a restart. A lane that
+leaves the groups for any reason is admitted again at a later frame start. A
+parity error sets a sticky flag and the sample is still issued.
+
+RELEASE and the buffer budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane word takes 1/312.5 MHz = 3.2 ns, or 4.32 core cycles. RELEASE must cover
+the latest lane's lag behind the reference lane, which is at most 12 words of
+skew plus one word of fill difference, plus one core cycle for the difference
+between the two lanes' synchronizer sampling:
+
+.. math::
+
+   13 \times 4.32 + 1 = 57.2 \ \text{cycles}
+
+The reset value of RELEASE is 64, which leaves 6.8 cycles of margin. A lane
+whose entry is later than that is not visible at its slot and gets a deskew
+error.
+
+The fullest buffer belongs to a lane that leads the reference lane by the same
+13 words. Its entry for a group is read RELEASE + 3 + 57.2 cycles after it
+became visible, at most 124.2 cycles. At one word every 4.32 cycles this is
+28.8 word times, so at most 29 entries have arrived after it, and 30 entries
+are occupied with the one being read. The write side sees the read pointer
+through its own synchronizer, two lane cycles late, which adds at most one
+more entry: 31 of 32. RELEASE above 66 can overflow a buffer at full skew, and
+the interface document gives the register's range.
+
+Canceller engines
+-----------------
+
+Each engine owns one NCO, one PLL and a template for each of the four paths.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Sample x, residual e (I and Q each)
+     - 16-bit two's complement integer, -32767 to +32767
+   * - Template bin T (I and Q each)
+     - 32-bit two's complement, 16 fractional bits (s15.16)
+   * - hi(v), coarse bin value
+     - v[31:14], 18 bits, 2 fractional bits (s15.2)
+   * - Prediction y (I and Q each)
+     - 18 bits, 2 fractional bits (s15.2)
+   * - NCO phase, frequency word F, correction c, integrator
+     - 40-bit unsigned, modulo 2^40, one cycle of the aggressor is 2^40
+   * - Phase detector value
+     - 38-bit two's complement
+
+A bank word holds one bin, with I in bits 63:32 and Q in bits 31:0.
+
+Template and bank organisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A template has 128 bins over one aggressor period. Each engine has four
+128 x 64 banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Contents
+   * - 0
+     - even bins of paths 0 and 1
+   * - 1
+     - odd bins of paths 0 and 1
+   * - 2
+     - even bins of paths 2 and 3
+   * - 3
+     - odd bins of paths 2 and 3
+
+Bin b of path p lies in bank (2 p[1] + b[0]) at address {p[0], b[6:1]}. A
+sample at bin b needs bins b and b + 1 (modulo 128, so bin 127 wraps to bin 0
+of the same path). They are always in the two banks of one pair, so one read
+of both banks gives both, and one write stores both:
+
+* b even: both banks at {p[0], b[6:1]}, bin b from the even bank.
+* b odd: the odd bank at {p[0], b[6:1]} and the even bank at
+  {p[0], ((b + 1) mod 128)[6:1]}, bin b from the odd bank.
+
+The interpolator swaps its operands for an odd b. Write-back and forwarding use
+the same addresses.
+
+NCO and interpolation
+~~~~~~~~~~~~~~~~~~~~~
+
+The NCO steps once per group, so every sample of a group uses the same phase
+phi(g). The bin is b = phi[39:33] and the weight is w = phi[32:24] (0 to 511).
+With A = T_p[b] and B = T_p[b + 1], for each of I and Q:
+
+.. math::
+
+   d = hi(B) - hi(A), \qquad y = hi(A) + \lfloor d\,w / 512 \rfloor
+
+d has 19 bits and y stays between hi(A) and hi(B), so it fits 18 bits. The
+engine's output is y for a sample that is valid and not void (see mode changes)
+while the engine is enabled, and 0 otherwise.
+
+Summing stage
+~~~~~~~~~~~~~
+
+For each of I and Q, with the sum over all engines:
+
+.. math::
+
+   s = 4x - \sum_e y_e, \qquad r = \lfloor (s + 2) / 4 \rfloor, \qquad
+   e = \min(\max(r, -32767), 32767)
+
+s needs 22 bits with eight engines. The residual e is the output sample
+(smp_data = {e_I, e_Q}, smp_tag = p) and is the error for every update. A slot
+that is empty or fails its identity check produces no output, and every output
+port is 0 in such a cycle. With no engine enabled the output equals the input.
+
+Template update
+~~~~~~~~~~~~~~~
+
+Every valid, non-void sample of an enabled engine updates bins b and b + 1 of
+its path with the step shift mu (0 to 15). For each of I and Q:
+
+.. math::
+
+   \Delta_A = \lfloor e\,(512 - w)\,2^{7} / 2^{\mu} \rfloor, \qquad
+   \Delta_B = \lfloor e\,w\,2^{7} / 2^{\mu} \rfloor
+
+   A' = \mathrm{sat}_{32}(A_{base} + \Delta_A), \qquad
+   B' = \mathrm{sat}_{32}(B_{base} + \Delta_B)
+
+sat32 clamps to -2^31 and 2^31 - 1. Both words are written in one cycle, also
+when w is 0. A_base and B_base are the newest values, as the visibility rules
+below define.
+
+Visibility and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let a sample's bank read be at edge r (cycle 0 of the pipeline). Its write-back
+is at edge r + 11. The value of a bin at an edge is the last value written at
+that edge or before.
+
+* Prediction: A and B are the values at edge r, including a write at edge r
+  itself. A read in the cycle that writes the same entry takes the written value
+  through a bypass, never the memory's own read-during-write result.
+* Write-back: A_base and B_base are the values at edge r + 10, that is, after
+  every write before this sample's own. The engine forwards in-flight writes to
+  get them.
+
+Because one path's samples are at least four cycles apart, the next two samples
+of a path predict from values that do not hold this sample's update, and the
+third one does (r + 12 or later). Their own write-backs still add to the newest
+value, so no update is lost. The reference model implements both rules.
+
+Phase detector and PLL
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each valid, non-void sample of an enabled engine, with d from the
+interpolation, the phase detector value is
+
+.. math::
+
+   pd = e_I\,d_I + e_Q\,d_Q
+
+the real part of the residual times the conjugate of the template slope. A
+group's error P(g) is the sum of pd over its slots (38 bits). With the shifts kp
+and ki (0 to 31) from the mode table, and sign extension to 40 bits before the
+shifts:
+
+.. math::
+
+   I(g) = I(g-1) + \lfloor P(g) / 2^{ki} \rfloor, \qquad
+   c(g) = \lfloor P(g) / 2^{kp} \rfloor + I(g)
+
+   \phi(g+1) = \phi(g) + F + c(g-3)
+
+all modulo 2^40. The correction of group g is applied to the NCO exactly four
+groups later, so the loop does not depend on the spacing of the slots. A
+positive P means that the aggressor's phase leads the NCO, and the correction
+speeds the NCO up.
+
+Mode changes and clearing
+-------------------------
+
+The mode table holds 32 modes. Word 8m + e holds engine e's settings in mode m
+(see the interface document). Words of engines at or above ENGINE_COUNT are
+ignored.
+
+A write to MODE loads mode m: the table words 8m to 8m + 7 are read in eight
+consecutive cycles. The new settings take effect at the switch edge S. This is
+the edge at which the engines step their NCOs for the next group announced
+after the load (cycle -1 of its first slot), or the 16th edge after the load if
+no group is announced by then. At the switch edge, in every engine:
+
+* the enables, F, kp, ki and mu of the new mode take effect,
+* phi is set so that the first group of the new mode has phi = F, and I and the
+  four stored corrections are set to 0,
+* the clear starts. Clear cycle k (k = 0 to 127, at edge S + 1 + k after the
+  switch edge S) writes zero to address k of every bank of every engine.
+
+A sample whose bank read is at an edge in S - 11 < r <= S + 128 is void. Its
+prediction is 0, and it has no write-back, no forwarding and no phase detector
+value. This covers updates in flight at the switch, which would otherwise write
+old values back after the clear. Groups issued before the switch do not change
+I or the stored corrections after it. Samples keep flowing uncorrected during
+the clear. MODE_GROUP records the number of the first group of the new mode.
+
+A MODE write completes on the register bus after the switch. A mode change that
+arrives during a clear restarts the clear from address 0 at its own switch edge.
+After core reset a clear runs with every engine disabled, and no mode is loaded.
+
+Each engine has one clock gate, an ICGx8DC cell. Its enable is the engine's
+enable, or the core reset, or a clear in progress, so that reset and clearing
+reach every flop and bank. An engine's output register is zero before its gate
+closes, because its output is forced to zero while it is disabled and the clear
+runs with the clock on. The summing stage also masks each engine's output with
+an ungated copy of its enable.
+
+Pipeline
+--------
+
+Cycle numbers count from the edge that registers the buffer read address
+(cycle 0). The scheduler announces a group at cycle -2 of its first slot, and
+the engines step their NCOs at cycle -1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Sample path
+     - Template path
+   * - -1
+     - read address of slot
+     - NCO holds phi(g), bank addresses from phi and p
+   * - 0
+     - buffer read
+     - bank read of both neighbours
+   * - 1
+     - word registered
+     - bank words registered (same-cycle write bypass applied)
+   * - 2
+     - parity and identity check, unpack, tag
+     - d and d w registered
+   * - 3
+     - delay
+     - y registered (engine output)
+   * - 4
+     - delay at the summing stage
+     - engine outputs registered at the summing stage
+   * - 5
+     - sample and every prediction reduced to a carry-save pair
+     -
+   * - 6
+     - residual added, rounded and saturated
+     -
+   * - 7
+     - output register (at most 8)
+     - residual registered in each engine
+   * - 8
+     -
+     - update products and phase detector products
+   * - 9
+     -
+     - products summed
+   * - 10
+     -
+     - new bin values at the bank write port (forwarded base)
+   * - 11
+     -
+     - bins written (at most 12)
+
+The canceller loop from template read to write-back is 11 cycles, and a path's
+sample three groups later sees the update. The phase detector sum of a group is
+complete at cycle 13 of its first slot, and its correction at cycle 14, well
+before the NCO step of the group four later (cycle 15 at the earliest).
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (func)
+     - Period (shift)
+   * - core_clk
+     - chip PLL, north centre
+     - 0.7407 ns (1.35 GHz)
+     - 10 ns
+   * - lane_clk0 to lane_clk3
+     - each lane's PHY, 312.5 MHz +-100 ppm
+     - 3.1996 ns
+     - 10 ns
+   * - pclk
+     - register bus
+     - 10 ns
+     - 10 ns
+
+All six clocks are asynchronous to one another. Setup uncertainty is 25 ps on
+core_clk, 100 ps on the lane clocks and 300 ps on pclk, and hold uncertainty is
+8 ps on every clock.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - lane_clkN
+     - core_clk
+     - write pointer, 6-bit Gray
+     - two-flop synchronizer
+   * - core_clk
+     - lane_clkN
+     - read pointer, 6-bit Gray
+     - two-flop synchronizer
+   * - lane_clkN
+     - core_clk
+     - lock and overflow levels, lane-side reset done
+     - two-flop synchronizer
+   * - core_clk
+     - lane_clkN
+     - lane enable; frame length
+     - enable synchronized; frame length static while disabled
+   * - pclk
+     - core_clk
+     - request level; held address, write flag and data
+     - synchronizer; data qualified by it
+   * - core_clk
+     - pclk
+     - acknowledge level; held read data and error flag
+     - synchronizer; data qualified by it
+   * - core_clk
+     - pclk
+     - core reset level
+     - reset synchronizer in pclk
+
+The first two rows are the eight Gray pointer buses. Each bit must arrive
+within 600 ps of its launch and the bits of one bus within 100 ps of each
+other. Every crossing is bounded by a maximum delay of 600 ps at most.
+
+Resets
+~~~~~~
+
+Each reset input is asserted asynchronously and released through a reset
+synchronizer in the domain that it resets. The synchronizer's output then
+passes through two more flops without an asynchronous clear, and only their
+output drives the domain's synchronous resets and any logic that reads the
+reset state. An asynchronous assertion therefore never reaches running logic in
+the middle of a cycle. Every functional flop has a synchronous reset or none,
+so every one of them can be a scan flop. In test mode the synchronizers are
+bypassed by the reset input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain that it clears
+   * - lane_rst_nN or core_rst_n
+     - lane N's receiver and the write side of its buffer (lane_clkN)
+   * - lane_rst_nN or core_rst_n, and then until the lane side is out of reset
+     - the read side of lane N's buffer (core_clk)
+   * - core_rst_n
+     - the rest of the core domain
+   * - presetn
+     - the bus side of the register file (pclk)
+
+The two pointers of a buffer are reset together, because a reset of one alone
+makes the Gray pair jump by several bits and invents or repeats entries. A
+lane's read side leaves reset only after the lane side has, because the
+lane-side synchronizer's output, synchronized into core_clk, also holds it. That
+output rises only after lane clock edges have cleared the write pointer and the
+lock level, so the core never reads a stale pointer.
+
+What a reset of one domain alone does:
+
+* lane_rst_nN: lane N unlocks at once in the core's view and leaves the groups.
+  If it was the reference lane, the scheduler restarts on the next locked lane.
+  Lane N is admitted again at a frame start after it locks again. The other
+  paths continue without loss. A lane whose clock stops while its reset is held
+  is unlocked in the core without its clock.
+* core_rst_n: the whole core domain and the lane side of every buffer are
+  cleared. Every register returns to its reset value, no mode is loaded and the
+  lanes are disabled, so no samples flow until the lanes are enabled again. A
+  register access during the reset ends with an error and is not performed.
+* presetn: the bus side returns to idle. An access in progress is dropped on the
+  bus side. It may already have been performed in the core, and is never
+  performed twice.
+
+Register bus crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register is in the core domain. The bus side holds the address, write
+flag and data and raises a request level. The core performs the access once the
+synchronized request rises, holds the read data and raises an acknowledge
+level. The bus side completes the access when the synchronized acknowledge
+rises, and lowers the request. The core lowers the acknowledge when the
+request has fallen, and the bus side starts the next access only when it sees
+the acknowledge low. After its own reset each side waits until it sees the
+other side's level low before it takes part again, so a reset on either side
+returns both to idle without creating an edge, and no access is performed twice.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                 north: core_clk, core_rst_n (centre), APB and pclk (east third)
+   +------+-------------------------------------------------------+-----------+
+   | L0   | banks 0 and 1 of engines 0..5, paths 0 and 1           | mode      |
+   | EB0  |                                                        | table,    |
+   | L1   | engine slices 0..5, west to east                       | registers |
+   | EB1  | sample delay line along the centre  ---->              | summing   |  east:
+   | L2   |                                                        | stage,    |  smp_*
+   | EB2  |                                                        | output    |
+   | L3   | banks 2 and 3 of engines 0..5, paths 2 and 3           | registers |
+   | EB3  |                                                        |           |
+   +------+-------------------------------------------------------+-----------+
+                 south: scan_in, scan_out, scan_en, test_mode
+
+The outline is 2:1, long east to west, and sized for 63% utilization. Each
+lane owns a quarter of the west edge: its pins, capture registers, receiver,
+buffer and synchronizers stay in that band, with the buffer's pin edge facing
+the core. Each engine is a vertical slice with two banks against the north edge
+and two against the south edge, mirrored in pairs so that their pin edges face
+one shared channel. The summing stage and the output registers sit in front of
+the east pins.
+
+Clock trees and power
+---------------------
+
+The core tree is built from the north-centre pin with inverting or balanced
+clock cells. Memory clock pins join the register tree, so they see the same
+latency as the flops. Each lane's tree stays in its band. Insertion delay must
+be at most 380 ps and skew at most 60 ps on core_clk and on each lane clock at
+SS.
+
+The template banks' clock pins need high and low phases of at least 0.333 ns
+(45% of the core cycle). The memories' abstract views carry no pulse-width
+figure, so the constraints set this one. The timer removes the OCV spread from
+the check, so what remains is the sum of rise-minus-fall delays along the clock
+path. The 37 ps between 370 ps and 333 ps is shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage to a bank clock pin
+     - Duty-cycle loss at SS
+   * - Port driver model (BUFx2) and the first clock inverter, root net 10 fF or less
+     - 10 ps
+   * - Trunk and branches to the engine gate, inverters or CKINVDC cells only
+     - 10 ps
+   * - Engine clock gate, ICGx8DC
+     - 3 ps
+   * - Levels after the gate and the leaf, one leaf driver per bank
+     - 10 ps
+   * - Margin
+     - 4 ps
+
+The power grid uses M1 rails, M5 and M6 straps and M7 straps as the supply
+pins. M5 straps over the template banks join their M4 supply pins. The static
+drop must be at most 3% per rail with 2.0 mW per template bank, 0.5 mW per
+elastic buffer and 0.2 mW for the mode table. These rest on abstract macros, so
+the drop figures are estimates.
+
+Test
+----
+
+Scan flops replace the functional flops after the floorplan, and the chains
+are stitched by location after the first global placement. There are 12 chains:
+chains 0 to 6 on core_clk, chains 7 to 10 on lane_clk0 to lane_clk3 and chain
+11 on pclk. No chain ends on a synchronizer's first stage. scan_en drives the
+test enable of the engines' clock gates. The flow's own constraints leave
+scan_en free, so that shift paths behind the engine gates get hold repair, and
+only the sign-off shift mode holds it at 1.
