@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the statement of work and the plan. They worked concrete
+cases through it and reported the faults that they could show. A second
+reading of the plan and the requirements found cases R10 to R14, and writing
+the specification found R15 and R16. Each finding is fixed in the
+specification and covered by a test or a run. Runs of the top-level testbench
+are named by their plusargs (see the verification plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Lane 2 runs with write pointer 45 and read pointer 40 and is reset
+       alone. The Gray write pointer jumps from 111011 to 000000, so the core
+       can capture 111000 and read two words that were never written.
+     - high
+     - The pointers of a buffer are reset together. Either reset holds both
+       sides, and each side leaves reset only when both are released.
+     - test=lane_reset, test=core_reset
+   * - R2
+     - A toggle handshake loses a write when the core is reset alone, and
+       repeats the last access when the bus side is reset alone.
+     - high
+     - Four-phase level handshake. An access during a core reset ends with
+       pslverr and is not performed.
+     - test=core_reset, test=bus_reset
+   * - R3
+     - After reset every engine gate is closed, so no engine flop sees its
+       reset and the clear never reaches the banks. A disabled engine's
+       unknown output is subtracted from every sample.
+     - high
+     - Gate enable is the engine enable, the core reset or a clear in
+       progress. The output is zero before the gate closes and is masked by an
+       ungated copy of the enable. The clear starts at the switch edge.
+     - test=mode_change, four-state run after reset
+   * - R4
+     - Path 0 at bin 5 needs bins 5 and 6, but the even bank at {0, 2} holds
+       bin 4. At bin 127 the even address carries into path 1's bin 0.
+     - medium
+     - Odd bank at {p, b[6:1]}, even bank at {p, ((b + 1) mod 128)[6:1]} for
+       an odd b, operands swapped. The same addresses for write-back and
+       forwarding.
+     - test=sweep
+   * - R5
+     - The one-cycle residual stage (carry-save sum, 19-bit add, saturation)
+       needs about 784 ps against 740.7 ps.
+     - high
+     - Carry-save pair registered at cycle 5, add and saturation at cycle 6,
+       output register at cycle 7, bins written at cycle 11.
+     - placed timing at SS, latency report (7 and 11 cycles)
+   * - R6
+     - An ICGx1 gate takes 23 ps of the high phase and adds 116 ps of delay,
+       which breaks the 333 ps pulse width and the 380 ps insertion cap.
+     - medium
+     - ICGx8DC gate, first clock inverter at the pin, one leaf driver per bank
+       and a duty-cycle budget per stage that sums to 37 ps.
+     - pulse-width slack at every bank clock pin, insertion and skew report
+   * - R7
+     - With REF_LANE 0 in reset alone no release starts and the other buffers
+       overflow. A lane whose clock stops under reset keeps its lock flag.
+     - medium
+     - Groups take locked and admitted lanes only, the lowest-numbered locked
+       lane triggers while the reference lane is unlocked, and a lane in reset
+       is unlocked in the core without its clock.
+     - test=lane_reset
+   * - R8
+     - scan_en held at 1 hides the engines' shift paths from the flow's hold
+       repair, while sign-off times them.
+     - medium
+     - The flow's constraints leave scan_en free. Only sign-off's shift mode
+       holds it.
+     - sign-off hold in shift at FF, scan shift simulation
+   * - R9
+     - A flat level of about 100,000 placed cells would take 145 to 170
+       minutes in CI.
+     - not upheld
+     - The layout tool takes minutes at this size. ENGINE_COUNT is set on the
+       placed count, and hardening the engine is the fallback.
+     - CI wall time in the run records
+   * - R10
+     - REF_LANE 0 unlocks while lane 1 leads by 12 samples. Lane 1's words
+       n+1 to n+12 were seen before it became the reference, so 12 groups
+       never issue or the latency grows by about 66 cycles, and groups are
+       triggered twice when lane 0 returns. Two groups can overlap.
+     - high
+     - Every change of reference lane restarts the scheduler: the group in
+       progress finishes, the stamps are discarded, the new reference lane is
+       flushed and the first trigger is its next frame start. Groups start
+       only when the previous one has ended.
+     - test=ref_change, test=latency
+   * - R11
+     - lane_clk0 stops while lane_rst_n0 stays high. Its lock level stays 1,
+       no release starts and the other buffers overflow.
+     - high
+     - A lane whose synchronized write pointer stands still for 64 core
+       cycles while locked is treated as unlocked until the pointer moves.
+     - test=lane_reset
+   * - R12
+     - Lane 2's write pointer is 21 when its clock stops, and its reset is
+       pulsed. The core side leaves reset at once and sees 21 entries that do
+       not exist. The first lane edge then changes five Gray bits at once.
+     - high
+     - The lane side's reset synchronizer output, synchronized into core_clk,
+       also holds the read side in reset.
+     - test=lane_reset
+   * - R13
+     - An asynchronously asserted reset synchronizer output drives the
+       synchronous logic of the running scheduler. Some of its flops can take
+       the lane as locked and others as unlocked in one cycle.
+     - medium
+     - Each reset synchronizer is followed by two plain flops, and only their
+       output drives synchronous resets and the unlocked rule.
+     - structure of spc_reset_sync, crossings check, test=lane_reset
+   * - R14
+     - A sample reads address 125 at cycle 120 of a clear. The clear writes
+       zero there at cycle 125, and the sample's write-back at cycle 131
+       restores the old value plus a correction.
+     - medium
+     - Samples read from 11 cycles before the switch edge to the clear's last
+       write are void: zero prediction, no write-back, no forwarding and no
+       phase detector value.
+     - test=mode_change, model self-test
+   * - R15
+     - A mode switch at an arbitrary cycle cannot be placed by the testbench
+       against the pipeline, so a cycle-aware check of the void window is not
+       possible from the ports.
+     - low
+     - The switch edge is the NCO step of the next announced group, and
+       MODE_GROUP records that group.
+     - test=mode_change
+   * - R16
+     - With RELEASE above 66 and 12 words of skew, the leading lane's buffer
+       can overflow.
+     - low
+     - The reset value is 64 and the register description gives the limit.
+       The specification derives the occupancy budget (31 of 32 entries).
+     - test=skew12
