@@ -1,0 +1,1 @@
+# Colesberg-SPC reference model
