@@ -107,8 +107,7 @@ class Receiver:
             return
         if self.count == self.frame_len:
             self.markers = 0
-        # counts beyond FRAME_LEN all behave alike, so hold one above it
-        self.count = min(self.count + 1, self.frame_len + 1)
+        self.count = (self.count + 1) % FRAME_WRAP
 
     def error(self, kind, value):
         self.errors += 1
