@@ -129,9 +129,13 @@ Self-test
      - 33rd write dropped, overflow level held until the next lock
    * - entry fields and parity
      - entry packing, even parity, a disabled lane writes nothing
-   * - admission at frame start, stalled lane gets deskew error, reference
-       change restarts
-     - group identity, RELEASE timing, deskew error and readmission, restart
+   * - admission at frame start, heads compared at frame start
+     - group identity, RELEASE timing, equal heads admitted, older heads
+       discarded and newer heads kept
+   * - stalled lane gets deskew error, wrong frame number gets deskew error
+     - a late entry and a failed identity check, then readmission
+   * - reference change restarts
+     - restart on the new reference lane without lost or repeated instants
    * - replay flags a wrong residual
      - a clean log passes, one changed residual and one bad line fail
 

@@ -353,6 +353,32 @@ def stalled_lane_gets_deskew_error():
 
 
 @case
+def heads_compared_at_frame_start():
+    side = LaneSide(8)
+    side.frame, side.position = 40, 0
+    for lane, head in enumerate((40, 39, 40 + 2048, (40 - 2047) % 4096)):
+        side.state[lane] = 'head'
+        side.head[lane] = head
+        side.receivers[lane].buffer.append((0, pack_entry(0, head, 1)))
+    side.admit()
+    equal(side.state, ['admitted', 'seek', 'head', 'seek'], 'lane states after the comparison')
+    equal([len(receiver.buffer) for receiver in side.receivers], [1, 0, 1, 0], 'heads kept')
+
+
+@case
+def wrong_frame_number_gets_deskew_error():
+    # lane 3's marker 106 carries 300, so that frame fails the identity check
+    side = LaneSide(8, release=64, ref_lane=0)
+    words = [(time, lane, marker(300) if lane == 3 and word == marker(106) else word)
+             for time, lane, word in traffic([0, 0, 0, 0], frames=12)]
+    groups = side.run(words)
+    aligned(groups)
+    equal(side.sticky['deskew'], 0x8, 'deskew error flags')
+    equal([group.frame for group in groups if group.slots[3] is None], [106] * 8,
+          'frames without lane 3')
+
+
+@case
 def reference_change_restarts():
     side = LaneSide(8, release=64, ref_lane=1)
     groups = side.run(traffic([0, 5, 10, 15]), writes=[(300, 'ref_lane', 3)])
