@@ -39,6 +39,28 @@ module spc_engine #(
         .gated_clk   (engine_clk)
     );
 
+    // Copy the static settings and the switch
+    // mu, kp and ki are read at least eight edges after a switch, so a copy one edge late is safe
+    // and keeps the long wires from the mode table out of the arithmetic.
+    logic [3:0] mu;
+    logic [4:0] kp;
+    logic [4:0] ki;
+    logic       switch_done;
+
+    always_ff @(posedge engine_clk) begin
+        mu <= engine_mu;
+        kp <= engine_kp;
+        ki <= engine_ki;
+    end
+
+    always_ff @(posedge engine_clk) begin
+        if (core_reset) begin
+            switch_done <= 1'b0;
+        end else begin
+            switch_done <= mode_switch;
+        end
+    end
+
     // Step the NCO
     logic [39:0] phase;
     logic [1:0]  group_index;
@@ -50,6 +72,7 @@ module spc_engine #(
         .clk              (engine_clk),
         .reset            (core_reset),
         .mode_switch      (mode_switch),
+        .switch_done      (switch_done),
         .group_announce   (group_announce),
         .frequency        (engine_frequency),
         .correction_write (correction_write),
@@ -272,7 +295,7 @@ module spc_engine #(
         .clk                (engine_clk),
         .reset              (core_reset),
         .mode_switch        (mode_switch),
-        .mu                 (engine_mu),
+        .mu                 (mu),
         .valid              (valid[7]),
         .weight             (weight[7]),
         .odd_bin            (odd_bin[7]),
@@ -296,8 +319,9 @@ module spc_engine #(
         .clk              (engine_clk),
         .reset            (core_reset),
         .mode_switch      (mode_switch),
-        .kp               (engine_kp),
-        .ki               (engine_ki),
+        .switch_done      (switch_done),
+        .kp               (kp),
+        .ki               (ki),
         .slot             (slot[7]),
         .path             (path[7]),
         .group_live       (group_live[7]),

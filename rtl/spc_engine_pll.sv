@@ -4,6 +4,7 @@ module spc_engine_pll (
     input  logic               clk,
     input  logic               reset,
     input  logic               mode_switch,
+    input  logic               switch_done,
     input  logic [4:0]         kp,
     input  logic [4:0]         ki,
     input  logic               slot,
@@ -19,21 +20,22 @@ module spc_engine_pll (
     output logic [39:0]        correction
 );
 
-    // Split each residual in two bytes, edge 8
-    logic signed [26:0] high_i;
-    logic signed [27:0] low_i;
-    logic signed [26:0] high_q;
-    logic signed [27:0] low_q;
+    // Multiply by four-bit slices of the residual, edge 8
+    // The top slice is signed and the others are not.
+    logic signed [22:0] slice_i [4];
+    logic signed [22:0] slice_q [4];
     logic               product_slot;
     logic [1:0]         product_path;
     logic               product_live;
     logic [1:0]         product_index;
 
     always_ff @(posedge clk) begin
-        high_i <= $signed(residual_i[15:8]) * slope_i;
-        low_i <= $signed({1'b0, residual_i[7:0]}) * slope_i;
-        high_q <= $signed(residual_q[15:8]) * slope_q;
-        low_q <= $signed({1'b0, residual_q[7:0]}) * slope_q;
+        for (int k = 0; k < 3; k++) begin
+            slice_i[k] <= $signed({1'b0, residual_i[4 * k +: 4]}) * slope_i;
+            slice_q[k] <= $signed({1'b0, residual_q[4 * k +: 4]}) * slope_q;
+        end
+        slice_i[3] <= $signed(residual_i[15:12]) * slope_i;
+        slice_q[3] <= $signed(residual_q[15:12]) * slope_q;
         product_path <= path;
         product_index <= group_index;
     end
@@ -56,7 +58,8 @@ module spc_engine_pll (
     logic [1:0]         detector_index;
 
     always_ff @(posedge clk) begin
-        detector <= (38'(high_i) <<< 8) + 38'(low_i) + (38'(high_q) <<< 8) + 38'(low_q);
+        detector <= 38'(slice_i[0]) + (38'(slice_i[1]) <<< 4) + (38'(slice_i[2]) <<< 8) + (38'(slice_i[3]) <<< 12)
+                  + 38'(slice_q[0]) + (38'(slice_q[1]) <<< 4) + (38'(slice_q[2]) <<< 8) + (38'(slice_q[3]) <<< 12);
         detector_path <= product_path;
         detector_index <= product_index;
     end
@@ -103,8 +106,9 @@ module spc_engine_pll (
     // Filter, edge 14
     logic [39:0] integrator;
 
+    // Clear one edge after the switch, like the store
     always_ff @(posedge clk) begin
-        if (reset || mode_switch) begin
+        if (reset || switch_done) begin
             integrator <= 40'd0;
         end else if (group_sum_valid) begin
             integrator <= integrator + integral_step;
