@@ -3,6 +3,8 @@ rtl/spc_reset_sync.sv
 rtl/spc_regfile_32x46.sv
 rtl/spc_lane_receiver.sv
 rtl/spc_elastic_buffer.sv
+rtl/spc_scheduler_lane.sv
+rtl/spc_scheduler_unpack.sv
 rtl/spc_scheduler.sv
 rtl/spc_clock_gate.sv
 rtl/spc_regfile_128x64.sv

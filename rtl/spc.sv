@@ -108,16 +108,22 @@ module spc #(
     logic [3:0]       read_reset;
     logic [3:0]       write_enable;
     logic [3:0][45:0] write_data;
-    logic [3:0]       buffer_full;
+    logic [3:0]       write_full;
     logic [3:0]       lane_locked;
     logic [3:0]       lane_overflow;
-    logic [3:0]       entry_visible;
     logic [3:0]       read_enable;
-    logic [3:0][45:0] read_data;
+    logic [3:0]       read_advance;
     logic [3:0]       flush;
+    logic [3:0][45:0] read_data;
+    logic [3:0][5:0]  read_pointer;
+    logic [3:0][5:0]  write_pointer;
+    logic [3:0][5:0]  unused_occupancy;
+    logic [3:0]       visible;
+    logic [3:0]       arrival;
+    logic [3:0][4:0]  arrival_address;
     logic [3:0]       locked_core;
     logic [3:0]       overflow_core;
-    logic [3:0]       stalled;
+    logic [3:0]       timed_out;
 
     for (genvar n = 0; n < 4; n++) begin : gen_lane
         spc_reset_sync u_lane_reset (
@@ -135,12 +141,12 @@ module spc #(
         );
 
         spc_lane_receiver u_receiver (
-            .clk          (lane_clk[n]),
+            .lane_clk     (lane_clk[n]),
             .reset        (lane_reset[n]),
             .lane_data    (lane_data[n]),
             .lane_enable  (lane_enable[n]),
             .frame_length (frame_length),
-            .buffer_full  (buffer_full[n]),
+            .buffer_full  (write_full[n]),
             .write_enable (write_enable[n]),
             .write_data   (write_data[n]),
             .locked       (lane_locked[n]),
@@ -148,58 +154,70 @@ module spc #(
         );
 
         spc_elastic_buffer u_buffer (
-            .write_clk     (lane_clk[n]),
-            .write_reset   (lane_reset[n]),
-            .write_enable  (write_enable[n]),
-            .write_data    (write_data[n]),
-            .buffer_full   (buffer_full[n]),
-            .lane_locked   (lane_locked[n]),
-            .lane_overflow (lane_overflow[n]),
-            .read_clk      (core_clk),
-            .read_reset    (read_reset[n]),
-            .flush         (flush[n]),
-            .read_enable   (read_enable[n]),
-            .entry_visible (entry_visible[n]),
-            .read_data     (read_data[n]),
-            .locked        (locked_core[n]),
-            .overflow      (overflow_core[n]),
-            .stalled       (stalled[n])
+            .lane_clk        (lane_clk[n]),
+            .write_reset     (lane_reset[n]),
+            .write_enable    (write_enable[n]),
+            .write_data      (write_data[n]),
+            .lane_locked     (lane_locked[n]),
+            .lane_overflow   (lane_overflow[n]),
+            .write_full      (write_full[n]),
+            .core_clk        (core_clk),
+            .read_reset      (read_reset[n]),
+            .lane_enable     (lane_enable[n]),
+            .read_enable     (read_enable[n]),
+            .read_advance    (read_advance[n]),
+            .flush           (flush[n]),
+            .read_data       (read_data[n]),
+            .read_pointer    (read_pointer[n]),
+            .write_pointer   (write_pointer[n]),
+            .occupancy       (unused_occupancy[n]),
+            .visible         (visible[n]),
+            .arrival         (arrival[n]),
+            .arrival_address (arrival_address[n]),
+            .locked          (locked_core[n]),
+            .overflow        (overflow_core[n]),
+            .timed_out       (timed_out[n])
         );
     end
 
     // Deskew and slot scheduler
     spc_scheduler u_scheduler (
-        .clk            (core_clk),
-        .reset          (core_reset),
-        .lane_enable    (lane_enable),
-        .ref_lane       (ref_lane),
-        .frame_length   (frame_length),
-        .release_delay  (release_delay),
-        .restart        (restart),
-        .entry_visible  (entry_visible),
-        .read_enable    (read_enable),
-        .read_data      (read_data),
-        .flush          (flush),
-        .lane_locked    (locked_core),
-        .lane_overflow  (overflow_core),
-        .lane_stalled   (stalled),
-        .group_announce (group_announce),
-        .slot_active    (slot_active),
-        .slot_path      (slot_path),
-        .slot_first     (unused_slot_first),
-        .sample_valid   (sample_valid),
-        .sample_path    (sample_path),
-        .sample_slot    (sample_slot),
-        .sample_data    (sample_data),
-        .locked         (locked),
-        .admitted       (admitted),
-        .active_ref     (active_ref),
-        .running        (running),
-        .deskew_error   (deskew_error),
-        .overflow       (overflow),
-        .parity_error   (parity_error),
-        .lock_lost      (lock_lost),
-        .timeout        (timeout)
+        .core_clk             (core_clk),
+        .reset                (core_reset),
+        .lane_enable          (lane_enable),
+        .ref_lane             (ref_lane),
+        .frame_length         (frame_length),
+        .release_delay        (release_delay),
+        .restart              (restart),
+        .lane_locked          (locked_core),
+        .lane_visible         (visible),
+        .lane_arrival         (arrival),
+        .lane_arrival_address (arrival_address),
+        .lane_read_pointer    (read_pointer),
+        .lane_write_pointer   (write_pointer),
+        .lane_read_data       (read_data),
+        .lane_overflow        (overflow_core),
+        .lane_timed_out       (timed_out),
+        .read_enable          (read_enable),
+        .read_advance         (read_advance),
+        .flush                (flush),
+        .group_announce       (group_announce),
+        .slot_active          (slot_active),
+        .slot_path            (slot_path),
+        .slot_first           (unused_slot_first),
+        .sample_valid         (sample_valid),
+        .sample_path          (sample_path),
+        .sample_slot          (sample_slot),
+        .sample_data          (sample_data),
+        .locked               (locked),
+        .admitted             (admitted),
+        .active_ref           (active_ref),
+        .running              (running),
+        .deskew_error         (deskew_error),
+        .overflow             (overflow),
+        .parity_error         (parity_error),
+        .lock_lost            (lock_lost),
+        .timeout              (timeout)
     );
 
     // Mode control
