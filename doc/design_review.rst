@@ -126,8 +126,8 @@ are named by their plusargs (see the verification plan).
        restores the old value plus a correction.
      - medium
      - Samples read from 11 cycles before the switch edge to the clear's last
-       write are void: zero prediction, no write-back, no forwarding and no
-       phase detector value.
+       write are void: no write-back, no forwarding and no phase detector
+       value, and zero prediction where it has not yet left the engine.
      - test=mode_change, model self-test
    * - R15
      - A mode switch at an arbitrary cycle cannot be placed by the testbench

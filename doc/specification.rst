@@ -433,7 +433,7 @@ A sample whose bank read is at an edge in S - 11 < r <= S + 128 is void. It
 has no write-back, no forwarding and no phase detector value. This covers
 updates in flight at the switch, which would otherwise write old values back
 after the clear. The prediction of a void sample is 0 when it is read after
-S - 4. One read at S - 4 or earlier has already left the engine (at edge
+S - 4. A read at S - 4 or earlier has already left the engine (at edge
 r + 3) with the old mode's prediction, which it keeps. Groups issued before the switch do not change
 I or the stored corrections after it. Samples keep flowing uncorrected during
 the clear. MODE_GROUP records the number of the first group of the new mode.
