@@ -1,0 +1,90 @@
+// Seek and admission of one lane
+
+module spc_scheduler_lane (
+    input  logic        core_clk,
+    input  logic        reset,
+    input  logic        clear,
+    input  logic        locked,
+    input  logic        visible,
+    input  logic [12:0] read_head,
+    input  logic        slot_due,
+    input  logic        group_first,
+    input  logic [11:0] group_frame,
+    input  logic        compare_valid,
+    input  logic        compare_first,
+    input  logic [11:0] compare_frame,
+    input  logic        check_fail,
+    output logic        read_enable,
+    output logic        read_advance,
+    output logic        slot_taken,
+    output logic        missing,
+    output logic        admitted,
+    output logic        head_valid,
+    output logic [11:0] head_frame
+);
+
+    logic        in_flight;
+    logic        slot_read;
+    logic        seek;
+    logic        found;
+    logic        skip;
+    logic        head_equal;
+    logic        head_late;
+    logic        admit;
+    logic        drop_head;
+    logic        stay;
+    logic [11:0] head_lag;
+
+    // Seek a frame start, one read at a time
+    assign seek  = locked && !admitted && !head_valid && visible && !in_flight && !clear;
+    assign found = in_flight && read_head[12];
+    assign skip  = in_flight && !read_head[12] && locked && !clear;
+
+    // Admit at the frame start of the group
+    assign admit = slot_due && group_first && !admitted && head_valid && head_frame == group_frame;
+
+    // Drop a head whose frame start has passed, so the lane never parks on it for a whole frame
+    assign head_lag   = compare_frame - head_frame;
+    assign head_equal = head_lag == 12'd0;
+    assign head_late  = head_equal ? !compare_first : !head_lag[11];
+    assign drop_head  = compare_valid && !admitted && head_valid && head_late && !admit;
+    assign stay       = admitted && !check_fail;
+
+    // Read in the slot
+    assign slot_taken = slot_read && visible;
+    assign missing    = slot_read && !visible;
+
+    assign read_enable  = seek || slot_taken;
+    assign read_advance = skip || drop_head || slot_taken;
+
+    always_ff @(posedge core_clk) begin
+        if (reset || clear || !locked) begin
+            in_flight  <= 1'b0;
+            head_valid <= 1'b0;
+            admitted   <= 1'b0;
+            slot_read  <= 1'b0;
+        end else begin
+            in_flight <= seek;
+            slot_read <= slot_due && (stay || admit);
+
+            if (found) begin
+                head_valid <= 1'b1;
+            end else if (admit || drop_head) begin
+                head_valid <= 1'b0;
+            end
+
+            if (admit) begin
+                admitted <= 1'b1;
+            end else if (check_fail || missing) begin
+                admitted <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (found) begin
+            head_frame <= read_head[11:0];
+        end
+    end
+
+endmodule
