@@ -214,11 +214,14 @@ frame start are discarded. This keeps the latency of the new reference lane at
 RELEASE plus the pipeline, and prevents groups from being lost, repeated or
 overlapped when the reference lane changes.
 
-At the start of every group with i = 0, each lane with a head is compared with
-the group's frame number F. A lane whose head equals F is admitted and reads
-that entry in its slot. A lane whose head is older than F (F - H modulo 4096
-from 1 to 2047) discards its head and seeks again. A lane whose head is newer
-waits.
+While the scheduler runs, the next frame start to be released has the frame
+number N, which is F when i = 0 and F + 1 otherwise. A head is compared with N
+in every cycle. A head older than N (N - H modulo 4096 from 1 to 2047) is
+discarded and the lane seeks on, so a lane that found its head too late for
+one frame start catches the next one. At the start of every group with i = 0,
+each lane whose head equals F is admitted and reads that entry in its slot. A
+lane whose head is newer waits. Before the first trigger after a restart, heads
+are kept as they are found.
 
 Identity check and deskew error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +230,8 @@ Every entry that a group reads is checked two cycles after its read. Its frame
 number must equal F and its frame start flag must equal (i = 0). An admitted
 lane whose entry is not visible at its slot, or fails the check, gets a deskew
 error (a sticky flag), its slot is empty, and it leaves the groups and seeks
-again. For the reference lane the same case causes a restart. A lane that
+again. For the reference lane the same case also sets its flag and causes a
+restart. A lane that
 leaves the groups for any reason is admitted again at a later frame start. A
 parity error sets a sticky flag and the sample is still issued.
 
