@@ -1,0 +1,21 @@
+# Tools of the flow: synthesis, layout and pictures
+#
+# The top-level Makefile includes this file and runs each step through these variables, so that a change of
+# tool stays in this folder.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
+export PLATFORM_DIR SYNTH_THREADS LAYOUT_THREADS
+
+# gatesyn, with the project's script
+SYNTHESIS := gatesyn tools/synth.tcl
+
+# laypnr, which runs the flow's OpenROAD scripts
+LAYOUT := laypnr -exit
+
+# OpenROAD draws the pictures, which laypnr can't
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Sign-off's early checks of constraints and taps
+EARLY_CHECK := signoff run signoff/spc.toml --early
