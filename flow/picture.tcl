@@ -1,0 +1,11 @@
+# Layout picture
+
+source flow/settings/design.tcl
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach memory $memories { read_lef $platform/lef/$memory.lef }
+read_def $::env(PICTURE_DEF)
+
+# Draw cells and memories without the grid
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)

@@ -1,0 +1,23 @@
+# Floorplan
+
+# Outline: 2:1, long east to west. The cell area is the netlist's, grown for scan flops, taps and repair.
+set utilization 0.63
+set aspect 0.5
+set cell_growth 1.12
+set core_margin 1.08
+
+# Columns beside the engine slices, in um
+set west_column 21.6
+set east_column 40.0
+
+# Keep-out around macros, in um
+set halo_x 1.08
+set halo_y 1.08
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set centre_pins_width 10.0
+
+# Taps
+set tap_distance 25
