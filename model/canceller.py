@@ -9,6 +9,7 @@ BINS = 128
 PATHS = 4
 LOOP = 11
 CLEAR_LEN = 128
+EARLY = 4
 
 Settings = namedtuple('Settings', 'enable freq kp ki mu')
 OFF = Settings(0, 0, 0, 0, 0)
@@ -147,6 +148,11 @@ class Canceller:
         index = bisect.bisect_left(self.switches, edge - CLEAR_LEN)
         return index < len(self.switches) and self.switches[index] < edge + LOOP
 
+    def left_early(self, edge):
+        # a void read at S - 4 or earlier has left the engine with its prediction
+        index = bisect.bisect_left(self.switches, edge + EARLY)
+        return index < len(self.switches) and self.switches[index] < edge + LOOP
+
     def mode_at(self, edge):
         return bisect.bisect_right(self.mode_starts, edge) - 1
 
@@ -224,7 +230,8 @@ class Canceller:
 
         self.advance(edge)
         void = self.void(edge)
-        active = [] if void else [engine for engine in self.engines if engine.settings.enable]
+        predicting = not void or self.left_early(edge)
+        active = [engine for engine in self.engines if engine.settings.enable] if predicting else []
 
         # predict and sum
         terms = []
@@ -236,6 +243,8 @@ class Canceller:
         e_q = residual(x_q, [term[1][1] for term in terms])
 
         # phase detector and write-back
+        if void:
+            terms = []
         for engine, prediction, slope, (path, bin, weight, a, b) in terms:
             engine.error += e_i * slope[0] + e_q * slope[1]
             self.schedule(edge + LOOP, engine.index, 'update',

@@ -217,15 +217,30 @@ class LaneSide:
                 self.state[lane] = 'seek'
         self.note(cycle, 'restart', self.active)
 
+    def next_frame(self):
+        # frame number of the next frame start to be released
+        if self.position == 0:
+            return self.frame
+        return (self.frame + 1) % FRAME_WRAP
+
+    def older(self, frame):
+        return 0 < (self.next_frame() - frame) % FRAME_WRAP < 2048
+
     def seek(self):
         for lane in range(PATHS):
+            buffer = self.receivers[lane].buffer
+
+            # drop a head that the next frame start has passed
+            if self.state[lane] == 'head' and self.running and self.older(self.head[lane]):
+                buffer.popleft()
+                self.head[lane] = None
+                self.state[lane] = 'seek'
             if self.state[lane] != 'seek':
                 continue
-            buffer = self.receivers[lane].buffer
             while buffer:
                 _, entry = buffer[0]
                 _, frame, start = unpack_entry(entry)
-                if start:
+                if start and not (self.running and self.older(frame)):
                     self.head[lane] = frame
                     self.state[lane] = 'head'
                     break
@@ -233,15 +248,8 @@ class LaneSide:
 
     def admit(self):
         for lane in range(PATHS):
-            if self.state[lane] != 'head':
-                continue
-            age = (self.frame - self.head[lane]) % FRAME_WRAP
-            if age == 0:
+            if self.state[lane] == 'head' and self.head[lane] == self.frame:
                 self.state[lane] = 'admitted'
-            elif age < 2048:
-                self.receivers[lane].buffer.popleft()
-                self.head[lane] = None
-                self.state[lane] = 'seek'
 
     def try_release(self, cycle):
         if self.group is not None or self.active is None:

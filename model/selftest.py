@@ -353,16 +353,29 @@ def stalled_lane_gets_deskew_error():
 
 
 @case
-def heads_compared_at_frame_start():
+def heads_compared_with_next_frame_start():
     side = LaneSide(8)
+    side.running = True
     side.frame, side.position = 40, 0
     for lane, head in enumerate((40, 39, 40 + 2048, (40 - 2047) % 4096)):
         side.state[lane] = 'head'
         side.head[lane] = head
         side.receivers[lane].buffer.append((0, pack_entry(0, head, 1)))
+    side.seek()
     side.admit()
     equal(side.state, ['admitted', 'seek', 'head', 'seek'], 'lane states after the comparison')
     equal([len(receiver.buffer) for receiver in side.receivers], [1, 0, 1, 0], 'heads kept')
+
+
+@case
+def late_head_catches_next_frame_start():
+    # the new reference lane leads, so the others' first heads are one frame old
+    for change in range(300, 360, 4):
+        side = LaneSide(8, release=64, ref_lane=1)
+        groups = side.run(traffic([6, 6, 6, 0], frames=40), writes=[(change, 'ref_lane', 3)])
+        aligned(groups)
+        check(all(None not in group.slots for group in groups[-40:]),
+              'a lane never admitted again after a change at %d' % change)
 
 
 @case
