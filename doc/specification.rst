@@ -197,7 +197,7 @@ Restart, seek and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A restart happens when the active reference lane changes (including from none
-or to none), when RELEASE or REF_LANE is written, and when the reference lane's
+or to none), when RELEASE is written or REF_LANE is changed, and when the reference lane's
 entry fails its identity check or is missing at release. At a restart the group
 in progress finishes, the stamps are discarded, the reference lane's buffer is
 flushed, and every lane leaves the groups and seeks.
