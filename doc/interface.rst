@@ -167,8 +167,9 @@ Register bus
 The register bus is APB3. Every access inserts wait states: pready is low in
 the first cycle of the access phase and rises when the core has performed the
 access, usually after three to five pclk cycles. pslverr is set for an access
-to a reserved address and for any access while the core is in reset. While
-presetn is low, pready, pslverr and prdata are 0 and no access is taken.
+to a reserved address and for any access while the core is in reset. From the
+third pclk edge after presetn falls until it rises, pready, pslverr and prdata
+are 0 and no access is taken, because the bus side's resets are synchronous.
 paddr[1:0] are ignored. Reserved addresses read as 0 and ignore writes.
 
 Register map
