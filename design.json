@@ -1,0 +1,126 @@
+{
+  "top": "spc",
+  "files": [
+    "rtl/spc_sync.sv",
+    "rtl/spc_reset_sync.sv",
+    "rtl/spc_regfile_32x46.sv",
+    "rtl/spc_lane_receiver.sv",
+    "rtl/spc_elastic_buffer.sv",
+    "rtl/spc_scheduler_lane.sv",
+    "rtl/spc_scheduler_unpack.sv",
+    "rtl/spc_scheduler.sv",
+    "rtl/spc_clock_gate.sv",
+    "rtl/spc_regfile_128x64.sv",
+    "rtl/spc_engine_nco.sv",
+    "rtl/spc_engine_interpolator.sv",
+    "rtl/spc_engine_forward.sv",
+    "rtl/spc_engine_update.sv",
+    "rtl/spc_engine_pll.sv",
+    "rtl/spc_engine.sv",
+    "rtl/spc_ram_256x64.sv",
+    "rtl/spc_mode_table.sv",
+    "rtl/spc_registers.sv",
+    "rtl/spc_summing.sv",
+    "rtl/spc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 3.1996,
+      "target_ns": 3.1996
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 3.1996,
+      "target_ns": 3.1996
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 3.1996,
+      "target_ns": 3.1996
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 3.1996,
+      "target_ns": 3.1996
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "spc_tb",
+    "files": [
+      "tb/spc_tb_pkg.sv",
+      "tb/spc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/spc_model.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/design.tcl",
+    "sdc": [
+      "constraints/spc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
