@@ -112,7 +112,7 @@ module spc_elastic_buffer (
     // Visibility and occupancy
     assign write_pointer = to_binary(write_gray_core);
     assign occupancy     = write_pointer - read_pointer;
-    assign visible       = locked && occupancy != 6'd0;
+    assign visible       = locked && write_pointer != read_pointer;
 
     always_ff @(posedge core_clk) begin
         previous_write <= write_pointer;

@@ -44,8 +44,8 @@ module spc_scheduler (
 );
 
     // Stamps are taken this many cycles early, so that a reference entry visible in cycle V is read at edge
-    // V + RELEASE even though the release is decided three cycles ahead of the read and its age test is
-    // registered one cycle before that.
+    // V + RELEASE although the release is decided three cycles ahead of the read and its age test is
+    // registered a cycle before that.
     localparam logic [7:0] STAMP_LEAD = 8'd5;
 
     logic             reference_present;
@@ -64,6 +64,13 @@ module spc_scheduler (
     logic [7:0]       cycle_count;
     logic [7:0]       stamp [32];
     logic [5:0]       release_pointer;
+    logic [5:0]       stamp_pointer;
+    logic             head_settled;
+    logic [5:0]       reference_write;
+    logic [5:0]       reference_late;
+    logic             arrival_write;
+    logic [4:0]       arrival_address;
+    logic [7:0]       release_stamp;
     logic [7:0]       release_age;
     logic             ripe;
     logic             release_visible;
@@ -74,8 +81,7 @@ module spc_scheduler (
     logic             group_first;
     logic [11:0]      next_frame;
     logic [11:0]      next_position;
-    logic [11:0]      base_frame;
-    logic [11:0]      base_position;
+    logic             last_position;
 
     logic             pre_valid;
     logic [1:0]       pre_path;
@@ -129,7 +135,7 @@ module spc_scheduler (
     assign reference_fault = reference_present && (check_fail[active_ref] || missing[active_ref]);
     assign restart_request = restart || reference_change || reference_fault;
     assign drained         = !pre_valid && !slot_active && !draining;
-    assign restart_now     = (restart_pending || restart_request) && drained;
+    assign restart_now     = restart_pending && drained;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -138,8 +144,8 @@ module spc_scheduler (
             running         <= 1'b0;
             release_latched <= 7'd64;
         end else if (restart_now) begin
-            restart_pending <= 1'b0;
-            waiting         <= reference_found;
+            restart_pending <= restart_request;
+            waiting         <= reference_present;
             running         <= 1'b0;
             release_latched <= release_delay;
         end else begin
@@ -153,7 +159,7 @@ module spc_scheduler (
 
     always_comb begin
         flush = 4'd0;
-        flush[reference_next] = restart_now && reference_found;
+        flush[active_ref] = restart_now && reference_present;
     end
 
     // Stamp reference entries as they become visible
@@ -166,8 +172,18 @@ module spc_scheduler (
     end
 
     always_ff @(posedge core_clk) begin
-        if (lane_arrival[active_ref]) begin
-            stamp[lane_arrival_address[active_ref]] <= cycle_count - STAMP_LEAD;
+        if (reset) begin
+            arrival_write   <= 1'b0;
+            arrival_address <= 5'd0;
+        end else begin
+            arrival_write   <= lane_arrival[active_ref];
+            arrival_address <= lane_arrival_address[active_ref];
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (arrival_write) begin
+            stamp[arrival_address] <= cycle_count - STAMP_LEAD - 8'd1;
         end
     end
 
@@ -182,26 +198,51 @@ module spc_scheduler (
         end
     end
 
-    assign release_age = cycle_count - stamp[release_pointer[4:0]];
+    // Look the stamp up a cycle ahead of the age test to keep the 32-way select off the subtraction. The
+    // visibility test uses the write pointer two cycles late, so it never passes an entry whose stamp is not
+    // yet written. Before the first group the pointer trails the reference lane's read pointer by a cycle, so
+    // the first trigger also waits for its head to have been held for two cycles.
+    assign stamp_pointer = release_pointer;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
-            ripe            <= 1'b0;
-            release_visible <= 1'b0;
+            head_settled <= 1'b0;
         end else begin
-            ripe            <= release_age >= {1'b0, release_latched};
-            release_visible <= release_pointer != lane_write_pointer[active_ref];
+            head_settled <= waiting && head_valid[active_ref];
         end
     end
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            reference_write <= 6'd0;
+            reference_late  <= 6'd0;
+            release_stamp   <= 8'd0;
+            release_visible <= 1'b0;
+            ripe            <= 1'b0;
+        end else begin
+            reference_write <= lane_write_pointer[active_ref];
+            reference_late  <= reference_write;
+            release_stamp   <= stamp[stamp_pointer[4:0]];
+            release_visible <= stamp_pointer != reference_late;
+            ripe            <= release_visible && release_age >= {1'b0, release_latched};
+        end
+    end
+
+    assign release_age = cycle_count - release_stamp;
 
     // Release a group
     assign busy          = pre_valid && pre_path != 2'd3;
     assign release_group = !restart_pending && !busy && ripe &&
-                           (running ? release_visible : waiting && head_valid[active_ref]);
+                           (running || (waiting && head_valid[active_ref] && head_settled));
 
     // Identity of the group
-    assign base_frame    = waiting ? head_frame[active_ref] : next_frame;
-    assign base_position = waiting ? 12'd0 : next_position;
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            last_position <= 1'b0;
+        end else begin
+            last_position <= next_position + 12'd1 == frame_length;
+        end
+    end
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -209,15 +250,19 @@ module spc_scheduler (
             group_first   <= 1'b0;
             next_frame    <= 12'd0;
             next_position <= 12'd0;
+        end else if (release_group && !running) begin
+            group_frame   <= head_frame[active_ref];
+            group_first   <= 1'b1;
+            next_frame    <= head_frame[active_ref];
+            next_position <= 12'd1;
         end else if (release_group) begin
-            group_frame <= base_frame;
-            group_first <= base_position == 12'd0;
-            if (base_position + 12'd1 == frame_length) begin
-                next_frame    <= base_frame + 12'd1;
+            group_frame <= next_frame;
+            group_first <= next_position == 12'd0;
+            if (last_position) begin
+                next_frame    <= next_frame + 12'd1;
                 next_position <= 12'd0;
             end else begin
-                next_frame    <= base_frame;
-                next_position <= base_position + 12'd1;
+                next_position <= next_position + 12'd1;
             end
         end
     end

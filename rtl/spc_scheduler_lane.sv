@@ -29,16 +29,16 @@ module spc_scheduler_lane (
     logic        found;
     logic        skip;
     logic        head_equal;
-    logic        head_late;
+    logic        late;
     logic        admit;
     logic        drop_head;
     logic        stay;
     logic [11:0] head_lag;
 
     // Seek a frame start, one read at a time
-    assign seek  = locked && !admitted && !head_valid && visible && !in_flight && !clear;
+    assign seek  = locked && !admitted && !head_valid && visible && !in_flight;
     assign found = in_flight && read_head[12];
-    assign skip  = in_flight && !read_head[12] && locked && !clear;
+    assign skip  = in_flight && !read_head[12] && locked;
 
     // Admit at the frame start of the group
     assign admit = slot_due && group_first && !admitted && head_valid && head_frame == group_frame;
@@ -46,8 +46,15 @@ module spc_scheduler_lane (
     // Drop a head whose frame start has passed, so the lane never parks on it for a whole frame
     assign head_lag   = compare_frame - head_frame;
     assign head_equal = head_lag == 12'd0;
-    assign head_late  = head_equal ? !compare_first : !head_lag[11];
-    assign drop_head  = compare_valid && !admitted && head_valid && head_late && !admit;
+    assign drop_head  = late && head_valid && !admitted && !admit;
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            late <= 1'b0;
+        end else begin
+            late <= compare_valid && head_valid && (head_equal ? !compare_first : !head_lag[11]);
+        end
+    end
     assign stay       = admitted && !check_fail;
 
     // Read in the slot
