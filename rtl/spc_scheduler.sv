@@ -87,8 +87,10 @@ module spc_scheduler (
     logic [1:0]       pre_path;
     logic [11:0]      slot_frame;
     logic             compare_valid;
-    logic             compare_first;
-    logic [11:0]      compare_frame;
+    logic [11:0]      next_start;
+    logic [11:0]      release_frame;
+    logic             release_first;
+    logic [3:0]       admit;
     logic             slot_group_first;
 
     logic [3:0]       slot_due;
@@ -267,21 +269,24 @@ module spc_scheduler (
         end
     end
 
-    // Frame that the lanes' heads must not be behind
+    // Frame number of the next frame start to be released
     always_ff @(posedge core_clk) begin
         if (reset || restart_now) begin
             compare_valid <= 1'b0;
-            compare_first <= 1'b0;
-            compare_frame <= 12'd0;
-        end else if (running) begin
-            compare_valid <= 1'b1;
-            compare_first <= group_first;
-            compare_frame <= group_frame;
+            next_start    <= 12'd0;
         end else begin
-            compare_valid <= waiting && head_valid[active_ref];
-            compare_first <= 1'b1;
-            compare_frame <= head_frame[active_ref];
+            compare_valid <= running;
+            next_start    <= next_position == 12'd0 ? next_frame : next_frame + 12'd1;
         end
+    end
+
+    // Admit at a frame start the lanes whose head matches it
+    assign release_frame = running ? next_frame : head_frame[active_ref];
+    assign release_first = !running || next_position == 12'd0;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : gen_admit
+        assign admit[lane] = release_group && release_first && head_valid[lane] &&
+                             head_frame[lane] == release_frame;
     end
 
     // Slot sequence, cycle -2 then cycle -1
@@ -324,26 +329,24 @@ module spc_scheduler (
         assign slot_due[lane] = pre_valid && pre_path == lane;
 
         spc_scheduler_lane u_lane (
-            .core_clk     (core_clk),
-            .reset        (reset),
-            .clear        (restart_now),
-            .locked       (lane_locked[lane]),
-            .visible      (lane_visible[lane]),
-            .read_head    (lane_read_data[lane][44:32]),
-            .slot_due     (slot_due[lane]),
-            .group_first  (group_first),
-            .group_frame  (group_frame),
+            .core_clk      (core_clk),
+            .reset         (reset),
+            .clear         (restart_now),
+            .locked        (lane_locked[lane]),
+            .visible       (lane_visible[lane]),
+            .read_head     (lane_read_data[lane][44:32]),
+            .admit         (admit[lane]),
+            .slot_due      (slot_due[lane]),
             .compare_valid (compare_valid),
-            .compare_first (compare_first),
-            .compare_frame (compare_frame),
-            .check_fail   (check_fail[lane]),
-            .read_enable  (read_enable[lane]),
-            .read_advance (read_advance[lane]),
-            .slot_taken   (slot_taken[lane]),
-            .missing      (missing[lane]),
-            .admitted     (admitted[lane]),
-            .head_valid   (head_valid[lane]),
-            .head_frame   (head_frame[lane])
+            .next_start    (next_start),
+            .check_fail    (check_fail[lane]),
+            .read_enable   (read_enable[lane]),
+            .read_advance  (read_advance[lane]),
+            .slot_taken    (slot_taken[lane]),
+            .missing       (missing[lane]),
+            .admitted      (admitted[lane]),
+            .head_valid    (head_valid[lane]),
+            .head_frame    (head_frame[lane])
         );
     end
 

@@ -7,12 +7,10 @@ module spc_scheduler_lane (
     input  logic        locked,
     input  logic        visible,
     input  logic [12:0] read_head,
+    input  logic        admit,
     input  logic        slot_due,
-    input  logic        group_first,
-    input  logic [11:0] group_frame,
     input  logic        compare_valid,
-    input  logic        compare_first,
-    input  logic [11:0] compare_frame,
+    input  logic [11:0] next_start,
     input  logic        check_fail,
     output logic        read_enable,
     output logic        read_advance,
@@ -28,11 +26,8 @@ module spc_scheduler_lane (
     logic        seek;
     logic        found;
     logic        skip;
-    logic        head_equal;
     logic        late;
-    logic        admit;
     logic        drop_head;
-    logic        stay;
     logic [11:0] head_lag;
 
     // Seek a frame start, one read at a time
@@ -40,22 +35,17 @@ module spc_scheduler_lane (
     assign found = in_flight && read_head[12];
     assign skip  = in_flight && !read_head[12] && locked;
 
-    // Admit at the frame start of the group
-    assign admit = slot_due && group_first && !admitted && head_valid && head_frame == group_frame;
-
-    // Drop a head whose frame start has passed, so the lane never parks on it for a whole frame
-    assign head_lag   = compare_frame - head_frame;
-    assign head_equal = head_lag == 12'd0;
-    assign drop_head  = late && head_valid && !admitted && !admit;
+    // Drop a head that the next frame start has passed
+    assign head_lag  = next_start - head_frame;
+    assign drop_head = late && head_valid && !admitted;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
             late <= 1'b0;
         end else begin
-            late <= compare_valid && head_valid && (head_equal ? !compare_first : !head_lag[11]);
+            late <= compare_valid && head_valid && head_lag != 12'd0 && !head_lag[11];
         end
     end
-    assign stay       = admitted && !check_fail;
 
     // Read in the slot
     assign slot_taken = slot_read && visible;
@@ -72,7 +62,7 @@ module spc_scheduler_lane (
             slot_read  <= 1'b0;
         end else begin
             in_flight <= seek;
-            slot_read <= slot_due && (stay || admit);
+            slot_read <= slot_due && admitted && !check_fail;
 
             if (found) begin
                 head_valid <= 1'b1;

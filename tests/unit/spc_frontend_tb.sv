@@ -231,6 +231,7 @@ module spc_frontend_tb;
     int parity_count = 0;
     int overflow_count = 0;
     int restart_count = 0;
+    logic overflow_expected = 1'b0;
     int group_instant = -1;
     int last_instant = -1;
     logic group_restart = 1'b0;
@@ -320,7 +321,7 @@ module spc_frontend_tb;
             if (lock_lost[lane]) $display("%0t: lock lost on lane %0d", $realtime, lane);
         end
         if (|parity_error) parity_count++;
-        if (|overflow) overflow_count++;
+        if (|overflow && !overflow_expected) overflow_count++;
     end
 
     // Sequence
@@ -395,8 +396,12 @@ module spc_frontend_tb;
             $display("lane 2 did not time out");
             errors++;
         end
+        // Lanes that found an older frame start before the restart keep it until the first trigger, which can
+        // take a frame plus RELEASE, so their buffers may overflow here.
+        overflow_expected = 1'b1;
         lane_run[2] = 1'b1;
         settle(15000);
+        overflow_expected = 1'b0;
         expect_state("clock restarted", 4'hf, 2'd2);
 
         $display("lane 1 stalls twice for 40 ns, falling 16 words behind the reference");
