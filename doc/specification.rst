@@ -220,8 +220,14 @@ in every cycle. A head older than N (N - H modulo 4096 from 1 to 2047) is
 discarded and the lane seeks on, so a lane that found its head too late for
 one frame start catches the next one. At the start of every group with i = 0,
 each lane whose head equals F is admitted and reads that entry in its slot. A
-lane whose head is newer waits. Before the first trigger after a restart, heads
-are kept as they are found.
+lane whose head is newer waits.
+
+From a restart until the reference lane has its head, the other lanes are
+flushed, because a head parked on an old frame start would fill its buffer
+while the reference lane looks for a frame start. Once the reference lane has
+its head H, N is H and the other lanes seek. A lane that leads the reference
+lane may have flushed its entry of frame H, and it is admitted one frame
+later.
 
 Identity check and deskew error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,9 +237,14 @@ number must equal F and its frame start flag must equal (i = 0). An admitted
 lane whose entry is not visible at its slot, or fails the check, gets a deskew
 error (a sticky flag), its slot is empty, and it leaves the groups and seeks
 again. For the reference lane the same case also sets its flag and causes a
-restart. A lane that
-leaves the groups for any reason is admitted again at a later frame start. A
-parity error sets a sticky flag and the sample is still issued.
+restart. A lane that leaves the groups for any reason is admitted again at a
+later frame start. A parity error sets a sticky flag and the sample is still
+issued.
+
+The check compares only the frame number and the frame start flag. A lane that
+loses words inside a frame therefore issues misaligned samples until its next
+frame start, which then arrives at a group with i other than 0 and fails the
+check. At most one frame of such samples can leave.
 
 RELEASE and the buffer budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +258,11 @@ between the two lanes' synchronizer sampling:
 
    13 \times 4.32 + 1 = 57.2 \ \text{cycles}
 
-The reset value of RELEASE is 64, which leaves 6.8 cycles of margin. A lane
-whose entry is later than that is not visible at its slot and gets a deskew
-error.
+A lane that joins the groups must also have found its head before the
+admission, which is decided three cycles before the first slot's read, and a
+seek takes two cycles, so it needs 62.2 cycles. The reset value of RELEASE is
+64, which leaves 1.8 cycles of margin. A lane that is later than that is not
+admitted, or gets a deskew error.
 
 The fullest buffer belongs to a lane that leads the reference lane by the same
 13 words. Its entry for a group is read RELEASE + 3 + 57.2 cycles after it
@@ -615,7 +628,10 @@ makes the Gray pair jump by several bits and invents or repeats entries. A
 lane's read side leaves reset only after the lane side has, because the
 lane-side synchronizer's output, synchronized into core_clk, also holds it. That
 output rises only after lane clock edges have cleared the write pointer and the
-lock level, so the core never reads a stale pointer.
+lock level, so the core never reads a stale pointer. The read side also waits
+until it has seen that level low since its own reset began, because a level
+left high from before a short lane reset, or from before the lane clock
+stopped, would otherwise release it at once.
 
 What a reset of one domain alone does:
 
