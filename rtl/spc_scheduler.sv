@@ -97,6 +97,8 @@ module spc_scheduler (
     logic [3:0]       slot_taken;
     logic [3:0]       missing;
     logic [3:0]       head_valid;
+    logic             reference_headless;
+    logic [3:0]       lane_clear;
     logic [3:0][11:0] head_frame;
     logic [3:0]       check_fail;
     logic             draining;
@@ -159,9 +161,23 @@ module spc_scheduler (
         end
     end
 
+    // Flush the other lanes until the reference lane has its head, so that no lane parks on an old
+    // frame start while the reference lane looks for one
+    assign reference_headless = waiting && !head_valid[active_ref];
+
     always_comb begin
         flush = 4'd0;
-        flush[active_ref] = restart_now && reference_present;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane == active_ref) begin
+                flush[lane] = restart_now && reference_present;
+            end else begin
+                flush[lane] = reference_headless;
+            end
+        end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : gen_clear
+        assign lane_clear[lane] = restart_now || (reference_headless && lane != active_ref);
     end
 
     // Stamp reference entries as they become visible
@@ -275,8 +291,12 @@ module spc_scheduler (
             compare_valid <= 1'b0;
             next_start    <= 12'd0;
         end else begin
-            compare_valid <= running;
-            next_start    <= next_position == 12'd0 ? next_frame : next_frame + 12'd1;
+            compare_valid <= running || (waiting && head_valid[active_ref]);
+            if (running) begin
+                next_start <= next_position == 12'd0 ? next_frame : next_frame + 12'd1;
+            end else begin
+                next_start <= head_frame[active_ref];
+            end
         end
     end
 
@@ -331,7 +351,7 @@ module spc_scheduler (
         spc_scheduler_lane u_lane (
             .core_clk      (core_clk),
             .reset         (reset),
-            .clear         (restart_now),
+            .clear         (lane_clear[lane]),
             .locked        (lane_locked[lane]),
             .visible       (lane_visible[lane]),
             .read_head     (lane_read_data[lane][44:32]),
