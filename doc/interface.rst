@@ -14,7 +14,7 @@ Parameters
      - Value
      - Meaning
    * - ENGINE_COUNT
-     - 6 (3 to 8)
+     - 4 (3 to 8)
      - number of canceller engines
    * - SCAN_CHAINS
      - 12
@@ -186,7 +186,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x5350_0164
+     - 0x5350_0144
      - [31:16] 0x5350, [15:8] version 0x01, [7:4] ENGINE_COUNT, [3:0] lane count 4
    * - 0x004
      - MODE

@@ -5,7 +5,7 @@ Colesberg-SPC is the receive spur canceller of a multimode handset modem. It sit
 between the four serial lanes of the RF transceiver and the channel filters.
 Each lane delivers 32-bit words on its own recovered clock. The block deletes
 fill words, aligns the four lanes, and issues one complex sample per core cycle.
-Canceller engines (ENGINE_COUNT of them, six in this design) each track one
+Canceller engines (ENGINE_COUNT of them, four in this design) each track one
 aggressor clock with a numerically controlled oscillator (NCO) and a
 second-order phase-locked loop (PLL), and predict that aggressor's spur from a
 learned template. The summing stage subtracts every prediction from the sample.
@@ -668,13 +668,13 @@ Floorplan
 
                  north: core_clk, core_rst_n (centre), APB and pclk (east third)
    +------+-------------------------------------------------------+-----------+
-   | L0   | banks 0 and 1 of engines 0..5, paths 0 and 1           | mode      |
+   | L0   | banks 0 and 1 of engines 0..3, paths 0 and 1           | mode      |
    | EB0  |                                                        | table,    |
-   | L1   | engine slices 0..5, west to east                       | registers |
+   | L1   | engine slices 0..3, west to east                       | registers |
    | EB1  | sample delay line along the centre  ---->              | summing   |  east:
    | L2   |                                                        | stage,    |  smp_*
    | EB2  |                                                        | output    |
-   | L3   | banks 2 and 3 of engines 0..5, paths 2 and 3           | registers |
+   | L3   | banks 2 and 3 of engines 0..3, paths 2 and 3           | registers |
    | EB3  |                                                        |           |
    +------+-------------------------------------------------------+-----------+
                  south: scan_in, scan_out, scan_en, test_mode

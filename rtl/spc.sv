@@ -1,7 +1,7 @@
 // Colesberg-SPC receive spur canceller
 
 module spc #(
-    parameter int ENGINE_COUNT = 6,
+    parameter int ENGINE_COUNT = 4,
     parameter int SCAN_CHAINS = 12
 ) (
     input  logic                   core_clk,
