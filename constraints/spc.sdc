@@ -117,9 +117,17 @@ foreach clock $chain_clocks {
     incr chain
 }
 set controls [get_ports {scan_en test_mode}]
-set late [expr {$mode eq "shift" ? 3000 : 0.3 * $core_period}]
-set_input_delay {*}$outside(core_clk) -max $late $controls
-set_input_delay {*}$outside(core_clk) -min 0 $controls
+if {$signoff_mode ne ""} {
+    set late [expr {$mode eq "shift" ? 3000 : 0.3 * $core_period}]
+    set_input_delay {*}$outside(core_clk) -max $late $controls
+    set_input_delay {*}$outside(core_clk) -min 0 $controls
+} else {
+    # The layout leaves the test controls free, and both stay still while the clocks run, so each is bounded
+    # from its pin as the resets are: timed against core_clk it would cross into every other domain.
+    set_max_delay 600 -ignore_clock_latency -from $controls
+    # Neither changes near a clock edge, so there is no hold check to keep.
+    set_false_path -hold -from $controls
+}
 
 # Resets
 foreach port {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 presetn} {
