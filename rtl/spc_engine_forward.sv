@@ -48,20 +48,35 @@ module spc_engine_forward (
         written_odd <= write_odd;
     end
 
-    // Carry the addresses, stages 0 to 9
+    // Carry the addresses, stages 1 to 9
+    logic       carried_pair [1:9];
+    logic [6:0] carried_address_even [1:9];
+    logic [6:0] carried_address_odd [1:9];
+
+    always_ff @(posedge clk) begin
+        carried_pair[1] <= pair;
+        carried_address_even[1] <= address_even;
+        carried_address_odd[1] <= address_odd;
+        for (int k = 2; k < 10; k++) begin
+            carried_pair[k] <= carried_pair[k - 1];
+            carried_address_even[k] <= carried_address_even[k - 1];
+            carried_address_odd[k] <= carried_address_odd[k - 1];
+        end
+    end
+
+    // Stage 0 is the read itself
     logic       stage_pair [10];
     logic [6:0] stage_address_even [10];
     logic [6:0] stage_address_odd [10];
 
-    assign stage_pair[0] = pair;
-    assign stage_address_even[0] = address_even;
-    assign stage_address_odd[0] = address_odd;
-
-    always_ff @(posedge clk) begin
+    always_comb begin
+        stage_pair[0] = pair;
+        stage_address_even[0] = address_even;
+        stage_address_odd[0] = address_odd;
         for (int k = 1; k < 10; k++) begin
-            stage_pair[k] <= stage_pair[k - 1];
-            stage_address_even[k] <= stage_address_even[k - 1];
-            stage_address_odd[k] <= stage_address_odd[k - 1];
+            stage_pair[k] = carried_pair[k];
+            stage_address_even[k] = carried_address_even[k];
+            stage_address_odd[k] = carried_address_odd[k];
         end
     end
 
