@@ -168,7 +168,7 @@ module spc_scheduler (
     always_comb begin
         flush = 4'd0;
         for (int lane = 0; lane < 4; lane++) begin
-            if (lane == active_ref) begin
+            if (2'(lane) == active_ref) begin
                 flush[lane] = restart_now && reference_present;
             end else begin
                 flush[lane] = reference_headless;
@@ -177,7 +177,7 @@ module spc_scheduler (
     end
 
     for (genvar lane = 0; lane < 4; lane++) begin : gen_clear
-        assign lane_clear[lane] = restart_now || (reference_headless && lane != active_ref);
+        assign lane_clear[lane] = restart_now || (reference_headless && 2'(lane) != active_ref);
     end
 
     // Stamp reference entries as they become visible
