@@ -49,7 +49,8 @@ foreach line [split [string trim $::env(SYNTH_SOURCES)] "\n "] {
         lappend sources $line
     }
 }
-set options [list -top spc -parameter ENGINE_COUNT=$::env(ENGINE_COUNT)]
+set options [list -top spc]
+if {$::env(ENGINE_COUNT) ne ""} { lappend options -parameter ENGINE_COUNT=$::env(ENGINE_COUNT) }
 foreach folder $includes { lappend options -include $folder }
 read_rtl {*}$options {*}$sources
 
