@@ -1,7 +1,7 @@
 # Colesberg-SPC build
 
 ## Design
-ENGINE_COUNT ?= 6
+ENGINE_COUNT ?= 4
 RTL_LIST ?= rtl/files.f
 SDC := constraints/spc.sdc
 BUILD := build/spc
@@ -29,10 +29,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-# Run a step into its folder's log, and show the log's end if it fails
+# Run a step into its folder's log, show the log's end if it fails, and tell its time
 define logged
 	@echo "$(@D): $(1)"
-	@$(2) > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; exit 1; }
+	@start=$$(date +%s); $(2) > $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; exit 1; }; \
+	    echo "$(@D): $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 FORCE:

@@ -23,9 +23,13 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area * $aspect) / $row_height / 2) * 2 * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+if {[llength $frozen_core]} {
+    lassign $frozen_core core_width core_height
+} else {
+    set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
+    set core_height [expr {round(sqrt($core_area * $aspect) / $row_height / 2) * 2 * $row_height}]
+    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+}
 puts [format "Cells %.0f um2, memories %.0f um2: core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 set x0 $core_margin
