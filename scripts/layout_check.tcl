@@ -88,7 +88,7 @@ foreach port $clock_ports {
 }
 set clock_tree_built [expr {[llength $untreed] == 0}]
 set clock_mode [expr {$clock_tree_built ? "propagated" : "ideal"}]
-puts "$check_name: clock tree [expr {$clock_tree_built ? "built" : "not built on $untreed"}], clocks $clock_mode"
+puts "$check_name: [expr {$clock_tree_built ? "clock trees built" : "no tree on $untreed"}], clocks $clock_mode"
 
 # Read the constraints
 load_constraints
