@@ -23,12 +23,16 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
+# The die is exactly twice as wide as it is high, so the core is a little wider than that, by the margin
 if {[llength $frozen_core]} {
     lassign $frozen_core core_width core_height
 } else {
     set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-    set core_height [expr {round(sqrt($core_area * $aspect) / $row_height / 2) * 2 * $row_height}]
-    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+    set margins [expr {(1 / $aspect - 1) * 2 * $core_margin}]
+    set core_height [expr {$aspect * (sqrt($margins * $margins + 4 * $core_area / $aspect) - $margins) / 2}]
+    set core_height [expr {round($core_height / $row_height / 2) * 2 * $row_height}]
+    set core_width [expr {($core_height + 2 * $core_margin) / $aspect - 2 * $core_margin}]
+    set core_width [expr {round($core_width / $site_width) * $site_width}]
 }
 puts [format "Cells %.0f um2, memories %.0f um2: core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
@@ -130,6 +134,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/grid.tcl
 
 swap_scan_flops
+global_connect
 
 report_design_area
 save_stage $::env(STAGE_DIR) floorplan

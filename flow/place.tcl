@@ -27,6 +27,9 @@ detailed_placement
 improve_placement
 check_placement
 
+# Join the new cells' supply pins to the grid
+global_connect
+
 # Reports
 estimate_parasitics -placement
 set reports $::env(STAGE_DIR)
