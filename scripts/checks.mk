@@ -1,0 +1,21 @@
+# Layout checks
+
+ifndef LAYOUT
+$(error include tools/tools.mk ahead of scripts/checks.mk)
+endif
+
+CHECK_SDC ?= constraints/spc.sdc
+CHECK_THREADS ?= 4
+CLOCK_TREE_DB ?= build/spc/cts/cts.odb
+
+.PHONY: gray-buses clock-tree
+
+# Time the Gray pointer buses
+gray-buses: CHECK_DB ?= build/spc/place/placed.odb
+gray-buses:
+	CHECK_DB=$(CHECK_DB) SDC_FILE=$(CHECK_SDC) LAYOUT_THREADS=$(CHECK_THREADS) $(LAYOUT) scripts/gray_buses.tcl
+
+# Measure the clock trees and the template bank clocks
+clock-tree: CHECK_DB ?= $(CLOCK_TREE_DB)
+clock-tree:
+	CHECK_DB=$(CHECK_DB) SDC_FILE=$(CHECK_SDC) LAYOUT_THREADS=$(CHECK_THREADS) $(LAYOUT) scripts/clock_tree.tcl
