@@ -1,10 +1,12 @@
 # Database and timing for the layout checks
 
+# Print the failure line and stop
 proc check_fail {message} {
     puts "$::check_name: FAIL, $message"
     exit 1
 }
 
+# Read a limit from the environment
 proc limit {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         set value $::env($name)
