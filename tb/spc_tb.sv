@@ -1,0 +1,1027 @@
+// Colesberg-SPC top-level testbench
+`timescale 1ns/1ps
+
+module spc_tb;
+  import spc_tb_pkg::*;
+
+  localparam real    SAMPLE_NS = 1000.0 / 245.76;
+  localparam real    WORD_NS = 3.2;
+  localparam real    PCLK_NS = 10.0;
+  localparam real    ORIGIN_NS = 50.0;
+  localparam int     RING = 16384;
+  localparam longint NEVER = 64'h3fffffffffffffff;
+
+  localparam int ADDR_ID = 'h000;
+  localparam int ADDR_MODE = 'h004;
+  localparam int ADDR_LANES = 'h008;
+  localparam int ADDR_RELEASE = 'h00C;
+  localparam int ADDR_STATUS = 'h010;
+  localparam int ADDR_ERRORS = 'h014;
+  localparam int ADDR_GROUPS = 'h018;
+  localparam int ADDR_MODE_GROUP = 'h01C;
+  localparam int ADDR_TABLE = 'h800;
+
+  // run options
+  string test_name = "workload";
+  int    seed = 1;
+  real   core_period = 0.7407;
+  int    error_count = 0;
+  int    engine_count = 6;
+  longint unsigned random_state;
+
+  // ports
+  logic [3:0]  lane_clk = '0;
+  logic [3:0]  lane_rst_n = '0;
+  logic [31:0] lane_data [4];
+  logic        smp_valid;
+  logic [1:0]  smp_tag;
+  logic [31:0] smp_data;
+  logic        pclk = 0;
+  logic        presetn = 0;
+  logic        psel = 0;
+  logic        penable = 0;
+  logic        pwrite = 0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  spc dut (
+    .lane_clk0(lane_clk[0]), .lane_clk1(lane_clk[1]), .lane_clk2(lane_clk[2]), .lane_clk3(lane_clk[3]),
+    .lane_rst_n0(lane_rst_n[0]), .lane_rst_n1(lane_rst_n[1]), .lane_rst_n2(lane_rst_n[2]),
+    .lane_rst_n3(lane_rst_n[3]),
+    .lane_data0(lane_data[0]), .lane_data1(lane_data[1]), .lane_data2(lane_data[2]), .lane_data3(lane_data[3]),
+    .smp_valid(smp_valid), .smp_tag(smp_tag), .smp_data(smp_data),
+    .pclk(pclk), .presetn(presetn), .psel(psel), .penable(penable), .pwrite(pwrite), .paddr(paddr),
+    .pwdata(pwdata), .prdata(prdata), .pready(pready), .pslverr(pslverr),
+    .core_clk(core_clk), .core_rst_n(core_rst_n), .scan_en(scan_en), .test_mode(test_mode),
+    .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Messages and random numbers
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 25) $display("ERROR %0.1f ns: %s", $realtime, message);
+    if (error_count == 25) $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic longint unsigned mix(longint unsigned z);
+    z = (z ^ (z >> 30)) * 64'hbf58476d1ce4e5b9;
+    z = (z ^ (z >> 27)) * 64'h94d049bb133111eb;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic int random_below(int limit);
+    random_state += 64'h9e3779b97f4a7c15;
+    return int'(mix(random_state) % longint'(limit));
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * real'(random_below(1000000)) / 1000000.0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  real lane_period [4];
+  real lane_start_delay [4];
+  bit  lane_running [4];
+  longint core_edge = 0;
+  real    core_edge_time = 0.0;
+
+  initial begin
+    real next = 0.0;
+    forever begin
+      next += core_period / 2.0;
+      #(next - $realtime) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_clock
+    initial begin
+      real next;
+      forever begin
+        wait (lane_running[lane]);
+        next = $realtime + lane_start_delay[lane];
+        while (lane_running[lane]) begin
+          next += lane_period[lane] / 2.0;
+          #(next - $realtime) lane_clk[lane] = 1'b1;
+          next += lane_period[lane] / 2.0;
+          #(next - $realtime) lane_clk[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    core_edge_time = $realtime;
+  end
+
+  // Pick a lane clock with an offset of up to 100 ppm and a random phase
+  function automatic void randomize_lane_clock(int lane);
+    lane_period[lane] = WORD_NS * (1.0 + random_real(-100e-6, 100e-6));
+    lane_start_delay[lane] = random_real(0.05, WORD_NS);
+  endfunction
+
+  task automatic stop_lane_clock(int lane);
+    lane_running[lane] = 0;
+    wait (lane_clk[lane] == 1'b0);
+    #(WORD_NS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sample source: spurs at the modes' frequencies plus noise
+
+  real spur_cycles [MAX_ENGINES];
+  real spur_amplitude [MAX_ENGINES];
+  real spur_offset [MAX_ENGINES][4];
+  int  noise_amplitude = 300;
+
+  int     sample_i [4][RING];
+  int     sample_q [4][RING];
+  longint sample_tag [4][RING];
+  real    capture_time [4][RING];
+  longint capture_tag [4][RING];
+  longint newest_sample = -1;
+
+  function automatic int noise(int lane, longint n, int part);
+    longint unsigned h = mix(longint'(seed) * 64'h100000001b3 ^ (longint'(n) << 4) ^ longint'(lane * 2 + part));
+    return int'(h % longint'(2 * noise_amplitude + 1)) - noise_amplitude;
+  endfunction
+
+  function automatic int clamp_sample(real value);
+    int v = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+    if (v > 32767) v = 32767;
+    if (v < -32767) v = -32767;
+    return v;
+  endfunction
+
+  function automatic void make_sample(int lane, longint n);
+    real acc_i = 0.0;
+    real acc_q = 0.0;
+    int  slot = int'(n % RING);
+    for (int e = 0; e < engine_count; e++) begin
+      real turns, angle;
+      if (spur_amplitude[e] == 0.0) continue;
+      turns = spur_cycles[e] * real'(n);
+      turns = turns - $floor(turns) + spur_offset[e][lane];
+      angle = 2.0 * 3.14159265358979 * turns;
+      acc_i += spur_amplitude[e] * $cos(angle);
+      acc_q += spur_amplitude[e] * $sin(angle);
+    end
+    sample_i[lane][slot] = clamp_sample(acc_i + real'(noise(lane, n, 0)));
+    sample_q[lane][slot] = clamp_sample(acc_q + real'(noise(lane, n, 1)));
+    sample_tag[lane][slot] = n;
+    if (n > newest_sample) newest_sample = n;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Lane transmitters
+
+  int     frame_length = 40;
+  real    item_period;
+  longint next_item [4];
+  int     control_run [4];
+  longint pin_sample [4];
+  real    skew_words [4];
+  int     extra_fill_percent = 0;
+
+  function automatic void set_frame_length(int length);
+    frame_length = length;
+    item_period = SAMPLE_NS * real'(length) / real'(length + 1);
+  endfunction
+
+  // Markers take an item slot of their own, so each lane's samples stay within a word of their instants
+  function automatic void transmit(int lane);
+    real    pin_time = $realtime + lane_period[lane] / 2.0;
+    real    due;
+    longint item = next_item[lane];
+    int     position;
+    bit     extra;
+
+    due = ORIGIN_NS + real'(item) * item_period + skew_words[lane] * WORD_NS;
+    if (due < pin_time - 2.0 * lane_period[lane]) begin
+      item = longint'($ceil((pin_time - lane_period[lane] - ORIGIN_NS - skew_words[lane] * WORD_NS) / item_period));
+      due = ORIGIN_NS + real'(item) * item_period + skew_words[lane] * WORD_NS;
+    end
+    position = int'(item % (frame_length + 1));
+
+    extra = extra_fill_percent > 0 && control_run[lane] == 0 && position != 0 && due <= pin_time
+            && due > pin_time - lane_period[lane] && random_below(100) < extra_fill_percent;
+
+    pin_sample[lane] = -1;
+    if (due <= pin_time && !extra) begin
+      longint frame = item / (frame_length + 1);
+      if (position == 0) begin
+        lane_data[lane] = {16'h8000, 4'h1, 12'(frame % 4096)};
+        control_run[lane]++;
+      end else begin
+        longint n = frame * frame_length + position - 1;
+        int slot = int'(n % RING);
+        make_sample(lane, n);
+        lane_data[lane] = {16'(sample_i[lane][slot]), 16'(sample_q[lane][slot])};
+        pin_sample[lane] = n;
+        control_run[lane] = 0;
+      end
+      item++;
+    end else begin
+      lane_data[lane] = {16'h8000, 4'(2 + random_below(14)), 12'(random_below(4096))};
+      control_run[lane]++;
+    end
+    next_item[lane] = item;
+    if (control_run[lane] > 3) fail($sformatf("bench: lane %0d sent %0d control words in a row", lane, control_run[lane]));
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_transmitter
+    always @(negedge lane_clk[lane]) transmit(lane);
+    always @(posedge lane_clk[lane]) begin
+      if (pin_sample[lane] >= 0) begin
+        capture_time[lane][int'(pin_sample[lane] % RING)] = $realtime;
+        capture_tag[lane][int'(pin_sample[lane] % RING)] = pin_sample[lane];
+      end
+    end
+  end
+
+  function automatic void start_transmitters();
+    longint first = longint'($ceil(($realtime + 20.0 - ORIGIN_NS) / item_period));
+    for (int lane = 0; lane < 4; lane++) begin
+      next_item[lane] = first;
+      control_run[lane] = -16;
+      pin_sample[lane] = -1;
+      lane_data[lane] = 32'h8000_2000;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Register bus master
+
+  bit          bus_busy = 0;
+  longint      bus_done_edge;
+  bit          bus_request = 0;
+  bit          bus_write;
+  int          bus_address;
+  logic [31:0] bus_data;
+  bit          bus_immediate;
+  logic [31:0] bus_read_data;
+  bit          bus_error;
+  bit          bus_dropped;
+
+  task automatic apb_access(input bit write, input int address, input logic [31:0] data, input bit immediate,
+                            output logic [31:0] read_data, output bit error, output bit dropped);
+    while (bus_busy) @(negedge pclk);
+    bus_busy = 1;
+    bus_write = write;
+    bus_address = address;
+    bus_data = data;
+    bus_immediate = immediate;
+    bus_request = 1;
+    wait (!bus_request);
+    read_data = bus_read_data;
+    error = bus_error;
+    dropped = bus_dropped;
+    bus_busy = 0;
+  endtask
+
+  // One bus master process, so that the protocol exists once in the compiled bench
+  initial begin
+    forever begin
+      int waits;
+      wait (bus_request);
+      waits = 0;
+      if (!bus_immediate) @(negedge pclk);
+      bus_read_data = '0;
+      bus_error = 0;
+      bus_dropped = 0;
+      psel = 1;
+      penable = 0;
+      pwrite = bus_write;
+      paddr = 12'(bus_address);
+      pwdata = bus_data;
+      @(negedge pclk);
+      penable = 1;
+      forever begin
+        #1;
+        if (!presetn) begin
+          bus_dropped = 1;
+          break;
+        end
+        if (pready) begin
+          if (waits == 0) fail($sformatf("pready high in the first access cycle (address 0x%03x)", bus_address));
+          bus_read_data = prdata;
+          bus_error = pslverr;
+          @(posedge pclk);
+          break;
+        end
+        @(negedge pclk);
+        waits++;
+        if (waits > 100) begin
+          fail($sformatf("register access to 0x%03x never completed", bus_address));
+          break;
+        end
+      end
+      bus_done_edge = core_edge;
+      if (!bus_dropped) @(negedge pclk);
+      psel = 0;
+      penable = 0;
+      pwrite = 0;
+      bus_request = 0;
+    end
+  end
+
+  task automatic reg_write(int address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit error, dropped;
+    apb_access(1, address, data, 0, ignored, error, dropped);
+    if (error) fail($sformatf("write 0x%08x to 0x%03x ended with pslverr", data, address));
+  endtask
+
+  task automatic reg_read(int address, output logic [31:0] data);
+    bit error, dropped;
+    apb_access(0, address, 0, 0, data, error, dropped);
+    if (error) fail($sformatf("read of 0x%03x ended with pslverr", address));
+  endtask
+
+  task automatic expect_read(int address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%03x read 0x%08x, expected 0x%08x (mask 0x%08x)", what, address, data, expected, mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Mode table and mode changes
+
+  logic [63:0] table_copy [256];
+  bit          table_known [256];
+
+  typedef struct {
+    longint group_number;
+    engine_setting_t setting[MAX_ENGINES];
+    longint start_edge;
+    longint done_edge;
+    longint switch_edge;
+    bit     resolved;
+    bit     applied;
+  } mode_switch_t;
+
+  mode_switch_t switches[$];
+  int     mode_hold = 0;
+  longint hold_edge = 0;
+  int     release_value = 64;
+
+  function automatic logic [63:0] table_word(bit enable, longint freq, int kp, int ki, int mu);
+    return {9'd0, enable, 4'(mu), 5'(ki), 5'(kp), 40'(freq)};
+  endfunction
+
+  task automatic table_write(int entry, logic [63:0] word);
+    reg_write(ADDR_TABLE + entry * 8, word[31:0]);
+    reg_write(ADDR_TABLE + entry * 8 + 4, word[63:32]);
+    table_copy[entry] = word;
+    table_known[entry] = 1;
+  endtask
+
+  task automatic table_check(int entry, logic [63:0] expected, string what);
+    expect_read(ADDR_TABLE + entry * 8, expected[31:0], '1, what);
+    expect_read(ADDR_TABLE + entry * 8 + 4, expected[63:32], '1, what);
+  endtask
+
+  typedef struct {
+    longint from_edge;
+    longint to_edge;
+    bit     entered;
+  } uncertain_t;
+
+  uncertain_t uncertain[$];
+
+  // Write MODE without reading MODE_GROUP; the checker then finds the start of the void window from the outputs
+  task automatic set_mode_unresolved(int mode);
+    longint start;
+    if (mode_hold == 0) hold_edge = core_edge;
+    mode_hold++;
+    start = core_edge;
+    reg_write(ADDR_MODE, mode);
+    uncertain.push_back('{from_edge: start - 11, to_edge: bus_done_edge + 128, entered: 0});
+    mode_hold--;
+  endtask
+
+  // Write MODE and hand the switch to the model once MODE_GROUP tells its first group
+  task automatic set_mode(int mode);
+    mode_switch_t change;
+    logic [31:0] group;
+    if (mode_hold == 0) hold_edge = core_edge;
+    mode_hold++;
+    change.start_edge = core_edge;
+    reg_write(ADDR_MODE, mode);
+    change.done_edge = bus_done_edge;
+    reg_read(ADDR_MODE_GROUP, group);
+    change.group_number = longint'(group);
+    for (int e = 0; e < engine_count; e++) begin
+      if (!table_known[8 * mode + e]) fail($sformatf("bench: mode %0d word %0d was never written", mode, e));
+      change.setting[e] = decode_table_word(table_copy[8 * mode + e]);
+    end
+    change.resolved = 0;
+    change.applied = 0;
+    change.switch_edge = 0;
+    switches.push_back(change);
+    mode_hold--;
+  endtask
+
+  // Spurs that match the engines of a mode, so that they have something to track
+  function automatic void spurs_from_mode(int mode, real amplitude);
+    for (int e = 0; e < engine_count; e++) begin
+      engine_setting_t s = decode_table_word(table_copy[8 * mode + e]);
+      spur_cycles[e] = real'(s.freq) / 1099511627776.0;
+      spur_amplitude[e] = amplitude;
+      for (int lane = 0; lane < 4; lane++) spur_offset[e][lane] = random_real(0.0, 1.0);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Output monitor: groups from the slot timing
+
+  typedef struct {
+    bit       reset_mark;
+    longint   start_edge;
+    bit [3:0] valid_mask;
+    int       data_i [4];
+    int       data_q [4];
+    real      out_time [4];
+  } group_t;
+
+  group_t group_queue[$];
+  group_t building;
+  bit     building_valid = 0;
+  longint previous_start = -100;
+  int     seen_count [4];
+  bit     reset_seen = 0;
+  longint reset_edge = 0;
+  bit     reset_pushed = 0;
+
+  function automatic void push_building();
+    if (building_valid) group_queue.push_back(building);
+    building_valid = 0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      if (!reset_seen) begin
+        reset_seen = 1;
+        reset_edge = core_edge;
+        reset_pushed = 0;
+      end
+      if (!reset_pushed && core_edge > reset_edge + 6) begin
+        group_t mark;
+        push_building();
+        mark = '{default: 0};
+        mark.reset_mark = 1;
+        mark.start_edge = core_edge;
+        group_queue.push_back(mark);
+        reset_pushed = 1;
+        previous_start = -100;
+      end
+      if (smp_valid && core_edge > reset_edge + 6) fail("smp_valid during core reset");
+    end else begin
+      reset_seen = 0;
+    end
+
+    if (smp_valid) begin
+      longint start;
+      start = core_edge - 7 - longint'(smp_tag);
+      if (!(building_valid && start == building.start_edge)) begin
+        push_building();
+        if (start < previous_start + 4)
+          fail($sformatf("group overlap: path %0d at edge %0d starts a group at %0d, previous group at %0d",
+                         smp_tag, core_edge, start, previous_start));
+        building = '{default: 0};
+        building.start_edge = start;
+        building_valid = 1;
+        previous_start = start;
+      end
+      building.valid_mask[smp_tag] = 1;
+      building.data_i[smp_tag] = int'($signed(smp_data[31:16]));
+      building.data_q[smp_tag] = int'($signed(smp_data[15:0]));
+      building.out_time[smp_tag] = core_edge_time;
+      seen_count[smp_tag]++;
+    end else if (smp_tag != 0 || smp_data != 0) begin
+      fail($sformatf("smp_tag/smp_data not zero (%0d, 0x%08x) while smp_valid is low", smp_tag, smp_data));
+    end
+    if (building_valid && core_edge >= building.start_edge + 10) push_building();
+  end
+
+  // ------------------------------------------------------------------
+  // Allowed disturbances, by core edge
+
+  typedef struct {
+    int     lane;
+    longint from_edge;
+    longint to_edge;
+  } allowance_t;
+
+  allowance_t allowances[$];
+  longint reference_from[$];
+  int     reference_lane[$];
+
+  function automatic int allow(int lane);
+    allowances.push_back('{lane: lane, from_edge: core_edge, to_edge: NEVER});
+    return allowances.size() - 1;
+  endfunction
+
+  function automatic void end_allowance(int index);
+    allowances[index].to_edge = core_edge;
+  endfunction
+
+  function automatic bit allowed(int lane, longint at_edge);
+    foreach (allowances[k])
+      if (allowances[k].lane == lane && at_edge >= allowances[k].from_edge - 2 && at_edge <= allowances[k].to_edge)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void set_reference(int lane);
+    reference_from.push_back(core_edge);
+    reference_lane.push_back(lane);
+  endfunction
+
+  function automatic int reference_at(longint at_edge);
+    int lane = 0;
+    foreach (reference_from[k]) if (reference_from[k] <= at_edge) lane = reference_lane[k];
+    return lane;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Checker: identify each group's sample instant and compare against the model
+
+  canceller_model model = new();
+
+  typedef struct {
+    int     lane;
+    longint first_n;
+    longint first_edge;
+    real    latency_min;
+    real    latency_max;
+    int     count;
+    int     release_cycles;
+  } epoch_t;
+
+  epoch_t epochs[$];
+  bit     epoch_valid = 0;
+  longint last_n = -1;
+  bit [3:0] previous_mask = '0;
+  longint groups_checked = 0;
+  longint samples_checked = 0;
+  longint mismatches = 0;
+  int     checked_count [4];
+  real    lane_latency_min [4];
+  real    lane_latency_max [4];
+  bit     rate_window = 0;
+  real    rate_sum_n, rate_sum_t, rate_sum_nn, rate_sum_nt;
+  longint rate_groups, rate_samples;
+  longint last_checked_edge = 0;
+
+  function automatic void clear_latency();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_latency_min[lane] = 1.0e9;
+      lane_latency_max[lane] = -1.0e9;
+    end
+  endfunction
+
+  function automatic bit sample_known(int lane, longint n);
+    return n >= 0 && sample_tag[lane][int'(n % RING)] == n;
+  endfunction
+
+  function automatic bit group_matches(group_t g, longint n);
+    for (int p = 0; p < 4; p++) begin
+      int slot = int'(n % RING);
+      if (!g.valid_mask[p]) continue;
+      if (!sample_known(p, n)) return 0;
+      if (residual(sample_i[p][slot], model.y_sum_i[p]) != g.data_i[p]) return 0;
+      if (residual(sample_q[p][slot], model.y_sum_q[p]) != g.data_q[p]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A sample read inside S-11 < r <= S+128 of any switch is void
+  function automatic bit [3:0] void_slots(longint start);
+    bit [3:0] result = '0;
+    foreach (switches[k]) begin
+      if (!switches[k].resolved) continue;
+      for (int p = 0; p < 4; p++) begin
+        longint r = start + p;
+        if (r > switches[k].switch_edge - 11 && r <= switches[k].switch_edge + 128) result[p] = 1;
+      end
+    end
+    return result;
+  endfunction
+
+  // Switch edge: the NCO step of the first group of the new mode, found ahead in the queue
+  function automatic void resolve_switches(group_t current);
+    foreach (switches[k]) begin
+      longint offset;
+      group_t first;
+      if (switches[k].resolved) continue;
+      offset = switches[k].group_number - model.group_number;
+      if (offset < 0) begin
+        fail($sformatf("bench: MODE_GROUP %0d is behind the checked groups (%0d)", switches[k].group_number,
+                       model.group_number));
+        switches[k].resolved = 1;
+        switches[k].applied = 1;
+        continue;
+      end
+      if (offset == 0) first = current;
+      else if (offset - 1 < longint'(group_queue.size())) begin
+        int index = int'(offset - 1);
+        first = group_queue[index];
+      end else continue;
+      if (first.reset_mark) continue;
+      switches[k].resolved = 1;
+      switches[k].switch_edge = first.start_edge - 1;
+      note($sformatf("switch of MODE_GROUP %0d: first group at edge %0d, write from %0d to %0d", switches[k].group_number,
+                     first.start_edge, switches[k].start_edge, switches[k].done_edge));
+      if (first.start_edge - 1 > switches[k].done_edge) begin
+        // no group was announced within 16 edges of the load, so the switch came earlier
+        switches[k].switch_edge = switches[k].done_edge;
+        if (first.start_edge <= switches[k].done_edge + 140)
+          fail($sformatf("bench: switch edge of MODE_GROUP %0d not resolved (first group at %0d, write done at %0d)",
+                         switches[k].group_number, first.start_edge, switches[k].done_edge));
+      end else if (first.start_edge - 1 < switches[k].start_edge) begin
+        fail($sformatf("first group %0d of a new mode started at edge %0d, before the MODE write began (%0d)",
+                       switches[k].group_number, first.start_edge, switches[k].start_edge));
+      end
+    end
+  endfunction
+
+  function automatic void check_group(group_t g);
+    bit [3:0] void_mask;
+    longint   n = -1;
+    bit       found = 0;
+    bit       new_epoch = 0;
+    int       x_i [4];
+    int       x_q [4];
+    int       e_i [4];
+    int       e_q [4];
+    int       reference;
+
+    resolve_switches(g);
+    foreach (switches[k]) begin
+      if (switches[k].resolved && !switches[k].applied && switches[k].group_number == model.group_number) begin
+        if (!model.switch_mode(switches[k].setting, switches[k].switch_edge))
+          fail("bench: an update was still in flight at a switch edge");
+        switches[k].applied = 1;
+      end
+    end
+
+    void_mask = void_slots(g.start_edge);
+    foreach (uncertain[k])
+      if (uncertain[k].entered)
+        for (int p = 0; p < 4; p++)
+          if (g.start_edge + p > uncertain[k].from_edge && g.start_edge + p <= uncertain[k].to_edge) void_mask[p] = 1;
+    model.predict(g.start_edge, g.valid_mask, void_mask);
+
+    // Without MODE_GROUP the void window is taken to start where the outputs lose their predictions
+    if (epoch_valid && !group_matches(g, last_n + 1)) begin
+      foreach (uncertain[k]) begin
+        if (uncertain[k].entered || g.start_edge + 3 <= uncertain[k].from_edge || g.start_edge > uncertain[k].to_edge)
+          continue;
+        for (int b = 0; b < 4; b++) begin
+          bit [3:0] trial = void_mask;
+          for (int p = b; p < 4; p++) if (g.start_edge + p > uncertain[k].from_edge) trial[p] = 1;
+          model.predict(g.start_edge, g.valid_mask, trial);
+          if (group_matches(g, last_n + 1)) begin
+            void_mask = trial;
+            uncertain[k].entered = 1;
+            uncertain[k].to_edge = g.start_edge + b + 138;
+            break;
+          end
+        end
+        if (!uncertain[k].entered) model.predict(g.start_edge, g.valid_mask, void_mask);
+      end
+    end
+
+    if (epoch_valid && group_matches(g, last_n + 1)) begin
+      n = last_n + 1;
+      found = 1;
+    end else begin
+      longint first_frame = (last_n + frame_length) / frame_length;
+      longint oldest = newest_sample - RING + 64;
+      if (first_frame * frame_length < oldest) first_frame = (oldest + frame_length - 1) / frame_length;
+      for (longint f = first_frame; f * frame_length <= newest_sample; f++) begin
+        if (group_matches(g, f * frame_length)) begin
+          n = f * frame_length;
+          found = 1;
+          new_epoch = 1;
+          break;
+        end
+      end
+    end
+
+    if (!found) begin
+      string text = $sformatf("group at edge %0d matches no sent sample (continuation would be instant %0d):",
+                              g.start_edge, last_n + 1);
+      mismatches++;
+      for (int p = 0; p < 4; p++) begin
+        int slot = int'((last_n + 1) % RING);
+        if (!g.valid_mask[p]) continue;
+        text = {text, $sformatf(" path %0d got %0d/%0d", p, g.data_i[p], g.data_q[p])};
+        if (sample_known(p, last_n + 1))
+          text = {text, $sformatf(" expected %0d/%0d (x %0d/%0d, y %0d/%0d, void %0d)",
+                                  residual(sample_i[p][slot], model.y_sum_i[p]),
+                                  residual(sample_q[p][slot], model.y_sum_q[p]),
+                                  sample_i[p][slot], sample_q[p][slot], model.y_sum_i[p], model.y_sum_q[p],
+                                  void_mask[p])};
+      end
+      fail(text);
+      if (!epoch_valid) return;
+      n = last_n + 1;
+    end
+
+    // restarts and admission
+    if (new_epoch) begin
+      if (epoch_valid && !allowed(-1, g.start_edge))
+        fail($sformatf("restart without cause: instant %0d follows %0d at edge %0d", n, last_n, g.start_edge));
+      reference = reference_at(g.start_edge);
+      if (!g.valid_mask[reference])
+        fail($sformatf("reference lane %0d missing from the first group after a restart (edge %0d)", reference,
+                       g.start_edge));
+      epochs.push_back('{lane: reference, first_n: n, first_edge: g.start_edge, latency_min: 1.0e9,
+                         latency_max: -1.0e9, count: 0, release_cycles: release_value});
+      epoch_valid = 1;
+      previous_mask = '0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (g.valid_mask[p] && !previous_mask[p] && n % frame_length != 0)
+        fail($sformatf("path %0d joined the groups at instant %0d, which is not a frame start", p, n));
+      if (!g.valid_mask[p] && previous_mask[p] && !allowed(p, g.start_edge + 7 + p)
+          && !(n % frame_length == 0 && allowed(-1, g.start_edge)))
+        fail($sformatf("path %0d lost instant %0d (group at edge %0d)", p, n, g.start_edge));
+    end
+    previous_mask = g.valid_mask;
+    last_n = n;
+
+    // model update and bit-exact comparison
+    for (int p = 0; p < 4; p++) begin
+      int slot = int'(n % RING);
+      x_i[p] = sample_i[p][slot];
+      x_q[p] = sample_q[p][slot];
+    end
+    model.update(g.valid_mask, x_i, x_q, e_i, e_q);
+    groups_checked++;
+    last_checked_edge = g.start_edge;
+    for (int p = 0; p < 4; p++) begin
+      if (!g.valid_mask[p]) continue;
+      samples_checked++;
+      checked_count[p]++;
+      if (found && (e_i[p] != g.data_i[p] || e_q[p] != g.data_q[p]))
+        fail($sformatf("bench: model disagrees with its own match on path %0d", p));
+    end
+
+    // latency of the reference lane, from its pin to the output edge
+    if (epochs.size() > 0) begin
+      int lane = epochs[$].lane;
+      int slot = int'(n % RING);
+      if (g.valid_mask[lane] && capture_tag[lane][slot] == n) begin
+        real latency = g.out_time[lane] - capture_time[lane][slot];
+        if (latency < epochs[$].latency_min) epochs[$].latency_min = latency;
+        if (latency > epochs[$].latency_max) epochs[$].latency_max = latency;
+        epochs[$].count++;
+        if (latency < lane_latency_min[lane]) lane_latency_min[lane] = latency;
+        if (latency > lane_latency_max[lane]) lane_latency_max[lane] = latency;
+      end
+    end
+
+    if (rate_window && g.valid_mask == 4'hf) begin
+      real t = g.out_time[0];
+      rate_sum_n += real'(n);
+      rate_sum_t += t;
+      rate_sum_nn += real'(n) * real'(n);
+      rate_sum_nt += real'(n) * t;
+      rate_groups++;
+      rate_samples += 4;
+    end
+  endfunction
+
+  function automatic void reset_checker();
+    model.reset();
+    epoch_valid = 0;
+    previous_mask = '0;
+    for (int k = switches.size() - 1; k >= 0; k--) if (!switches[k].applied) switches.delete(k);
+  endfunction
+
+  // Groups are checked a little late, so that a MODE write in progress can be resolved first
+  function automatic void process_groups(bit drain);
+    while (group_queue.size() > 0) begin
+      group_t g = group_queue[0];
+      if (!drain) begin
+        if (g.start_edge + 48 > core_edge) break;
+        if (mode_hold > 0 && g.start_edge + 3 >= hold_edge - 12) break;
+      end
+      void'(group_queue.pop_front());
+      if (g.reset_mark) reset_checker();
+      else check_group(g);
+    end
+  endfunction
+
+  bit drain_request = 0;
+
+  initial begin
+    forever begin
+      repeat (64) @(posedge core_clk);
+      process_groups(drain_request);
+      drain_request = 0;
+    end
+  end
+
+  // Let the checker take every group seen so far
+  task automatic drain_checker();
+    drain_request = 1;
+    wait (!drain_request);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common steps
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  // Wait until every lane in the mask has delivered new samples
+  task automatic wait_paths(bit [3:0] lanes, int count, real timeout_ns, string what);
+    int  start [4];
+    real limit = $realtime + timeout_ns;
+    bit  done;
+    for (int p = 0; p < 4; p++) start[p] = seen_count[p];
+    do begin
+      #(20.0);
+      done = 1;
+      for (int p = 0; p < 4; p++) if (lanes[p] && seen_count[p] < start[p] + count) done = 0;
+    end while (!done && $realtime < limit);
+    if (!done) begin
+      string text = $sformatf("%s: paths %b did not deliver %0d samples within %0.0f ns (counts", what, lanes, count,
+                              timeout_ns);
+      for (int p = 0; p < 4; p++) text = {text, $sformatf(" %0d", seen_count[p] - start[p])};
+      fail({text, ")"});
+    end
+  endtask
+
+  // True when a path has delivered nothing for the given time
+  task automatic expect_silent(int lane, real time_ns, string what);
+    int start = seen_count[lane];
+    #(time_ns);
+    if (seen_count[lane] != start)
+      fail($sformatf("%s: path %0d delivered %0d samples, expected none", what, lane, seen_count[lane] - start));
+  endtask
+
+  task automatic core_reset(real time_ns);
+    core_rst_n = 0;
+    #(time_ns);
+    core_rst_n = 1;
+  endtask
+
+  // Standard mode: every engine on a spur of its own
+  function automatic void fill_mode(int mode, bit [MAX_ENGINES-1:0] enables, int kp, int ki, int mu, int variant);
+    for (int e = 0; e < 8; e++) begin
+      longint freq = longint'((0.0371 + 0.0467 * real'(e) + 0.0013 * real'(variant)) * 1099511627776.0);
+      table_copy[8 * mode + e] = table_word(e < engine_count ? enables[e] : 1'b0, freq, kp, ki + e % 3, mu + e % 2);
+      table_known[8 * mode + e] = 0;
+    end
+  endfunction
+
+  task automatic write_mode(int mode);
+    for (int e = 0; e < 8; e++) table_write(8 * mode + e, table_copy[8 * mode + e]);
+  endtask
+
+  task automatic enable_lanes(bit [3:0] enables, int reference);
+    reg_write(ADDR_LANES, {4'd0, 12'(frame_length), 10'd0, 2'(reference), enables});
+  endtask
+
+  // Lanes on, first epoch and every enabled path delivering
+  task automatic bring_up(bit [3:0] enables, int reference);
+    int restart = allow(-1);
+    int lost [4];
+    for (int p = 0; p < 4; p++) lost[p] = allow(p);
+    set_reference(reference);
+    enable_lanes(enables, reference);
+    wait_paths(enables, 16, 3000.0, "bring-up");
+    #(200.0);
+    end_allowance(restart);
+    for (int p = 0; p < 4; p++) end_allowance(lost[p]);
+  endtask
+
+  task automatic start_clocks();
+    for (int lane = 0; lane < 4; lane++) begin
+      randomize_lane_clock(lane);
+      lane_running[lane] = 1;
+    end
+    start_transmitters();
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 0;
+    presetn = 0;
+    lane_rst_n = '0;
+    start_clocks();
+    #(40.0);
+    core_rst_n = 1;
+    presetn = 1;
+    lane_rst_n = '1;
+    #(60.0);
+    begin
+      logic [31:0] id;
+      reg_read(ADDR_ID, id);
+      engine_count = int'(id[7:4]);
+      if (engine_count < 3 || engine_count > MAX_ENGINES) begin
+        fail($sformatf("ID 0x%08x gives %0d engines", id, engine_count));
+        engine_count = 6;
+      end
+      model.engines = engine_count;
+    end
+  endtask
+
+  function automatic logic [7:0] engine_mask();
+    return 8'((1 << engine_count) - 1);
+  endfunction
+
+  // Stop the traffic, let the checker catch up and compare the group count
+  task automatic finish_traffic();
+    int everything = allow(-1);
+    int lost [4];
+    logic [31:0] groups;
+    for (int p = 0; p < 4; p++) lost[p] = allow(p);
+    for (int lane = 0; lane < 4; lane++) stop_lane_clock(lane);
+    #(1500.0);
+    drain_checker();
+    reg_read(ADDR_GROUPS, groups);
+    if (groups != 32'(model.group_number))
+      fail($sformatf("GROUPS reads %0d, the checker saw %0d groups", groups, model.group_number));
+    note($sformatf("GROUPS %0d, every group seen", groups));
+  endtask
+
+  task automatic report_checks();
+    note($sformatf("checked %0d groups, %0d samples (paths %0d %0d %0d %0d), %0d epochs", groups_checked,
+                   samples_checked, checked_count[0], checked_count[1], checked_count[2], checked_count[3],
+                   epochs.size()));
+  endtask
+
+  task automatic expect_errors(logic [31:0] expected, logic [31:0] mask, string what);
+    expect_read(ADDR_ERRORS, expected, mask, what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  `include "spc_tb_tests.svh"
+
+  // ------------------------------------------------------------------
+  // Run control
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%f", core_period)) ;
+    random_state = mix(longint'(seed) * 64'h2545f4914f6cdd1d + 64'd17);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_period[lane] = WORD_NS;
+      lane_start_delay[lane] = 1.0;
+      lane_running[lane] = 0;
+      skew_words[lane] = 0.0;
+      lane_data[lane] = '0;
+    end
+    for (int e = 0; e < engine_count; e++) spur_amplitude[e] = 0.0;
+    clear_latency();
+    set_frame_length(40);
+    note($sformatf("seed %0d, core period %0.4f ns", seed, core_period));
+
+    run_test();
+
+    drain_checker();
+    report_checks();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+  initial begin
+    #(200000.0);
+    fail("watchdog: the run did not finish within 200 us");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule

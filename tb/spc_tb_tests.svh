@@ -1,0 +1,593 @@
+// Runs of the top-level testbench
+
+  localparam logic [31:0] ERRORS_ALL = 32'h000f_ffff;
+
+  // Bring the block up with one mode in force and traffic on every lane
+  task automatic standard_start(int mode, bit [MAX_ENGINES-1:0] enables, int reference);
+    power_on();
+    fill_mode(mode, enables, 18, 24, 5, mode);
+    write_mode(mode);
+    spurs_from_mode(mode, 3000.0);
+    set_mode(mode);
+    bring_up(4'hf, reference);
+  endtask
+
+  // The link moved on while the clock was away, so the receiver is reset as the clock returns
+  task automatic recover_lane(int lane);
+    lane_rst_n[lane] = 0;
+    randomize_lane_clock(lane);
+    lane_running[lane] = 1;
+    #(30.0);
+    lane_rst_n[lane] = 1;
+  endtask
+
+  task automatic reference_later(int lane, real delay_ns);
+    fork
+      begin
+        #(delay_ns);
+        set_reference(lane);
+      end
+    join_none
+  endtask
+
+  task automatic check_latency_spread(int lane, string what);
+    real spread = lane_latency_max[lane] - lane_latency_min[lane];
+    note($sformatf("%s: lane %0d pin to output %0.3f to %0.3f ns (%0.2f to %0.2f cycles), spread %0.3f cycles", what,
+                   lane, lane_latency_min[lane], lane_latency_max[lane], lane_latency_min[lane] / core_period,
+                   lane_latency_max[lane] / core_period, spread / core_period));
+    if (lane_latency_max[lane] < lane_latency_min[lane]) fail($sformatf("%s: no latency measured on lane %0d", what, lane));
+    else if (spread > core_period + 0.005)
+      fail($sformatf("%s: latency of lane %0d spreads over %0.3f ns, more than one core cycle", what, lane, spread));
+  endtask
+
+  // Pin to output: RELEASE + 7 + p from visibility, plus the receiver and the pointer synchronizer
+  task automatic check_latency_bounds(int lane, int release_cycles);
+    real low = (release_cycles + 7 + lane) * core_period;
+    real high = (release_cycles + 7 + lane + 5) * core_period + 3.0 * WORD_NS;
+    if (lane_latency_min[lane] < low - 0.01 || lane_latency_max[lane] > high + 0.01)
+      fail($sformatf("lane %0d latency %0.3f to %0.3f ns outside %0.3f to %0.3f ns", lane, lane_latency_min[lane],
+                     lane_latency_max[lane], low, high));
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    real slope, rate;
+    set_frame_length(32 + random_below(33));
+    extra_fill_percent = 10;
+    for (int lane = 0; lane < 4; lane++) skew_words[lane] = real'(random_below(4));
+    note($sformatf("frame length %0d, skews %0.0f %0.0f %0.0f %0.0f words", frame_length, skew_words[0],
+                   skew_words[1], skew_words[2], skew_words[3]));
+    standard_start(1, 6'b111111, 0);
+    #(1000.0);
+
+    note("measuring the output rate");
+    rate_sum_n = 0;
+    rate_sum_t = 0;
+    rate_sum_nn = 0;
+    rate_sum_nt = 0;
+    rate_groups = 0;
+    rate_samples = 0;
+    drain_checker();
+    rate_window = 1;
+    #(12000.0);
+    drain_checker();
+    rate_window = 0;
+    slope = (real'(rate_groups) * rate_sum_nt - rate_sum_n * rate_sum_t)
+            / (real'(rate_groups) * rate_sum_nn - rate_sum_n * rate_sum_n);
+    rate = real'(rate_samples) / real'(rate_groups) / slope * 1000.0;
+    $display("FIGURE output_msps %0.3f", rate);
+    if (rate < 983.0) fail($sformatf("output rate %0.3f MS/s is below 983.0", rate));
+    expect_errors(0, ERRORS_ALL, "steady traffic");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_latency();
+    standard_start(1, 6'b111111, 0);
+    #(600.0);
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      int restart = allow(-1);
+      int lost [4];
+      for (int p = 0; p < 4; p++) lost[p] = allow(p);
+      if (cycle % 2 == 0) begin
+        note($sformatf("cycle %0d: core reset", cycle));
+        core_rst_n = 0;
+        for (int lane = 0; lane < 4; lane++) stop_lane_clock(lane);
+        start_clocks();
+        #(50.0);
+        core_rst_n = 1;
+        #(50.0);
+        write_mode(1);
+        set_mode(1);
+        bring_up(4'hf, 0);
+      end else begin
+        int kind = (cycle / 2) % 3;
+        set_reference(1);
+        if (kind == 0) begin
+          note($sformatf("cycle %0d: reset of lane 0", cycle));
+          lane_rst_n[0] = 0;
+          stop_lane_clock(0);
+          randomize_lane_clock(0);
+          lane_running[0] = 1;
+          #(100.0);
+          lane_rst_n[0] = 1;
+        end else if (kind == 1) begin
+          note($sformatf("cycle %0d: lane 0 disabled and enabled", cycle));
+          enable_lanes(4'b1110, 0);
+          stop_lane_clock(0);
+          randomize_lane_clock(0);
+          lane_running[0] = 1;
+          #(100.0);
+          enable_lanes(4'b1111, 0);
+        end else begin
+          note($sformatf("cycle %0d: lane 0 clock outage", cycle));
+          stop_lane_clock(0);
+          #(400.0);
+          recover_lane(0);
+        end
+        reference_later(0, 300.0);
+        wait_paths(4'b0001, 16, 4000.0, "lane 0 back");
+      end
+      #(700.0);
+      end_allowance(restart);
+      for (int p = 0; p < 4; p++) end_allowance(lost[p]);
+      drain_checker();
+      if (epochs.size() > 0)
+        note($sformatf("epoch on lane %0d from instant %0d: %0.3f to %0.3f ns over %0d groups", epochs[$].lane,
+                       epochs[$].first_n, epochs[$].latency_min, epochs[$].latency_max, epochs[$].count));
+      if (epochs.size() == 0 || epochs[$].lane != 0 || epochs[$].count < 50)
+        fail($sformatf("cycle %0d: lane 0 is not the reference again", cycle));
+    end
+    check_latency_spread(0, "latency over 10 resets");
+    check_latency_bounds(0, 64);
+    $display("FIGURE latency_spread_ns %0.3f", lane_latency_max[0] - lane_latency_min[0]);
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  // Release a lane reset just after a bus edge and read ERRORS in the very next cycle
+  task automatic release_and_read(int lane, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] data;
+    bit error, dropped;
+    @(negedge pclk);
+    #1;
+    lane_rst_n[lane] = 1;
+    apb_access(0, ADDR_ERRORS, 0, 1, data, error, dropped);
+    if (error || dropped) fail($sformatf("access right after the reset of lane %0d failed", lane));
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("ERRORS 0x%08x after the reset of lane %0d, expected 0x%08x under mask 0x%08x", data, lane,
+                     expected, mask));
+  endtask
+
+  task automatic test_lane_reset();
+    logic [31:0] status;
+    extra_fill_percent = 5;
+    standard_start(1, 6'b111111, 0);
+    #(800.0);
+    expect_errors(0, ERRORS_ALL, "before the lane resets");
+
+    for (int lane = 0; lane < 4; lane++) begin
+      int restart = allow(-1);
+      int lost = allow(lane);
+      #(real'(random_below(200)));
+      note($sformatf("reset of lane %0d%s", lane, lane == 2 ? " with its clock stopped" : ""));
+      if (lane == 0) set_reference(1);
+      lane_rst_n[lane] = 0;
+      if (lane == 2) begin
+        stop_lane_clock(2);
+        #(300.0);
+        reg_read(ADDR_STATUS, status);
+        if (status[2]) fail("lane 2 still locked in the core's view while in reset without its clock");
+        lane_running[2] = 1;
+      end
+      #(150.0);
+      release_and_read(lane, 32'(1) << (12 + lane), 32'h0000_f000);
+      if (lane == 0) reference_later(0, 300.0);
+      reg_write(ADDR_ERRORS, 32'(1) << (12 + lane));
+      expect_errors(0, 32'(1) << (12 + lane), "lock lost cleared");
+      wait_paths(4'(1 << lane), 16, 4000.0, $sformatf("lane %0d back", lane));
+      #(400.0);
+      end_allowance(restart);
+      end_allowance(lost);
+    end
+
+    begin
+      int lost = allow(3);
+      note("lane 3 clock stops with its reset released");
+      stop_lane_clock(3);
+      #(300.0);
+      reg_read(ADDR_STATUS, status);
+      if (status[3]) fail("lane 3 still locked in the core's view after its clock stopped");
+      expect_errors(32'h0008_0000, 32'h0008_0000, "timeout of lane 3");
+      wait_paths(4'b0111, 40, 1000.0, "other lanes during the timeout");
+      recover_lane(3);
+      wait_paths(4'b1000, 16, 4000.0, "lane 3 back");
+      #(400.0);
+      end_allowance(lost);
+    end
+    expect_errors(0, 32'h0000_0f00 | 32'h0000_00f0, "parity and overflow");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit error, dropped;
+    int restart, lost [4];
+    extra_fill_percent = 5;
+    standard_start(1, 6'b111111, 0);
+    #(1000.0);
+
+    restart = allow(-1);
+    for (int p = 0; p < 4; p++) lost[p] = allow(p);
+    note("core reset during a register access");
+    fork
+      apb_access(0, ADDR_STATUS, 0, 0, data, error, dropped);
+      begin
+        @(posedge penable);
+        #(2.0);
+        core_rst_n = 0;
+      end
+    join
+    if (!error) fail("an access in progress at core reset did not end with pslverr");
+    #(100.0);
+    apb_access(1, ADDR_RELEASE, 32'h33, 0, data, error, dropped);
+    if (!error) fail("a write during core reset did not end with pslverr");
+    #(100.0);
+
+    @(negedge pclk);
+    #1;
+    core_rst_n = 1;
+    apb_access(1, ADDR_RELEASE, 32'h48, 1, data, error, dropped);
+    note($sformatf("write in the first cycle after core reset ended %s", error ? "with pslverr" : "normally"));
+    expect_read(ADDR_RELEASE, error ? 32'h40 : 32'h48, '1, "RELEASE after the first access");
+    expect_read(ADDR_MODE, 0, '1, "MODE after core reset");
+    expect_read(ADDR_LANES, 32'h0100_0000, '1, "LANES after core reset");
+    expect_read(ADDR_STATUS, 0, 32'hffff_f7ff, "STATUS after core reset");
+    expect_read(ADDR_ERRORS, 0, '1, "ERRORS after core reset");
+    expect_read(ADDR_GROUPS, 0, '1, "GROUPS after core reset");
+    expect_read(ADDR_MODE_GROUP, 0, '1, "MODE_GROUP after core reset");
+    expect_silent(0, 200.0, "no samples while the lanes are disabled");
+    reg_write(ADDR_RELEASE, 32'h40);
+
+    note("traffic again after core reset");
+    write_mode(1);
+    set_mode(1);
+    bring_up(4'hf, 0);
+    end_allowance(restart);
+    for (int p = 0; p < 4; p++) end_allowance(lost[p]);
+    #(1500.0);
+    expect_errors(0, ERRORS_ALL, "after core reset");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_bus_reset();
+    logic [31:0] data;
+    logic [63:0] entry20;
+    bit error, dropped;
+    extra_fill_percent = 5;
+    standard_start(1, 6'b111111, 0);
+    #(600.0);
+
+    table_write(20, 64'h0123_4567_89ab_cdef);
+    table_write(21, 64'h1111_2222_3333_4444);
+    reg_write(ADDR_TABLE + 20 * 8, 32'haaaa_0001);
+
+    note("bus reset during a table write");
+    fork
+      apb_access(1, ADDR_TABLE + 20 * 8 + 4, 32'h0055_0002, 0, data, error, dropped);
+      begin
+        @(posedge penable);
+        #(13.0);
+        presetn = 0;
+      end
+    join
+    if (!dropped) note("the access completed before the bus reset");
+    // the reset reaches the bus side through its synchronizer and two more flops
+    repeat (3) @(negedge pclk);
+    repeat (6) begin
+      @(negedge pclk);
+      if (pready !== 0 || pslverr !== 0 || prdata !== 0) fail("bus outputs not zero while presetn is low");
+    end
+
+    @(negedge pclk);
+    #1;
+    presetn = 1;
+    apb_access(1, ADDR_TABLE + 21 * 8, 32'hbbbb_0003, 1, data, error, dropped);
+    if (error || dropped) fail("table write in the first cycle after the bus reset failed");
+    reg_write(ADDR_TABLE + 21 * 8 + 4, 32'h0066_0004);
+
+    reg_read(ADDR_TABLE + 20 * 8, entry20[31:0]);
+    reg_read(ADDR_TABLE + 20 * 8 + 4, entry20[63:32]);
+    if (entry20 == 64'h0055_0002_bbbb_0003)
+      fail("the write dropped by the bus reset was performed again after it");
+    else if (entry20 != 64'h0123_4567_89ab_cdef && entry20 != 64'h0055_0002_aaaa_0001)
+      fail($sformatf("table entry 20 reads 0x%016x after the bus reset", entry20));
+    note($sformatf("the dropped write was %s", entry20 == 64'h0123_4567_89ab_cdef ? "not performed" : "performed once"));
+    table_check(21, 64'h0066_0004_bbbb_0003, "entry written after the bus reset");
+    #(1000.0);
+    expect_errors(0, ERRORS_ALL, "after the bus reset");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_mode_change();
+    logic [31:0] status;
+    extra_fill_percent = 0;
+    power_on();
+    fill_mode(1, 6'b111111, 18, 24, 4, 0);
+    fill_mode(2, 6'b010101, 20, 26, 5, 3);
+    fill_mode(3, 6'b111111, 16, 22, 3, 5);
+    fill_mode(4, 6'b000000, 16, 22, 3, 7);
+    fill_mode(5, 6'b101010, 17, 25, 4, 9);
+    for (int m = 1; m <= 5; m++) write_mode(m);
+    spurs_from_mode(1, 3000.0);
+    set_mode(1);
+    bring_up(4'hf, 0);
+    #(1500.0);
+
+    note("mode 2: engines 0, 2 and 4");
+    set_mode(2);
+    reg_read(ADDR_STATUS, status);
+    if (status[23:16] != (8'b0001_0101 & engine_mask())) fail($sformatf("STATUS enables 0x%02x in mode 2", status[23:16]));
+    #(1200.0);
+
+    note("mode 3: every engine, fast updates");
+    set_mode(3);
+    #(1200.0);
+
+    note("mode 4 and then mode 5 during the clear of mode 4");
+    set_mode_unresolved(4);
+    set_mode(5);
+    reg_read(ADDR_STATUS, status);
+    if (status[23:16] != (8'b0010_1010 & engine_mask())) fail($sformatf("STATUS enables 0x%02x in mode 5", status[23:16]));
+    note($sformatf("MODE writes began at edges %0d and %0d, the clear of mode 4 lasts 128 cycles",
+                   uncertain[$].from_edge + 11, switches[$].start_edge));
+    #(1200.0);
+
+    note("mode 1 while updates are in flight");
+    set_mode(1);
+    #(1200.0);
+    expect_errors(0, ERRORS_ALL, "mode changes");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_interpolation();
+    int missing = 0, wraps = 0;
+    extra_fill_percent = 5;
+    power_on();
+    // Engine e steps 2e+1 bins per group, with the weight moving as well
+    for (int e = 0; e < 8; e++) begin
+      longint freq = (longint'(2 * e + 1) << 33) + (longint'(37 + 22 * e) << 24) + longint'(e * 4099);
+      table_copy[8 + e] = table_word(e < engine_count, freq, 31, 31, 2 + e % 3);
+    end
+    write_mode(1);
+    spurs_from_mode(1, 2500.0);
+    set_mode(1);
+    bring_up(4'hf, 0);
+    #(5000.0);
+    drain_checker();
+    for (int e = 0; e < engine_count; e++)
+      for (int p = 0; p < 4; p++) begin
+        for (int b = 0; b < BINS; b++) if (!model.visited[e][p][b]) missing++;
+        if (model.visited_wrap_nonzero[e][p]) wraps++;
+      end
+    note($sformatf("bins predicted: %0d of %0d missing, bin 127 read with bin 0 learned on %0d of %0d paths", missing,
+                   engine_count * 4 * BINS, wraps, engine_count * 4));
+    if (missing != 0 || wraps != engine_count * 4) fail("the sweep did not reach every bin of every path");
+    expect_errors(0, ERRORS_ALL, "interpolation sweep");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_skew_12();
+    int restart;
+    skew_words = '{12.0, 8.0, 4.0, 0.0};
+    extra_fill_percent = 0;
+    note("lane 0 lags lane 3 by 12 words, reference lane 3");
+    standard_start(1, 6'b111111, 3);
+    #(3000.0);
+    expect_errors(0, ERRORS_ALL, "12 words behind the reference");
+
+    note("reference lane 0, the other lanes lead it by up to 12 words");
+    restart = allow(-1);
+    set_reference(0);
+    enable_lanes(4'hf, 0);
+    wait_paths(4'hf, 16, 3000.0, "after the change to lane 0");
+    #(200.0);
+    end_allowance(restart);
+    #(3000.0);
+    expect_errors(0, ERRORS_ALL, "12 words ahead of the reference");
+    finish_traffic();
+  endtask
+
+  task automatic test_skew_13();
+    int restart, lost;
+    skew_words = '{0.0, 0.0, 0.0, 0.0};
+    extra_fill_percent = 0;
+    power_on();
+    reg_write(ADDR_RELEASE, 58);
+    release_value = 58;
+    fill_mode(1, 6'b111111, 18, 24, 5, 1);
+    write_mode(1);
+    spurs_from_mode(1, 3000.0);
+    set_mode(1);
+    bring_up(4'hf, 3);
+    #(800.0);
+
+    note("lane 0 drifts to 13 words plus two fill words behind reference lane 3, RELEASE 58");
+    lost = allow(0);
+    for (int step = 1; step <= 60; step++) begin
+      skew_words[0] = 0.25 * real'(step);
+      #(50.0);
+    end
+    #(1000.0);
+    expect_silent(0, 2000.0, "lane 0 out of the groups");
+    expect_errors(32'h0000_0001, 32'h0000_00ff, "deskew error of lane 0 alone");
+    wait_paths(4'b1110, 40, 500.0, "other lanes");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [63:0] word;
+    bit error, dropped;
+    int read_only [4] = '{ADDR_ID, ADDR_STATUS, ADDR_GROUPS, ADDR_MODE_GROUP};
+    int reserved [4] = '{'h020, 'h024, 'h100, 'h7fc};
+    power_on();
+
+    note("reset values");
+    expect_read(ADDR_ID, 32'h5350_0104 | (32'(engine_count) << 4), '1, "ID");
+    if (engine_count != 6) fail($sformatf("ID reports %0d engines, the specification has six", engine_count));
+    expect_read(ADDR_MODE, 0, '1, "MODE reset");
+    expect_read(ADDR_LANES, 32'h0100_0000, '1, "LANES reset");
+    expect_read(ADDR_RELEASE, 32'h40, '1, "RELEASE reset");
+    expect_read(ADDR_STATUS, 0, 32'hffff_f7ff, "STATUS reset");
+    expect_read(ADDR_ERRORS, 0, '1, "ERRORS reset");
+    expect_read(ADDR_GROUPS, 0, '1, "GROUPS reset");
+    expect_read(ADDR_MODE_GROUP, 0, '1, "MODE_GROUP reset");
+
+    note("read-only registers ignore writes");
+    foreach (read_only[k]) reg_write(read_only[k], '1);
+    expect_read(ADDR_ID, 32'h5350_0104 | (32'(engine_count) << 4), '1, "ID after a write");
+    expect_read(ADDR_STATUS, 0, 32'hffff_f7ff, "STATUS after a write");
+    expect_read(ADDR_GROUPS, 0, '1, "GROUPS after a write");
+    expect_read(ADDR_MODE_GROUP, 0, '1, "MODE_GROUP after a write");
+
+    note("read-write fields");
+    reg_write(ADDR_RELEASE, '1);
+    expect_read(ADDR_RELEASE, 32'h7f, '1, "RELEASE all ones");
+    reg_write(ADDR_RELEASE, 32'h25);
+    expect_read(ADDR_RELEASE, 32'h25, '1, "RELEASE 0x25");
+    reg_write(ADDR_RELEASE, 32'h40);
+    reg_write(ADDR_LANES, '1);
+    expect_read(ADDR_LANES, 32'h0fff_003f, '1, "LANES all ones from all lanes disabled");
+    reg_write(ADDR_LANES, 32'h0028_0000);
+    expect_read(ADDR_LANES, 32'h0fff_0000, '1, "FRAME_LEN kept while lanes were enabled");
+    reg_write(ADDR_LANES, 32'h0028_0000);
+    expect_read(ADDR_LANES, 32'h0028_0000, '1, "FRAME_LEN taken with every lane disabled");
+    reg_write(ADDR_ERRORS, '1);
+    expect_read(ADDR_ERRORS, 0, '1, "ERRORS after writing ones");
+    reg_read(ADDR_ID + 2, data);
+    if (data[31:8] != 24'h5350_01) fail("paddr[1:0] not ignored");
+
+    note("table holding register");
+    table_write(10, 64'h0000_0000_0000_0000);
+    table_write(12, 64'h0000_0000_0000_0000);
+    reg_write(ADDR_TABLE + 10 * 8, 32'hcafe_0010);
+    table_check(10, 64'h0, "a low-half write alone leaves the entry");
+    reg_write(ADDR_TABLE + 12 * 8 + 4, 32'hff80_1234);
+    table_check(12, 64'hff80_1234_cafe_0010, "high-half write takes the holding register");
+
+    note("table write to the mode in force");
+    for (int e = 0; e < 8; e++) table_write(248 + e, table_word(e % 2 == 0, 64'h10_0000_0000 * (e + 1), 20, 24, 5));
+    reg_write(ADDR_MODE, 32'hffff_ffff);
+    expect_read(ADDR_MODE, 32'h0000_011f, '1, "MODE after loading mode 31");
+    expect_read(ADDR_STATUS, 32'(8'h15 & engine_mask()) << 16, 32'h00ff_0000, "enables of mode 31");
+    for (int e = 0; e < 8; e++) table_write(248 + e, table_word(e % 2 == 1, 64'h10_0000_0000 * (e + 1), 20, 24, 5));
+    expect_read(ADDR_STATUS, 32'(8'h15 & engine_mask()) << 16, 32'h00ff_0000, "enables unchanged by a table write");
+    reg_write(ADDR_MODE, 31);
+    expect_read(ADDR_STATUS, 32'(8'h2a & engine_mask()) << 16, 32'h00ff_0000, "enables after the next MODE write");
+    expect_read(ADDR_MODE_GROUP, 0, '1, "MODE_GROUP without traffic");
+
+    note("table accesses right after a MODE write");
+    for (int e = 0; e < 8; e++) table_write(240 + e, table_word(e < 3, 64'h3_0000_0000 + e, 1, 2, 3));
+    reg_write(ADDR_MODE, 30);
+    reg_write(ADDR_TABLE + 241 * 8, 32'h0);
+    reg_write(ADDR_TABLE + 241 * 8 + 4, 32'h0);
+    table_check(240, table_copy[240], "entry 240 after the load");
+    table_check(241, 64'h0, "entry 241 written after the load");
+    expect_read(ADDR_STATUS, 32'h0007_0000, 32'h00ff_0000, "enables of mode 30");
+
+    note("reserved addresses");
+    foreach (reserved[k]) begin
+      int address = reserved[k];
+      apb_access(1, address, '1, 0, data, error, dropped);
+      if (!error) fail($sformatf("write to reserved 0x%03x without pslverr", address));
+      apb_access(0, address, 0, 0, data, error, dropped);
+      if (!error || data != 0) fail($sformatf("read of reserved 0x%03x gave 0x%08x, pslverr %0d", address, data, error));
+    end
+    expect_read(ADDR_RELEASE, 32'h40, '1, "RELEASE after reserved writes");
+    expect_read(ADDR_LANES, 32'h0028_0000, '1, "LANES after reserved writes");
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic change_reference(int lane);
+    int restart = allow(-1);
+    note($sformatf("REF_LANE %0d", lane));
+    set_reference(lane);
+    enable_lanes(4'hf, lane);
+    wait_paths(4'hf, 16, 3000.0, "after a REF_LANE write");
+    #(200.0);
+    end_allowance(restart);
+  endtask
+
+  task automatic test_reference_change();
+    int restart, lost;
+    real lane1_min, lane1_max;
+    skew_words = '{12.0, 0.0, 6.0, 9.0};
+    extra_fill_percent = 0;
+    standard_start(1, 6'b111111, 0);
+    #(1000.0);
+    change_reference(1);
+    #(1000.0);
+    change_reference(0);
+    #(1000.0);
+    drain_checker();
+    check_latency_spread(1, "lane 1 as REF_LANE");
+    lane1_min = lane_latency_min[1];
+    lane1_max = lane_latency_max[1];
+
+    note("reference lane 0 unlocks while lane 1 leads it by 12 words");
+    restart = allow(-1);
+    lost = allow(0);
+    set_reference(1);
+    lane_rst_n[0] = 0;
+    #(1200.0);
+    drain_checker();
+    if (epochs[$].lane != 1) fail("the scheduler did not restart on lane 1");
+    check_latency_spread(1, "lane 1 by REF_LANE and by the outage");
+    note("lane 0 locks again");
+    lane_rst_n[0] = 1;
+    reference_later(0, 300.0);
+    wait_paths(4'b0001, 16, 4000.0, "lane 0 back");
+    #(1000.0);
+    end_allowance(restart);
+    end_allowance(lost);
+    drain_checker();
+    check_latency_spread(0, "lane 0 before and after the outage");
+    expect_errors(0, 32'h0000_0fff, "reference changes");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "lane_reset": test_lane_reset();
+      "core_reset": test_core_reset();
+      "bus_reset": test_bus_reset();
+      "mode_change": test_mode_change();
+      "interpolation": test_interpolation();
+      "skew_12": test_skew_12();
+      "skew_13": test_skew_13();
+      "registers": test_registers();
+      "reference_change": test_reference_change();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
