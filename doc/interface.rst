@@ -158,8 +158,10 @@ path is not admitted. While the core is in reset, smp_valid is 0.
 
 The latency of the reference lane is RELEASE + 7 + p core cycles from the
 cycle in which its entry became visible to the core, where p is the lane
-number. From the lane pin it adds the receiver's two lane cycles and the
-pointer synchronizer, and repeats to within one core cycle.
+number. From the lane clock edge at which the word is at the pin, it is
+RELEASE + 7 + p core cycles plus one lane cycle, plus up to one core cycle for
+the sampling of the pointer synchronizer, so it repeats to within one core
+cycle.
 
 Register bus
 ------------
