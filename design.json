@@ -94,11 +94,24 @@
       "tb/spc_tb_pkg.sv",
       "tb/spc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=mode_change",
+      "+test=interpolation",
+      "+test=skew_12",
+      "+test=skew_13",
+      "+test=registers",
+      "+test=reference_change",
+      "+test=workload +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
