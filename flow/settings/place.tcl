@@ -2,4 +2,3 @@
 
 set place_density 0.72
 set setup_margin 0
-set hold_margin 0
