@@ -7,6 +7,8 @@ SDC := constraints/spc.sdc
 BUILD := build/spc
 
 include tools/tools.mk
+include tests/checks.mk
+include scripts/checks.mk
 
 # The list's words: sources, and +incdir+ folders for synthesis
 RTL_WORDS = $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST))
@@ -75,6 +77,27 @@ $(BUILD)/place/placed.png: $(BUILD)/place/picture.sha
 ## Sign-off's early checks
 early: $(BUILD)/place/placed.odb
 	$(EARLY_CHECK) $(BUILD)/place/placed.def --out build/signoff-early
+
+## Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/place/placed.odb
+	CHECK_DB=$(BUILD)/place/placed.odb $(LAYOUT) flow/check_floorplan.tcl
+
+## Function: the specification's model, unit benches, and sign-off's lock, design, bench and mutant checks
+FUNCTION_CHECKS ?= lock,design,bench
+
+model-check:
+	python3 -m model selftest
+
+unit:
+	tests/unit/run_engine_tb.sh
+	tests/unit/run_frontend_tb.sh
+
+function:
+	signoff run signoff/spc.toml --only $(FUNCTION_CHECKS) --out build/signoff-function
+
+## Continuous integration: function, own checks, and the flow at full size as far as it goes
+.PHONY: check-floorplan model-check unit function ci
+ci: model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early
 
 clean:
 	rm -rf $(BUILD)

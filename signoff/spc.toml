@@ -4,8 +4,8 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/spc.v"
-def = "build/flow/place/spc.def"
+synth = "build/spc/synth/spc.v"
+def = "build/spc/place/placed.def"
 
 # modes of the one constraint file
 [[mode]]
@@ -30,3 +30,10 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
+
+# scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan and the chains are stitched after the first global placement"
