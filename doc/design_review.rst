@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the statement of work and the plan. They worked concrete
 cases through it and reported the faults that they could show. A second
 reading of the plan and the requirements found cases R10 to R14, and writing
-the specification found R15 and R16. Each finding is fixed in the
+the specification, the reference model and the RTL found R15 to R21. Each finding is fixed in the
 specification and covered by a test or a run. Runs of the top-level testbench
 are named by their plusargs (see the verification plan).
 
@@ -49,7 +49,7 @@ are named by their plusargs (see the verification plan).
      - Odd bank at {p, b[6:1]}, even bank at {p, ((b + 1) mod 128)[6:1]} for
        an odd b, operands swapped. The same addresses for write-back and
        forwarding.
-     - test=sweep
+     - test=interpolation
    * - R5
      - The one-cycle residual stage (carry-save sum, 19-bit add, saturation)
        needs about 784 ps against 740.7 ps.
@@ -96,7 +96,7 @@ are named by their plusargs (see the verification plan).
        progress finishes, the stamps are discarded, the new reference lane is
        flushed and the first trigger is its next frame start. Groups start
        only when the previous one has ended.
-     - test=ref_change, test=latency
+     - test=reference_change, test=latency
    * - R11
      - lane_clk0 stops while lane_rst_n0 stays high. Its lock level stays 1,
        no release starts and the other buffers overflow.
@@ -143,4 +143,46 @@ are named by their plusargs (see the verification plan).
      - low
      - The reset value is 64 and the register description gives the limit.
        The specification derives the occupancy budget (31 of 32 entries).
-     - test=skew12
+     - test=skew_12
+   * - R17
+     - A seeking lane's head is older than the group's frame number at a frame
+       start. It is discarded, but the next head is found after that
+       comparison and is one frame old at the next one, so the lane is never
+       admitted again.
+     - high
+     - A head is compared in every cycle with the next frame start to be
+       released and discarded as soon as it is older.
+     - model self-test (late head catches next frame start),
+       test=reference_change
+   * - R18
+     - After a restart, lanes that hold a head on an old frame start wait for
+       the new reference lane's first trigger, up to a frame plus RELEASE, and
+       their buffers overflow when FRAME_LEN is above about 15.
+     - high
+     - The other lanes are flushed until the reference lane has its head. A
+       lane that leads it joins one frame later.
+     - front-end unit bench (no overflow), test=reference_change
+   * - R19
+     - The void rule zeroes the prediction of reads from S - 11, but a read
+       at S - 4 or earlier has left the engine before the switch is known.
+     - medium
+     - Such a read keeps its old prediction and loses only its write-back and
+       phase detector value.
+     - test=mode_change, model self-test
+   * - R20
+     - The release budget leaves 6.8 cycles for the latest lane, but its head
+       must be found before the admission, which is three cycles before the
+       read, with a two-cycle seek.
+     - low
+     - The budget counts the seek and the admission, which leaves 1.8 cycles
+       at the reset value of RELEASE.
+     - test=skew_12, test=skew_13
+   * - R21
+     - The identity check compares only the frame number and the frame start
+       flag, so a lane that loses words inside a frame issues misaligned
+       samples until its next frame start.
+     - low
+     - None. The next frame start fails the check and the lane leaves the
+       groups, so at most one frame is affected. Carrying the position in the
+       entry would widen the buffer.
+     - not tested
