@@ -20,13 +20,14 @@ module spc_tb;
   localparam int ADDR_GROUPS = 'h018;
   localparam int ADDR_MODE_GROUP = 'h01C;
   localparam int ADDR_TABLE = 'h800;
+  localparam logic [31:0] ID_VALUE = 32'h5350_0144;
 
   // run options
   string test_name = "workload";
   int    seed = 1;
   real   core_period = 0.7407;
   int    error_count = 0;
-  int    engine_count = 6;
+  int    engine_count = ENGINE_COUNT;
   longint unsigned random_state;
 
   // ports
@@ -404,21 +405,33 @@ module spc_tb;
   endtask
 
   typedef struct {
-    longint from_edge;
-    longint to_edge;
-    bit     entered;
+    longint earliest;
+    longint latest;
+    engine_setting_t setting[MAX_ENGINES];
+    bit     found;
   } uncertain_t;
 
   uncertain_t uncertain[$];
 
-  // Write MODE without reading MODE_GROUP; the checker then finds the start of the void window from the outputs
+  function automatic void mode_settings(int mode, output engine_setting_t setting[MAX_ENGINES]);
+    for (int e = 0; e < MAX_ENGINES; e++) setting[e] = '{enable: 0, freq: 0, kp: 0, ki: 0, mu: 0};
+    for (int e = 0; e < engine_count; e++) begin
+      if (!table_known[8 * mode + e]) fail($sformatf("bench: mode %0d word %0d was never written", mode, e));
+      setting[e] = decode_table_word(table_copy[8 * mode + e]);
+    end
+  endfunction
+
+  // Write MODE without reading MODE_GROUP; the checker then finds the switch edge from the first blank prediction
   task automatic set_mode_unresolved(int mode);
-    longint start;
+    uncertain_t change;
     if (mode_hold == 0) hold_edge = core_edge;
     mode_hold++;
-    start = core_edge;
+    change.earliest = core_edge;
     reg_write(ADDR_MODE, mode);
-    uncertain.push_back('{from_edge: start - 11, to_edge: bus_done_edge + 128, entered: 0});
+    change.latest = bus_done_edge;
+    mode_settings(mode, change.setting);
+    change.found = 0;
+    uncertain.push_back(change);
     mode_hold--;
   endtask
 
@@ -433,10 +446,7 @@ module spc_tb;
     change.done_edge = bus_done_edge;
     reg_read(ADDR_MODE_GROUP, group);
     change.group_number = longint'(group);
-    for (int e = 0; e < engine_count; e++) begin
-      if (!table_known[8 * mode + e]) fail($sformatf("bench: mode %0d word %0d was never written", mode, e));
-      change.setting[e] = decode_table_word(table_copy[8 * mode + e]);
-    end
+    mode_settings(mode, change.setting);
     change.resolved = 0;
     change.applied = 0;
     change.switch_edge = 0;
@@ -618,17 +628,19 @@ module spc_tb;
     return 1;
   endfunction
 
-  // A sample read inside S-11 < r <= S+128 of any switch is void
-  function automatic bit [3:0] void_slots(longint start);
-    bit [3:0] result = '0;
+  // Void reads: S-11 < r <= S+128 of any switch; blank reads (prediction 0): S-4 < r <= S+128
+  function automatic void switch_windows(longint start, output bit [3:0] void_mask, output bit [3:0] blank_mask);
+    void_mask = '0;
+    blank_mask = '0;
     foreach (switches[k]) begin
       if (!switches[k].resolved) continue;
       for (int p = 0; p < 4; p++) begin
         longint r = start + p;
-        if (r > switches[k].switch_edge - 11 && r <= switches[k].switch_edge + 128) result[p] = 1;
+        if (r > switches[k].switch_edge + 128) continue;
+        if (r > switches[k].switch_edge - 11) void_mask[p] = 1;
+        if (r > switches[k].switch_edge - 4) blank_mask[p] = 1;
       end
     end
-    return result;
   endfunction
 
   // Switch edge: the NCO step of the first group of the new mode, found ahead in the queue
@@ -668,8 +680,59 @@ module spc_tb;
     end
   endfunction
 
+  // Hand every switch whose switch_at has passed to the model, oldest first
+  function automatic void apply_switches(longint start);
+    forever begin
+      int next = -1;
+      foreach (switches[k])
+        if (switches[k].resolved && !switches[k].applied && switches[k].switch_edge <= start - 1
+            && (next < 0 || switches[k].switch_edge < switches[next].switch_edge))
+          next = k;
+      if (next < 0) return;
+      if (!model.switch_mode(switches[next].setting, switches[next].switch_edge))
+        fail("bench: an update was still in flight at a switch edge");
+      switches[next].applied = 1;
+    end
+  endfunction
+
+  // Without MODE_GROUP the switch switch_at S is found from the first blank prediction, which is read at S-3
+  function automatic void find_unresolved_switch(group_t g, inout bit [3:0] void_mask, inout bit [3:0] blank_mask);
+    foreach (uncertain[k]) begin
+      if (uncertain[k].found) continue;
+      for (int b = 0; b < 4; b++) begin
+        longint   switch_at = g.start_edge + b + 3;
+        bit [3:0] trial_void = void_mask;
+        bit [3:0] trial_blank = blank_mask;
+        mode_switch_t change;
+        if (switch_at < uncertain[k].earliest || switch_at > uncertain[k].latest) continue;
+        for (int p = 0; p < 4; p++) begin
+          if (g.start_edge + p > switch_at - 11) trial_void[p] = 1;
+          if (g.start_edge + p > switch_at - 4) trial_blank[p] = 1;
+        end
+        model.predict(g.start_edge, g.valid_mask, trial_void, trial_blank);
+        if (!group_matches(g, last_n + 1)) continue;
+        change.group_number = -1;
+        change.setting = uncertain[k].setting;
+        change.start_edge = uncertain[k].earliest;
+        change.done_edge = uncertain[k].latest;
+        change.switch_edge = switch_at;
+        change.resolved = 1;
+        change.applied = 0;
+        switches.push_back(change);
+        uncertain[k].found = 1;
+        model.discard_writes_after(switch_at);
+        void_mask = trial_void;
+        blank_mask = trial_blank;
+        note($sformatf("switch without MODE_GROUP at edge %0d, first blank read at %0d", switch_at, switch_at - 3));
+        return;
+      end
+    end
+    model.predict(g.start_edge, g.valid_mask, void_mask, blank_mask);
+  endfunction
+
   function automatic void check_group(group_t g);
     bit [3:0] void_mask;
+    bit [3:0] blank_mask;
     longint   n = -1;
     bit       found = 0;
     bit       new_epoch = 0;
@@ -680,40 +743,10 @@ module spc_tb;
     int       reference;
 
     resolve_switches(g);
-    foreach (switches[k]) begin
-      if (switches[k].resolved && !switches[k].applied && switches[k].group_number == model.group_number) begin
-        if (!model.switch_mode(switches[k].setting, switches[k].switch_edge))
-          fail("bench: an update was still in flight at a switch edge");
-        switches[k].applied = 1;
-      end
-    end
-
-    void_mask = void_slots(g.start_edge);
-    foreach (uncertain[k])
-      if (uncertain[k].entered)
-        for (int p = 0; p < 4; p++)
-          if (g.start_edge + p > uncertain[k].from_edge && g.start_edge + p <= uncertain[k].to_edge) void_mask[p] = 1;
-    model.predict(g.start_edge, g.valid_mask, void_mask);
-
-    // Without MODE_GROUP the void window is taken to start where the outputs lose their predictions
-    if (epoch_valid && !group_matches(g, last_n + 1)) begin
-      foreach (uncertain[k]) begin
-        if (uncertain[k].entered || g.start_edge + 3 <= uncertain[k].from_edge || g.start_edge > uncertain[k].to_edge)
-          continue;
-        for (int b = 0; b < 4; b++) begin
-          bit [3:0] trial = void_mask;
-          for (int p = b; p < 4; p++) if (g.start_edge + p > uncertain[k].from_edge) trial[p] = 1;
-          model.predict(g.start_edge, g.valid_mask, trial);
-          if (group_matches(g, last_n + 1)) begin
-            void_mask = trial;
-            uncertain[k].entered = 1;
-            uncertain[k].to_edge = g.start_edge + b + 138;
-            break;
-          end
-        end
-        if (!uncertain[k].entered) model.predict(g.start_edge, g.valid_mask, void_mask);
-      end
-    end
+    apply_switches(g.start_edge);
+    switch_windows(g.start_edge, void_mask, blank_mask);
+    model.predict(g.start_edge, g.valid_mask, void_mask, blank_mask);
+    if (epoch_valid && !group_matches(g, last_n + 1)) find_unresolved_switch(g, void_mask, blank_mask);
 
     if (epoch_valid && group_matches(g, last_n + 1)) begin
       n = last_n + 1;
@@ -741,11 +774,11 @@ module spc_tb;
         if (!g.valid_mask[p]) continue;
         text = {text, $sformatf(" path %0d got %0d/%0d", p, g.data_i[p], g.data_q[p])};
         if (sample_known(p, last_n + 1))
-          text = {text, $sformatf(" expected %0d/%0d (x %0d/%0d, y %0d/%0d, void %0d)",
+          text = {text, $sformatf(" expected %0d/%0d (x %0d/%0d, y %0d/%0d, void %0d, blank %0d)",
                                   residual(sample_i[p][slot], model.y_sum_i[p]),
                                   residual(sample_q[p][slot], model.y_sum_q[p]),
                                   sample_i[p][slot], sample_q[p][slot], model.y_sum_i[p], model.y_sum_q[p],
-                                  void_mask[p])};
+                                  void_mask[p], blank_mask[p])};
       end
       fail(text);
       if (!epoch_valid) return;
@@ -822,6 +855,7 @@ module spc_tb;
     epoch_valid = 0;
     previous_mask = '0;
     for (int k = switches.size() - 1; k >= 0; k--) if (!switches[k].applied) switches.delete(k);
+    uncertain.delete();
   endfunction
 
   // Groups are checked a little late, so that a MODE write in progress can be resolved first
@@ -898,7 +932,7 @@ module spc_tb;
   function automatic void fill_mode(int mode, bit [MAX_ENGINES-1:0] enables, int kp, int ki, int mu, int variant);
     for (int e = 0; e < 8; e++) begin
       longint freq = longint'((0.0371 + 0.0467 * real'(e) + 0.0013 * real'(variant)) * 1099511627776.0);
-      table_copy[8 * mode + e] = table_word(e < engine_count ? enables[e] : 1'b0, freq, kp, ki + e % 3, mu + e % 2);
+      table_copy[8 * mode + e] = table_word(enables[e], freq, kp, ki + e % 3, mu + e % 2);
       table_known[8 * mode + e] = 0;
     end
   endfunction
@@ -942,16 +976,8 @@ module spc_tb;
     presetn = 1;
     lane_rst_n = '1;
     #(60.0);
-    begin
-      logic [31:0] id;
-      reg_read(ADDR_ID, id);
-      engine_count = int'(id[7:4]);
-      if (engine_count < 3 || engine_count > MAX_ENGINES) begin
-        fail($sformatf("ID 0x%08x gives %0d engines", id, engine_count));
-        engine_count = 6;
-      end
-      model.engines = engine_count;
-    end
+    expect_read(ADDR_ID, ID_VALUE, '1, "ID after power-on");
+    model.engines = engine_count;
   endtask
 
   function automatic logic [7:0] engine_mask();

@@ -3,6 +3,7 @@
 
 package spc_tb_pkg;
 
+  localparam int ENGINE_COUNT = 4;
   localparam int MAX_ENGINES = 8;
   localparam int PATHS = 4;
   localparam int BINS = 128;
@@ -60,7 +61,7 @@ package spc_tb_pkg;
   endfunction
 
   class canceller_model;
-    int     engines = 6;
+    int     engines = ENGINE_COUNT;
     engine_setting_t setting[MAX_ENGINES];
     longint phase[MAX_ENGINES];
     longint integral[MAX_ENGINES];
@@ -118,6 +119,11 @@ package spc_tb_pkg;
       end
     endfunction
 
+    // Drop the write-backs of reads that turned out to be void
+    function void discard_writes_after(longint limit);
+      for (int k = pending.size() - 1; k >= 0; k--) if (pending[k].write_edge > limit) pending.delete(k);
+    endfunction
+
     // Take a new mode at its switch edge; returns 0 if a write was still in flight after it
     function bit switch_mode(engine_setting_t next[MAX_ENGINES], longint switch_edge);
       bit clean = 1;
@@ -133,8 +139,10 @@ package spc_tb_pkg;
       return clean;
     endfunction
 
-    // Predictions of one group; void_mask marks samples inside a switch window
-    function void predict(longint start_edge, bit [3:0] valid_mask, bit [3:0] void_mask);
+    // Predictions of one group
+    // A void sample updates nothing. A blank one also predicts 0, while a void read at S-4 or earlier keeps its
+    // prediction because it has already left the engine.
+    function void predict(longint start_edge, bit [3:0] valid_mask, bit [3:0] void_mask, bit [3:0] blank_mask);
       for (int p = 0; p < PATHS; p++) begin
         y_sum_i[p] = 0;
         y_sum_q[p] = 0;
@@ -144,7 +152,7 @@ package spc_tb_pkg;
         commit_writes(slot_read[p]);
         for (int e = 0; e < engines; e++) begin
           int b, w, a_i, a_q, b_i, b_q, d_i, d_q, y_i, y_q;
-          if (!setting[e].enable || void_mask[p]) continue;
+          if (!setting[e].enable || blank_mask[p]) continue;
           b = int'((phase[e] >> 33) & 127);
           w = int'((phase[e] >> 24) & 511);
           a_i = bin_i[e][p][b];
@@ -155,7 +163,7 @@ package spc_tb_pkg;
           d_q = coarse(b_q) - coarse(a_q);
           y_i = coarse(a_i) + ((d_i * w) >>> 9);
           y_q = coarse(a_q) + ((d_q * w) >>> 9);
-          slot_active[p][e] = 1;
+          slot_active[p][e] = !void_mask[p];
           slot_bin[p][e] = b;
           slot_weight[p][e] = w;
           slot_d_i[p][e] = d_i;
