@@ -14,12 +14,13 @@ include scripts/checks.mk
 RTL_WORDS = $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST))
 RTL_SOURCES = $(filter-out +% -%,$(RTL_WORDS))
 
-.PHONY: all synth floorplan place picture early clean
-all: place picture
+.PHONY: all synth floorplan place cts route eco gds picture early clean
+all: gds picture
 
 synth: $(BUILD)/synth/spc.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.odb
+cts: $(BUILD)/cts/cts.odb
 picture: $(BUILD)/place/placed.png
 
 ## Content stamps
@@ -65,6 +66,13 @@ $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/floorplan.odb flow/place.tcl flow/
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	$(call logged,place,FLOORPLAN_DB=$(BUILD)/floorplan/floorplan.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) \
 	    $(LAYOUT) flow/place.tcl)
+	@cat $(@D)/summary.txt
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb flow/cts.tcl flow/settings/cts.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	$(call logged,cts,PLACE_DB=$(BUILD)/place/placed.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/cts.tcl)
 	@cat $(@D)/summary.txt
 
 ## Pictures

@@ -9,17 +9,23 @@ set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set memories {fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64}
 
-# Slow corner, LVT and SLVT
-set corner SS
-set cell_libs {}
-foreach vt {LVT SLVT} {
-    lappend cell_libs \
-        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Corners: SS for the slow one and FF for the fast one, LVT and SLVT. The memories have one typical view,
+# which stands in at both.
+proc corner_libraries {corner} {
+    set libraries {}
+    foreach vt {LVT SLVT} {
+        lappend libraries \
+            $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $libraries
 }
+set corner_names {slow SS fast FF}
+set corner SS
+set cell_libs [corner_libraries $corner]
 
 # Cells left to synthesis, the clock tree or nobody
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG*}
