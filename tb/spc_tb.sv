@@ -160,6 +160,7 @@ module spc_tb;
   int     sample_q [4][RING];
   longint sample_tag [4][RING];
   real    capture_time [4][RING];
+  real    capture_period [4][RING];
   longint capture_tag [4][RING];
   longint newest_sample = -1;
 
@@ -256,6 +257,7 @@ module spc_tb;
     always @(posedge lane_clk[lane]) begin
       if (pin_sample[lane] >= 0) begin
         capture_time[lane][int'(pin_sample[lane] % RING)] = $realtime;
+        capture_period[lane][int'(pin_sample[lane] % RING)] = lane_period[lane];
         capture_tag[lane][int'(pin_sample[lane] % RING)] = pin_sample[lane];
       end
     end
@@ -508,6 +510,7 @@ module spc_tb;
         previous_start = -100;
       end
       if (smp_valid && core_edge > reset_edge + 6) fail("smp_valid during core reset");
+      lanes_enabled = '0;
     end else begin
       reset_seen = 0;
     end
@@ -601,6 +604,11 @@ module spc_tb;
   int     checked_count [4];
   real    lane_latency_min [4];
   real    lane_latency_max [4];
+  real    lane_excess_min [4];
+  real    lane_excess_max [4];
+  int     latency_misses = 0;
+  longint join_by [4] = '{-1, -1, -1, -1};
+  bit [3:0] lanes_enabled = '0;
   bit     rate_window = 0;
   real    rate_sum_n, rate_sum_t, rate_sum_nn, rate_sum_nt;
   longint rate_groups, rate_samples;
@@ -610,6 +618,8 @@ module spc_tb;
     for (int lane = 0; lane < 4; lane++) begin
       lane_latency_min[lane] = 1.0e9;
       lane_latency_max[lane] = -1.0e9;
+      lane_excess_min[lane] = 1.0e9;
+      lane_excess_max[lane] = -1.0e9;
     end
   endfunction
 
@@ -797,6 +807,23 @@ module spc_tb;
                          latency_max: -1.0e9, count: 0, release_cycles: release_value});
       epoch_valid = 1;
       previous_mask = '0;
+
+      // Lanes that lag the reference lane join at its first frame start, and lanes that lead it one frame later
+      for (int p = 0; p < 4; p++) begin
+        join_by[p] = -1;
+        if (p == reference || !lanes_enabled[p] || allowed(p, g.start_edge)) continue;
+        join_by[p] = skew_words[p] >= skew_words[reference] + 2.0 ? n : n + frame_length;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (join_by[p] < 0) continue;
+      if (g.valid_mask[p]) begin
+        join_by[p] = -1;
+      end else if (n >= join_by[p] && !allowed(p, g.start_edge + p)) begin
+        fail($sformatf("path %0d not admitted by instant %0d, %0d frames after the restart at instant %0d", p, n,
+                       (n - epochs[$].first_n) / frame_length, epochs[$].first_n));
+        join_by[p] = -1;
+      end
     end
     for (int p = 0; p < 4; p++) begin
       if (g.valid_mask[p] && !previous_mask[p] && n % frame_length != 0)
@@ -831,6 +858,17 @@ module spc_tb;
       int slot = int'(n % RING);
       if (g.valid_mask[lane] && capture_tag[lane][slot] == n) begin
         real latency = g.out_time[lane] - capture_time[lane][slot];
+        real excess = latency - capture_period[lane][slot] - real'(epochs[$].release_cycles + 7 + lane) * core_period;
+
+        // RELEASE + 7 + p core cycles and one lane cycle, plus up to one core cycle; 3 ps cover the edge rounding
+        if (excess < lane_excess_min[lane]) lane_excess_min[lane] = excess;
+        if (excess > lane_excess_max[lane]) lane_excess_max[lane] = excess;
+        if (excess < -0.003 || excess > core_period + 0.003) begin
+          latency_misses++;
+          if (latency_misses <= 3)
+            fail($sformatf("lane %0d instant %0d: pin to output %0.3f ns, %0.3f cycles over the least latency (0 to 1)",
+                           lane, n, latency, excess / core_period));
+        end
         if (latency < epochs[$].latency_min) epochs[$].latency_min = latency;
         if (latency > epochs[$].latency_max) epochs[$].latency_max = latency;
         epochs[$].count++;
@@ -943,6 +981,7 @@ module spc_tb;
 
   task automatic enable_lanes(bit [3:0] enables, int reference);
     reg_write(ADDR_LANES, {4'd0, 12'(frame_length), 10'd0, 2'(reference), enables});
+    lanes_enabled = enables;
   endtask
 
   // Lanes on, first epoch and every enabled path delivering

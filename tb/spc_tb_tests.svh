@@ -12,6 +12,14 @@
     bring_up(4'hf, reference);
   endtask
 
+  // A lane that locks again needs up to three frames for its markers and joins at the next frame start
+  task automatic wait_rejoin(int lane);
+    real frame_ns = SAMPLE_NS * real'(frame_length);
+    real start = $realtime;
+    wait_paths(4'(1 << lane), 1, 5.0 * frame_ns + 200.0, $sformatf("lane %0d back", lane));
+    note($sformatf("lane %0d back after %0.0f ns (%0.2f frames)", lane, $realtime - start, ($realtime - start) / frame_ns));
+  endtask
+
   // The link moved on while the clock was away, so the receiver is reset as the clock returns
   task automatic recover_lane(int lane);
     lane_rst_n[lane] = 0;
@@ -40,13 +48,14 @@
       fail($sformatf("%s: latency of lane %0d spreads over %0.3f ns, more than one core cycle", what, lane, spread));
   endtask
 
-  // Pin to output: RELEASE + 7 + p from visibility, plus the receiver and the pointer synchronizer
+  // Pin to output: RELEASE + 7 + p core cycles and one lane cycle, plus up to one core cycle
   task automatic check_latency_bounds(int lane, int release_cycles);
-    real low = (release_cycles + 7 + lane) * core_period;
-    real high = (release_cycles + 7 + lane + 5) * core_period + 3.0 * WORD_NS;
-    if (lane_latency_min[lane] < low - 0.01 || lane_latency_max[lane] > high + 0.01)
-      fail($sformatf("lane %0d latency %0.3f to %0.3f ns outside %0.3f to %0.3f ns", lane, lane_latency_min[lane],
-                     lane_latency_max[lane], low, high));
+    real least = real'(release_cycles + 7 + lane) + WORD_NS / core_period;
+    note($sformatf("lane %0d pin to output %0.3f to %0.3f cycles, window %0.2f to %0.2f", lane,
+                   least + lane_excess_min[lane] / core_period, least + lane_excess_max[lane] / core_period, least,
+                   least + 1.0));
+    if (lane_excess_min[lane] < -0.003 || lane_excess_max[lane] > core_period + 0.003)
+      fail($sformatf("lane %0d latency outside %0.2f to %0.2f cycles", lane, least, least + 1.0));
   endtask
 
   // ------------------------------------------------------------------
@@ -186,9 +195,13 @@
       #(150.0);
       release_and_read(lane, 32'(1) << (12 + lane), 32'h0000_f000);
       if (lane == 0) reference_later(0, 300.0);
-      reg_write(ADDR_ERRORS, 32'(1) << (12 + lane));
-      expect_errors(0, 32'(1) << (12 + lane), "lock lost cleared");
-      wait_paths(4'(1 << lane), 16, 4000.0, $sformatf("lane %0d back", lane));
+      fork
+        wait_rejoin(lane);
+        begin
+          reg_write(ADDR_ERRORS, 32'(1) << (12 + lane));
+          expect_errors(0, 32'(1) << (12 + lane), "lock lost cleared");
+        end
+      join
       #(400.0);
       end_allowance(restart);
       end_allowance(lost);
@@ -286,15 +299,35 @@
         @(posedge penable);
         #(13.0);
         presetn = 0;
+        repeat (3) @(posedge pclk);
       end
     join
     if (!dropped) note("the access completed before the bus reset");
-    // the reset reaches the bus side through its synchronizer and two more flops
-    repeat (3) @(negedge pclk);
-    repeat (6) begin
-      @(negedge pclk);
-      if (pready !== 0 || pslverr !== 0 || prdata !== 0) fail("bus outputs not zero while presetn is low");
-    end
+
+    // Watch the bus outputs from the third pclk edge after presetn fell until it rises
+    fork
+      begin
+        #(0.1);
+        while (!presetn) begin
+          if (pready !== 0 || pslverr !== 0 || prdata !== 0)
+            fail($sformatf("bus outputs %b %b 0x%08x while presetn is low", pready, pslverr, prdata));
+          @(pready, pslverr, prdata, presetn);
+        end
+      end
+    join_none
+
+    // Offer a RELEASE write while presetn is low, which must not be taken
+    @(negedge pclk);
+    psel = 1;
+    pwrite = 1;
+    paddr = 12'(ADDR_RELEASE);
+    pwdata = 32'h30;
+    @(negedge pclk);
+    penable = 1;
+    repeat (5) @(negedge pclk);
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
 
     @(negedge pclk);
     #1;
@@ -311,6 +344,7 @@
       fail($sformatf("table entry 20 reads 0x%016x after the bus reset", entry20));
     note($sformatf("the dropped write was %s", entry20 == 64'h0123_4567_89ab_cdef ? "not performed" : "performed once"));
     table_check(21, 64'h0066_0004_bbbb_0003, "entry written after the bus reset");
+    expect_read(ADDR_RELEASE, 32'h40, '1, "RELEASE after a write offered during the bus reset");
     #(1000.0);
     expect_errors(0, ERRORS_ALL, "after the bus reset");
     finish_traffic();
@@ -535,20 +569,37 @@
   endtask
 
   task automatic test_reference_change();
-    int restart, lost;
-    real lane1_min, lane1_max;
+    int restart, lost, epochs_before;
     skew_words = '{12.0, 0.0, 6.0, 9.0};
     extra_fill_percent = 0;
     standard_start(1, 6'b111111, 0);
     #(1000.0);
     change_reference(1);
     #(1000.0);
+
+    note("LANES written again with REF_LANE 1, which must not restart");
+    drain_checker();
+    epochs_before = epochs.size();
+    enable_lanes(4'hf, 1);
+    #(600.0);
+    drain_checker();
+    if (epochs.size() != epochs_before) fail("a LANES write that kept REF_LANE restarted the scheduler");
+
+    note("lane 2 disabled and enabled, the others go on");
+    lost = allow(2);
+    enable_lanes(4'b1011, 1);
+    expect_silent(2, 400.0, "lane 2 disabled");
+    enable_lanes(4'hf, 1);
+    wait_rejoin(2);
+    end_allowance(lost);
+
+    // A disable that lands after the admission of a group in progress leaves lane 2's slot without its entry
+    reg_write(ADDR_ERRORS, 32'h0000_0004);
+
     change_reference(0);
     #(1000.0);
     drain_checker();
     check_latency_spread(1, "lane 1 as REF_LANE");
-    lane1_min = lane_latency_min[1];
-    lane1_max = lane_latency_max[1];
 
     note("reference lane 0 unlocks while lane 1 leads it by 12 words");
     restart = allow(-1);
@@ -559,6 +610,7 @@
     drain_checker();
     if (epochs[$].lane != 1) fail("the scheduler did not restart on lane 1");
     check_latency_spread(1, "lane 1 by REF_LANE and by the outage");
+    check_latency_bounds(1, 64);
     note("lane 0 locks again");
     lane_rst_n[0] = 1;
     reference_later(0, 300.0);
@@ -568,6 +620,23 @@
     end_allowance(lost);
     drain_checker();
     check_latency_spread(0, "lane 0 before and after the outage");
+    check_latency_bounds(0, 64);
+
+    note("RELEASE 60 and back to 64, each a restart");
+    for (int k = 0; k < 2; k++) begin
+      restart = allow(-1);
+      drain_checker();
+      epochs_before = epochs.size();
+      release_value = k == 0 ? 60 : 64;
+      reg_write(ADDR_RELEASE, release_value);
+      wait_paths(4'hf, 16, 3000.0, "after a RELEASE write");
+      #(200.0);
+      end_allowance(restart);
+      #(400.0);
+      drain_checker();
+      if (epochs.size() != epochs_before + 1)
+        fail($sformatf("RELEASE write gave %0d restarts, expected one", epochs.size() - epochs_before));
+    end
     expect_errors(0, 32'h0000_0fff, "reference changes");
     finish_traffic();
   endtask
