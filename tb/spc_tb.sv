@@ -28,6 +28,7 @@ module spc_tb;
   real   core_period = 0.7407;
   int    error_count = 0;
   int    engine_count = ENGINE_COUNT;
+  bit    trace = 0;
   longint unsigned random_state;
 
   // ports
@@ -690,7 +691,16 @@ module spc_tb;
     end
   endfunction
 
-  // Hand every switch whose switch_at has passed to the model, oldest first
+  function automatic void trace_switch(engine_setting_t setting[MAX_ENGINES], bit with_settings, longint switch_at);
+    if (!trace) return;
+    if (with_settings)
+      for (int e = 0; e < engine_count; e++)
+        $display("TRACE cfg %0d %0d %010x %0d %0d %0d", e, setting[e].enable, setting[e].freq, setting[e].kp,
+                 setting[e].ki, setting[e].mu);
+    $display("TRACE switch %0d", switch_at);
+  endfunction
+
+  // Hand every switch whose edge has passed to the model, oldest first
   function automatic void apply_switches(longint start);
     forever begin
       int next = -1;
@@ -702,10 +712,11 @@ module spc_tb;
       if (!model.switch_mode(switches[next].setting, switches[next].switch_edge))
         fail("bench: an update was still in flight at a switch edge");
       switches[next].applied = 1;
+      trace_switch(switches[next].setting, 1, switches[next].switch_edge);
     end
   endfunction
 
-  // Without MODE_GROUP the switch switch_at S is found from the first blank prediction, which is read at S-3
+  // Without MODE_GROUP the switch edge S is found from the first blank prediction, which is read at S-3
   function automatic void find_unresolved_switch(group_t g, inout bit [3:0] void_mask, inout bit [3:0] blank_mask);
     foreach (uncertain[k]) begin
       if (uncertain[k].found) continue;
@@ -842,6 +853,11 @@ module spc_tb;
       x_q[p] = sample_q[p][slot];
     end
     model.update(g.valid_mask, x_i, x_q, e_i, e_q);
+    if (trace)
+      for (int p = 0; p < 4; p++)
+        if (g.valid_mask[p])
+          $display("TRACE slot %0d %0d %04x%04x %04x%04x", g.start_edge + p, p, 16'(x_i[p]), 16'(x_q[p]),
+                   16'(g.data_i[p]), 16'(g.data_q[p]));
     groups_checked++;
     last_checked_edge = g.start_edge;
     for (int p = 0; p < 4; p++) begin
@@ -888,12 +904,15 @@ module spc_tb;
     end
   endfunction
 
-  function automatic void reset_checker();
+  // A core reset disables every engine and clears the banks, which the trace gives as a switch to no engines
+  function automatic void reset_checker(longint mark_edge);
+    engine_setting_t none[MAX_ENGINES];
     model.reset();
     epoch_valid = 0;
     previous_mask = '0;
     for (int k = switches.size() - 1; k >= 0; k--) if (!switches[k].applied) switches.delete(k);
     uncertain.delete();
+    trace_switch(none, 0, mark_edge + 16);
   endfunction
 
   // Groups are checked a little late, so that a MODE write in progress can be resolved first
@@ -905,7 +924,7 @@ module spc_tb;
         if (mode_hold > 0 && g.start_edge + 3 >= hold_edge - 12) break;
       end
       void'(group_queue.pop_front());
-      if (g.reset_mark) reset_checker();
+      if (g.reset_mark) reset_checker(g.start_edge);
       else check_group(g);
     end
   endfunction
@@ -1060,6 +1079,7 @@ module spc_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("period_ns=%f", core_period)) ;
+    trace = $test$plusargs("trace");
     random_state = mix(longint'(seed) * 64'h2545f4914f6cdd1d + 64'd17);
     for (int lane = 0; lane < 4; lane++) begin
       lane_period[lane] = WORD_NS;
