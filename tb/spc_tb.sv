@@ -206,6 +206,16 @@ module spc_tb;
   longint pin_sample [4];
   real    skew_words [4];
   int     extra_fill_percent = 0;
+  longint missing_marker [4][$];
+
+  function automatic bit marker_missing(int lane, longint frame);
+    foreach (missing_marker[lane][k]) begin
+      if (missing_marker[lane][k] != frame) continue;
+      missing_marker[lane].delete(k);
+      return 1;
+    end
+    return 0;
+  endfunction
 
   function automatic void set_frame_length(int length);
     frame_length = length;
@@ -233,7 +243,10 @@ module spc_tb;
     pin_sample[lane] = -1;
     if (due <= pin_time && !extra) begin
       longint frame = item / (frame_length + 1);
-      if (position == 0) begin
+      if (position == 0 && marker_missing(lane, frame)) begin
+        lane_data[lane] = {16'h8000, 4'h2, 12'(frame % 4096)};
+        control_run[lane]++;
+      end else if (position == 0) begin
         lane_data[lane] = {16'h8000, 4'h1, 12'(frame % 4096)};
         control_run[lane]++;
       end else begin

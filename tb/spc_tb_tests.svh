@@ -20,6 +20,17 @@
     note($sformatf("lane %0d back after %0.0f ns (%0.2f frames)", lane, $realtime - start, ($realtime - start) / frame_ns));
   endtask
 
+  // Wait until a path has delivered nothing for 100 ns
+  task automatic wait_out(int lane);
+    real limit = $realtime + 2000.0;
+    int  count;
+    do begin
+      count = seen_count[lane];
+      #(100.0);
+    end while (seen_count[lane] != count && $realtime < limit);
+    if (seen_count[lane] != count) fail($sformatf("path %0d did not leave the groups", lane));
+  endtask
+
   // The link moved on while the clock was away, so the receiver is reset as the clock returns
   task automatic recover_lane(int lane);
     lane_rst_n[lane] = 0;
@@ -181,19 +192,27 @@
     for (int lane = 0; lane < 4; lane++) begin
       int restart = allow(-1);
       int lost = allow(lane);
+      bit stopped = lane == 1 || lane == 2;
       #(real'(random_below(200)));
-      note($sformatf("reset of lane %0d%s", lane, lane == 2 ? " with its clock stopped" : ""));
+      if (stopped) note($sformatf("reset of lane %0d with its clock stopped", lane));
+      else note($sformatf("reset of lane %0d", lane));
       if (lane == 0) set_reference(1);
       lane_rst_n[lane] = 0;
-      if (lane == 2) begin
-        stop_lane_clock(2);
+      if (stopped) begin
+        stop_lane_clock(lane);
         #(300.0);
         reg_read(ADDR_STATUS, status);
-        if (status[2]) fail("lane 2 still locked in the core's view while in reset without its clock");
-        lane_running[2] = 1;
+        if (status[lane])
+          fail($sformatf("lane %0d still locked in the core's view while in reset without its clock", lane));
+        lane_running[lane] = 1;
       end
+
+      // Clear the deskew flags once the lane is out, so that only its empty slots can set them again
       #(150.0);
-      release_and_read(lane, 32'(1) << (12 + lane), 32'h0000_f000);
+      reg_write(ADDR_ERRORS, 32'h0000_000f);
+
+      // A held reset unlocks the lane without waiting for the timeout
+      release_and_read(lane, 32'(1) << (12 + lane), 32'h000f_f00f);
       if (lane == 0) reference_later(0, 300.0);
       fork
         wait_rejoin(lane);
@@ -203,7 +222,47 @@
         end
       join
       #(400.0);
+      expect_errors(0, 32'h000f_f00f, $sformatf("lane %0d back", lane));
       end_allowance(restart);
+      end_allowance(lost);
+    end
+
+    // Each lane misses two markers two frames apart, with its marker in place between them
+    begin
+      longint frame = next_item[0] / longint'(frame_length + 1) + 3;
+      note($sformatf("each lane misses the markers of two frames, from frame %0d", frame));
+      for (int lane = 0; lane < 4; lane++) begin
+        missing_marker[lane].push_back(frame + lane);
+        missing_marker[lane].push_back(frame + lane + 2);
+      end
+      #(SAMPLE_NS * real'(frame_length) * 10.0);
+      for (int lane = 0; lane < 4; lane++)
+        if (missing_marker[lane].size() != 0) fail($sformatf("bench: lane %0d still has markers to miss", lane));
+      expect_errors(0, 32'h000f_f00f, "missing markers");
+    end
+
+    // Two missing markers in a row unlock the lane, which locks again and rejoins
+    for (int lane = 0; lane < 4; lane++) begin
+      int restart = lane == 0 ? allow(-1) : -1;
+      int lost = allow(lane);
+      longint frame = next_item[lane] / longint'(frame_length + 1) + 2;
+      note($sformatf("lane %0d misses the markers of frames %0d and %0d", lane, frame, frame + 1));
+      if (lane == 0) set_reference(1);
+      reg_write(ADDR_ERRORS, ERRORS_ALL);
+      missing_marker[lane].push_back(frame);
+      missing_marker[lane].push_back(frame + 1);
+      while (next_item[lane] < (frame + 1) * longint'(frame_length + 1) + 1) #(10.0);
+
+      // Lane 0 is the reference again only after the restart on lane 1 has taken its first frame start
+      if (lane == 0) begin
+        while (next_item[lane] < (frame + 3) * longint'(frame_length + 1)) #(10.0);
+        set_reference(0);
+      end
+      wait_out(lane);
+      wait_rejoin(lane);
+      #(400.0);
+      expect_errors(32'(1) << (12 + lane), 32'h000f_f00f & ~(32'(1) << lane), "two missing markers in a row");
+      if (restart >= 0) end_allowance(restart);
       end_allowance(lost);
     end
 
@@ -358,7 +417,7 @@
     power_on();
     fill_mode(1, 6'b111111, 18, 24, 4, 0);
     fill_mode(2, 6'b010101, 20, 26, 5, 3);
-    fill_mode(3, 6'b111111, 16, 22, 3, 5);
+    fill_mode(3, 6'b111111, 1, 4, 3, 5);
     fill_mode(4, 6'b000000, 16, 22, 3, 7);
     fill_mode(5, 6'b101010, 17, 25, 4, 9);
     for (int m = 1; m <= 5; m++) write_mode(m);
@@ -373,7 +432,7 @@
     if (status[23:16] != (8'b0001_0101 & engine_mask())) fail($sformatf("STATUS enables 0x%02x in mode 2", status[23:16]));
     #(1200.0);
 
-    note("mode 3: every engine, fast updates");
+    note("mode 3: every engine, fast updates and a loop gain that moves the weights");
     set_mode(3);
     #(1200.0);
 
@@ -554,6 +613,39 @@
     end
     expect_read(ADDR_RELEASE, 32'h40, '1, "RELEASE after reserved writes");
     expect_read(ADDR_LANES, 32'h0028_0000, '1, "LANES after reserved writes");
+
+    // Switch test_mode only while every reset is held, so that it stays static for the logic
+    note("test mode: every reset bypasses its synchronizer");
+    core_rst_n = 0;
+    presetn = 0;
+    lane_rst_n = '0;
+    #(50.0);
+    test_mode = 1;
+    #(50.0);
+    core_rst_n = 1;
+    presetn = 1;
+    lane_rst_n = '1;
+    #(60.0);
+    expect_read(ADDR_ID, ID_VALUE, '1, "ID in test mode");
+    expect_read(ADDR_RELEASE, 32'h40, '1, "RELEASE reset in test mode");
+    reg_write(ADDR_RELEASE, 32'h22);
+    expect_read(ADDR_RELEASE, 32'h22, '1, "RELEASE written in test mode");
+    core_rst_n = 0;
+    #(30.0);
+    apb_access(0, ADDR_RELEASE, 0, 0, data, error, dropped);
+    if (!error) fail("a read during core reset in test mode did not end with pslverr");
+    core_rst_n = 1;
+    #(30.0);
+    expect_read(ADDR_RELEASE, 32'h40, '1, "RELEASE after a core reset in test mode");
+    core_rst_n = 0;
+    presetn = 0;
+    #(50.0);
+    test_mode = 0;
+    #(50.0);
+    core_rst_n = 1;
+    presetn = 1;
+    #(60.0);
+    expect_read(ADDR_ID, ID_VALUE, '1, "ID after test mode");
   endtask
 
   // ------------------------------------------------------------------
@@ -588,13 +680,15 @@
     note("lane 2 disabled and enabled, the others go on");
     lost = allow(2);
     enable_lanes(4'b1011, 1);
-    expect_silent(2, 400.0, "lane 2 disabled");
+
+    // A disable that lands after the admission of a group in progress leaves lane 2's slot without its entry
+    #(100.0);
+    reg_write(ADDR_ERRORS, 32'h0000_0004);
+    expect_silent(2, 300.0, "lane 2 disabled");
+    expect_errors(0, 32'h0000_0004, "no deskew error while lane 2 is out");
     enable_lanes(4'hf, 1);
     wait_rejoin(2);
     end_allowance(lost);
-
-    // A disable that lands after the admission of a group in progress leaves lane 2's slot without its entry
-    reg_write(ADDR_ERRORS, 32'h0000_0004);
 
     change_reference(0);
     #(1000.0);
