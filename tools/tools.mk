@@ -19,3 +19,7 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # Sign-off's early checks of constraints and taps
 EARLY_CHECK := signoff run signoff/spc.toml --early
+
+# laypnr's own step that mends the router's last markers
+ROUTE_FINISH := tools/route_finish.tcl
+export ROUTE_FINISH
