@@ -14,13 +14,16 @@ include scripts/checks.mk
 RTL_WORDS = $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST))
 RTL_SOURCES = $(filter-out +% -%,$(RTL_WORDS))
 
-.PHONY: all synth floorplan place cts route eco gds picture early clean
+.PHONY: all synth floorplan place cts grt route eco gds route-gate picture early clean
 all: gds picture
 
 synth: $(BUILD)/synth/spc.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.odb
 cts: $(BUILD)/cts/cts.odb
+grt: $(BUILD)/grt/grt.odb
+route: $(BUILD)/route/routed.odb
+eco: $(BUILD)/eco/eco.odb
 picture: $(BUILD)/place/placed.png
 
 ## Content stamps
@@ -75,6 +78,55 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(call logged,cts,PLACE_DB=$(BUILD)/place/placed.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/cts.tcl)
 	@cat $(@D)/summary.txt
 
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/cts.odb flow/global_route.tcl flow/settings/route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
+	$(call logged,grt,CTS_DB=$(BUILD)/cts/cts.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/global_route.tcl)
+	@cat $(@D)/summary.txt
+
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb flow/route.tcl flow/settings/route.tcl $(ROUTE_FINISH) $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/route/routed.odb: $(BUILD)/route/inputs.sha
+	$(call logged,route,GRT_DB=$(BUILD)/grt/grt.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/route.tcl)
+	@cat $(@D)/summary.txt
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco.tcl flow/settings/route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	$(call logged,eco,ROUTED_DB=$(BUILD)/route/routed.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/eco.tcl)
+	@cat $(@D)/summary.txt
+
+# Fail on an unrouted net, a router violation or negative slack that signoff/pending does not list
+route-gate: $(BUILD)/route/routed.odb
+	python3 flow/check_route.py $(BUILD)/route/checks.txt signoff/pending
+
+## GDS: the routed DEF merged with the cells' layouts. The memories are abstract and have none.
+STREAM := klayout -zz
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(foreach memory,fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64,$(PLATFORM_DIR)/lef/$(memory).lef)
+STREAM_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The technology file names its LEFs relative to the DEF, so a copy names them in full
+define stream
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/stream.lyt
+	$(call logged,gds,GDS_ALLOW_EMPTY='fake.*' $(STREAM) -rd design_name=spc -rd in_def=$(1) \
+	    -rd in_files='$(STREAM_CELLS)' -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/stream.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+endef
+
+gds: $(BUILD)/route/spc.gds $(BUILD)/eco/spc.gds
+
+$(BUILD)/route/spc.gds: $(BUILD)/route/routed.odb
+	$(call stream,$(BUILD)/route/routed.def)
+
+$(BUILD)/eco/spc.gds: $(BUILD)/eco/eco.odb
+	$(call stream,$(BUILD)/eco/eco.def)
+
 ## Pictures
 $(BUILD)/place/picture.sha: $(BUILD)/place/placed.odb flow/picture.tcl flow/settings/design.tcl FORCE
 	$(call stamp)
@@ -103,9 +155,9 @@ unit:
 function:
 	signoff run signoff/spc.toml --only $(FUNCTION_CHECKS) --out build/signoff-function
 
-## Continuous integration: function, own checks, and the flow at full size as far as it goes
+## Continuous integration: function, own checks, and the flow at full size through detailed routing
 .PHONY: check-floorplan model-check unit function ci
-ci: model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early
+ci: model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate
 
 clean:
 	rm -rf $(BUILD)

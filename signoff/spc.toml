@@ -5,7 +5,8 @@ patience = 3
 
 [files]
 synth = "build/spc/synth/spc.v"
-def = "build/spc/place/placed.def"
+def = "build/spc/eco/eco.def"
+gds = "build/spc/eco/spc.gds"
 
 # modes of the one constraint file
 [[mode]]
@@ -37,3 +38,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and the chains are stitched after the first global placement"
+
+# crossings that the specification calls asynchronous
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_buffer.write_gray", "gen_lane[*].u_buffer.read_gray"]
+reason = "six-bit Gray pointers of the elastic buffers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_receiver.locked", "gen_lane[*].u_receiver.overflow", "u_registers.lane_enable"]
+reason = "lock and overflow levels to the core, and the lane enable to each lane, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request", "u_registers.acknowledge"]
+reason = "four-phase request and acknowledge levels of the register bus"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.hold_address", "u_registers.hold_write", "u_registers.hold_data"]
+reason = "the bus side holds the access while the request is up, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_registers.response_error"]
+reason = "the core holds the read data and error flag while the acknowledge is up, and the bus side takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_registers.frame_length"]
+reason = "the frame length changes only while the lane is disabled"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "lane_rst_n*", "presetn", "gen_lane[*].u_buffer.write_ready"]
+reason = "resets assert asynchronously and are released through reset synchronizers; the lane side's reset done also holds the read side"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "lane_rst_n*", "presetn"]
+reason = "test mode bypasses the reset synchronizers by the reset inputs during shift"

@@ -17,6 +17,11 @@ set east_column 40.0
 set halo_x 1.08
 set halo_y 1.08
 
+# Memory pin edges: the M4 and M5 pitch, and the place of a west and an east pin edge against it
+set pin_pitch 0.048
+set pin_edge_west 0.021
+set pin_edge_east 0.008
+
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
