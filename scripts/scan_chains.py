@@ -334,13 +334,42 @@ def trace_chains(netlist, chain_clocks):
 
 # Bench generation
 
-def write_netlist_copy(netlist_path, work, macro_modules):
+def write_netlist_copy(netlist_path, work, macro_modules, model_files):
+    text = Path(netlist_path).read_text()
+    flops = sorted({match.group(0) for match in FLAVOUR.finditer(text) if FLOP.match(match.group(1))})
+
     def rename(match):
         name = match.group(0)
-        return name if name in macro_modules else f"{match.group(1)}_ASAP7_75t_R"
+        return name if name in macro_modules or name in flops else f"{match.group(1)}_ASAP7_75t_R"
 
-    text = FLAVOUR.sub(rename, Path(netlist_path).read_text())
+    text = FLAVOUR.sub(rename, text)
     target = work / "netlist.v"
+    if not target.is_file() or target.read_text() != text:
+        target.write_text(text)
+
+    # Verilator updates the models' sequential primitives at once, so a flop's new output reaches the next
+    # flop's SI within the same edge. Wrap each flop with an output delay of 1 ps to avoid that shoot-through.
+    headers = {}
+    for path in model_files:
+        for match in re.finditer(r"\bmodule\s+(\w+)\s*\(([^)]*)\)", Path(path).read_text()):
+            headers[match.group(1)] = [word.strip() for word in match.group(2).split(",")]
+    outputs = read_model_outputs(model_files)
+    lines = ["`timescale 1ns/1ps", ""]
+    for flop in flops:
+        model = f"{FLAVOUR.fullmatch(flop).group(1)}_ASAP7_75t_R"
+        ports = headers[model]
+        declarations = [f"output {port}" if port in outputs[model] else f"input {port}" for port in ports]
+        connections = [f".{port}({port}_early)" if port in outputs[model] else f".{port}({port})" for port in ports]
+        lines.append(f"module {flop} ({', '.join(declarations)});")
+        for port in ports:
+            if port in outputs[model]:
+                lines.append(f"    wire {port}_early;")
+                lines.append(f"    assign #0.001 {port} = {port}_early;")
+        lines.append(f"    {model} model ({', '.join(connections)});")
+        lines.append("endmodule")
+        lines.append("")
+    text = "\n".join(lines)
+    target = work / "flops.v"
     if not target.is_file() or target.read_text() != text:
         target.write_text(text)
 
@@ -352,13 +381,15 @@ def run_logged(command, log, cwd=None, env=None):
 
 def simulate(args, work, chains, macro_files):
     cycles = 2 * max(len(chain["flops"]) for chain in chains) + 100
-    write_netlist_copy(args.netlist, work, set(read_model_outputs(macro_files)))
     stdcell = Path(args.platform) / "verilog" / "stdcell"
-    sources = [str(stdcell / name) for name in STDCELL_MODELS] + [str(path) for path in macro_files]
-    sources += [str(work / "netlist.v"), str(ROOT / "tests" / "scan" / "scan_bench.sv")]
+    cell_models = [stdcell / name for name in STDCELL_MODELS]
+    write_netlist_copy(args.netlist, work, set(read_model_outputs(macro_files)), cell_models)
+    sources = [str(path) for path in cell_models + macro_files]
+    sources += [str(work / "flops.v"), str(work / "netlist.v"), str(ROOT / "tests" / "scan" / "scan_bench.sv")]
 
-    # Build without optimization, which takes a fifth of the time at this size, and away from the flags of a
-    # calling make, which the generated makefile would take. The bench is built again only when its sources change.
+    # Build without optimization, which cut the compile from 11 minutes to under one, and away from the flags of
+    # a calling make, which the generated makefile would take. The bench is built again only when its sources
+    # change.
     env = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     command = [args.verilator, "--binary", "--timing", "-j", str(args.threads), "--x-initial", "unique",
                "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
