@@ -687,6 +687,47 @@ and two against the south edge, mirrored in pairs so that their pin edges face
 one shared channel. The summing stage and the output registers sit in front of
 the east pins.
 
+Sizes
+-----
+
+Each engine holds about 15,000 cells after synthesis, and the rest of the level
+about 7,600, so the level holds 7,600 + 15,000 x ENGINE_COUNT cells before
+layout. Placement adds about 5% in port and repair buffers, and the clock tree
+stage adds hold buffers at the memory inputs and on the scan paths. ENGINE_COUNT
+is 4, the value that comes nearest to 85,000 placed cells with those buffers
+counted (see the engine count record in runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Cells after synthesis, four engines
+     - 68,177, of which 14,598 registers
+   * - Cells after placement
+     - 71,684
+   * - Template banks, fakeregfile_128x64
+     - 16 x 8.36 x 33.6 um
+   * - Elastic buffers, fakeregfile_32x46
+     - 4 x 6.08 x 16.8 um
+   * - Mode table, fakeram_256x64
+     - 16.72 x 42.0 um
+   * - Memory area
+     - 5,605 um2
+   * - Standard cell area at the floorplan, grown by 15%
+     - 9,707 um2 x 1.15
+   * - Core at 63% utilization, 2:1
+     - 232.2 x 115.0 um
+   * - Die, with a 1.08 um margin
+     - 234.4 x 117.2 um
+
+The core area is the cell area, grown by the 15% that placement showed for scan
+flops, taps, port buffers and repair, plus the memory area, divided by 0.63.
+Each engine slice is (232.2 - 21.6 - 40.0) / 4 = 42.7 um wide, which leaves a
+26 um channel between its two banks for the engine's logic. The west column of
+21.6 um holds the lane receivers and buffers, and the east column of 40 um the
+mode table, the register file and the summing stage.
+
 Clock trees and power
 ---------------------
 
