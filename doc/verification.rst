@@ -11,15 +11,16 @@ Stimulus
 
 The core clock period comes from ``+period_ns``. Each lane clock runs at 312.5 MHz
 with its own offset of up to 100 ppm and a random phase, and pclk runs at 100 MHz.
-scan_en, test_mode and scan_in are held at 0.
+scan_en and scan_in are held at 0, and test_mode is set only in the registers run.
 
 Each lane has a transmitter that sends a marker and then FRAME_LEN samples per frame.
 The markers take their own place in a schedule shared by all lanes, so every lane
 carries the same sample instants at 245.76 MS/s and stays within one word of them.
 A lane is then delayed by its skew in words, and some runs add random fill words
-(never more than three control words in a row). Samples hold a spur at the frequency
-of each engine of the mode in force, with a random phase per path, plus noise of
-up to 300 counts.
+(never more than three control words in a row). A lane can also send a fill word
+in place of the marker of a chosen frame, which the receiver must take as a
+missing marker. Samples hold a spur at the frequency of each engine of the mode in
+force, with a random phase per path, plus noise of up to 300 counts.
 
 Checking
 --------
@@ -35,8 +36,11 @@ summing with rounding and saturation, the template update with saturation, the
 two visibility rules (prediction at r including the same-cycle bypass, write-back
 base after every earlier write), the PLL with its four-group delay and the mode
 switch. After each MODE write the testbench reads MODE_GROUP and takes the switch
-edge as S = t - 1 of that group, which gives the void window S - 11 < r <= S + 128
-and the clear.
+edge as S = t - 1 of that group. A read at S - 11 < r <= S + 128 is void and
+updates nothing. Its prediction is 0 only when it is read after S - 4, because an
+earlier read has already left the engine with the old mode's prediction. Where a
+MODE write is not followed by a MODE_GROUP read, the switch edge is found from the
+first zero prediction, which is read at S - 3.
 
 Every group is identified before it is compared. It must carry the instant after
 the previous group, or after a restart the reference lane's next frame start. The
@@ -46,13 +50,23 @@ the run has caused it (a reset, a lane disturbance or a deskew error), and may j
 only at a frame start. At the end of each run the traffic is stopped and GROUPS
 must equal the number of groups seen.
 
-The latency of the reference lane is measured from the lane clock edge that
-captures the word to the output edge, for each epoch between restarts.
+After a restart, a lane that lags the reference lane by two words or more must
+join at the reference lane's first frame start, and any other lane at the next
+one. A lane that is disabled while a group that admitted it is in progress may
+get a deskew error for that group, so reference_change clears the flag after the
+disable and then requires that no deskew error is set while the lane is out.
+
+The latency of the reference lane is measured for every sample from the lane
+clock edge at which the word is at the pin to the output edge. It must lie in a
+window one core cycle wide that starts at RELEASE + 7 + p core cycles plus one
+period of that lane's clock. At RELEASE 64 and p = 0 this is 75.32 to 76.32
+cycles. The tolerance is 3 ps, for the rounding of the clock edges to the time
+precision.
 
 Runs
 ----
 
-All runs are built once with Verilator and take about 4 s together.
+All runs are built once with Verilator and take about 5 s together.
 
 .. list-table::
    :header-rows: 1
@@ -67,25 +81,32 @@ All runs are built once with Verilator and take about 4 s together.
    * - ``+test=latency``
      - Ten resets, alternating core reset with a reset, a disable and a clock
        outage of reference lane 0, each with a new lane phase and ppm offset. The
-       reference lane's latency must repeat within one core cycle over all of them.
-     - Release delay line, restart, resets
+       reference lane's latency must stay within 75.32 to 76.32 cycles.
+     - Release delay line, restart, resets, sample output
    * - ``+test=lane_reset``
-     - Each lane reset in traffic (lane 2 with its clock stopped), ERRORS read in
-       the first bus cycle after the release, then lane 3's clock stops with its
-       reset released and must time out while the others continue.
-     - Core side of a buffer, resets, admission
+     - Each lane reset in traffic, lanes 1 and 2 with their clocks stopped. ERRORS
+       is read in the first bus cycle after the release and must show lock lost,
+       no timeout and no deskew error while the lane was out. Each lane then
+       misses two markers two frames apart and nothing may be lost, and then two
+       markers in a row, which must unlock it until it locks again and rejoins.
+       Lane 3's clock stops with its reset released and must time out while the
+       others continue.
+     - Lock, core side of a buffer, resets, admission
    * - ``+test=core_reset``
      - Core reset during an access (pslverr), an access during the reset, one in the
        first cycle after it, reset values, and traffic again.
      - Resets, register bus crossing
    * - ``+test=bus_reset``
-     - presetn during a table write in traffic. The dropped write may be performed
-       once, never again after the next access, and traffic loses nothing.
+     - presetn during a table write in traffic. The bus outputs must be 0 from the
+       third pclk edge after presetn falls, a RELEASE write offered during the reset
+       is not taken, the dropped write may be performed once and never again, and
+       traffic loses nothing.
      - Resets, register bus crossing
    * - ``+test=mode_change``
-     - Mode changes in traffic that turn engines off and on, a MODE write during the
+     - Mode changes in traffic that turn engines off and on, a mode with a loop
+       gain high enough to move the interpolation weights, a MODE write during the
        clear of the previous one, and one while updates are in flight.
-     - Mode changes and clearing
+     - Mode changes and clearing, phase detector and PLL
    * - ``+test=interpolation``
      - Engine e steps 2e + 1 bins per group, so that every bin of every path is
        predicted, including bin 127 with a learned bin 0.
@@ -100,14 +121,16 @@ All runs are built once with Verilator and take about 4 s together.
        nothing.
      - Identity check and deskew error
    * - ``+test=registers``
-     - Reset value and access type of every register, the table holding register,
-       a table write to the mode in force, table accesses right after a MODE write,
-       reserved addresses.
-     - Register map
+     - Reset value and access type of every register (ID 0x5350_0144 for four
+       engines), the table holding register, a table write to the mode in force,
+       table accesses right after a MODE write, reserved addresses, and register
+       accesses and a core reset with test_mode set.
+     - Register map, resets
    * - ``+test=reference_change``
-     - Lane 1 leads lane 0 by 12 words. REF_LANE moves to lane 1 and back, then lane
-       0 is reset and lane 1 takes over. The latency of each reference lane must
-       repeat.
+     - Lane 1 leads lane 0 by 12 words. REF_LANE moves to lane 1 and back. A LANES
+       write that keeps REF_LANE must not restart, a disabled lane 2 rejoins within
+       five frames, lane 0 is reset and lane 1 takes over, and RELEASE 60 and 64
+       each restart. The latency of each reference lane must repeat.
      - Restart, seek and admission
    * - ``+test=workload +seed=7``
      - The workload with another frame length, skew and clock draw.
@@ -126,3 +149,44 @@ Build from the project root and run one test:
 
 The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the number of errors, and
 every error is printed with its simulation time.
+
+With ``+trace`` the checker also prints the lines that the reference model's
+replay command reads (see the model document). ``TRACE slot`` is printed for every
+identified output sample, and ``TRACE cfg`` with ``TRACE switch`` for every mode
+switch, with edges counted from the start of the run. A core reset is printed as
+a switch to a mode with no engine. You check a run against the model as follows:
+
+.. code-block:: sh
+
+   build/bench/rtl/spc_tb +test=mode_change +trace +period_ns=0.7407 > mode_change.log
+   python3 -m model replay mode_change.log
+
+Mutants
+-------
+
+The sign-off mutant check (``signoff run signoff/spc.toml --only mutants``) takes
+about five minutes. With the runs above it gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before the tests of lanes, markers, test mode and loop gain
+     - Now
+   * - All modules
+     - 26 of 30
+     - 23 of 30
+     - 27 of 30
+   * - Control logic
+     - 14 of 20
+     - 16 of 20
+     - 18 of 20
+
+Five mutants survive. The read enable of lane 1's buffer memory held at 1 and
+engine 3's clock gate enable held at 1 change no port value that the
+specification defines. The NCO's two-bit index that runs backwards still visits
+the four stored corrections in a cycle of four, so the correction delay stays
+four groups. The unpacked sample flag of the scheduler held at 1 and the live
+flag of one stage of engine 2 held at 1 were not reached by any run.
+
