@@ -184,9 +184,10 @@ about five minutes. With the runs above it gives the following.
      - 18 of 20
 
 Five mutants survive. The read enable of lane 1's buffer memory held at 1 and
-engine 3's clock gate enable held at 1 change no port value that the
-specification defines. The NCO's two-bit index that runs backwards still visits
-the four stored corrections in a cycle of four, so the correction delay stays
-four groups. The unpacked sample flag of the scheduler held at 1 and the live
-flag of one stage of engine 2 held at 1 were not reached by any run.
+engine 3's clock gate enable held at 1 are expected to change no port value that
+the specification defines. The NCO's two-bit index that runs backwards most
+likely still visits the four stored corrections in a cycle of four, which keeps
+the correction delay at four groups. The unpacked sample flag of the scheduler
+held at 1 and the live flag of one stage of engine 2 held at 1 were not reached
+by any run.
 
