@@ -238,7 +238,9 @@ lane whose entry is not visible at its slot, or fails the check, gets a deskew
 error (a sticky flag), its slot is empty, and it leaves the groups and seeks
 again. For the reference lane the same case also sets its flag and causes a
 restart. A lane that leaves the groups for any reason is admitted again at a
-later frame start. A parity error sets a sticky flag and the sample is still
+later frame start. A lane that is disabled, reset or unlocked while it is
+admitted leaves the groups at once, and if that happens while a group is in
+progress, its slot in that group is missing and sets its deskew error flag. A parity error sets a sticky flag and the sample is still
 issued.
 
 The check compares only the frame number and the frame start flag. A lane that
