@@ -239,8 +239,8 @@ error (a sticky flag), its slot is empty, and it leaves the groups and seeks
 again. For the reference lane the same case also sets its flag and causes a
 restart. A lane that leaves the groups for any reason is admitted again at a
 later frame start. A lane that is disabled, reset or unlocked while it is
-admitted leaves the groups at once, and if that happens while a group is in
-progress, its slot in that group is missing and sets its deskew error flag. A parity error sets a sticky flag and the sample is still
+admitted leaves the groups at once. The group in progress at that moment may
+find its entry missing and set its deskew error flag, and no later group does. A parity error sets a sticky flag and the sample is still
 issued.
 
 The check compares only the frame number and the frame start flag. A lane that
