@@ -76,7 +76,13 @@ foreach inst $memories {
     lappend boxes $name $box
 }
 
-# Template banks: pairs at the north and south edges, pin edges facing the slice's channel
+# Template banks: pairs at the north and south edges, pin edges facing the slice's channel. The floorplan puts
+# each bank's pins on the M4 tracks, so a bank may stand up to one pitch inside the core's edge.
+proc at_edge {box side edge} {
+    set gap [expr {abs([$box $side] - $edge)}]
+    expr {$gap < round($::pin_pitch * $::dbu) && [$box yMin] >= [[[ord::get_db_block] getCoreArea] yMin]
+          && [$box yMax] <= [[[ord::get_db_block] getCoreArea] yMax]}
+}
 set top_edge [$core yMax]
 set bottom_edge [$core yMin]
 for {set engine 0} {$engine < $engines} {incr engine} {
@@ -90,8 +96,8 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         dict set bank $index $inst
     }
     if {[dict size $bank] != 4} continue
-    set north [expr {[[[dict get $bank 0] getBBox] yMax] == $top_edge && [[[dict get $bank 1] getBBox] yMax] == $top_edge}]
-    set south [expr {[[[dict get $bank 2] getBBox] yMin] == $bottom_edge && [[[dict get $bank 3] getBBox] yMin] == $bottom_edge}]
+    set north [expr {[at_edge [[dict get $bank 0] getBBox] yMax $top_edge] && [at_edge [[dict get $bank 1] getBBox] yMax $top_edge]}]
+    set south [expr {[at_edge [[dict get $bank 2] getBBox] yMin $bottom_edge] && [at_edge [[dict get $bank 3] getBBox] yMin $bottom_edge]}]
     set order [expr {[[[dict get $bank 0] getBBox] xMax] < [[[dict get $bank 1] getBBox] xMin] &&
                      [[[dict get $bank 2] getBBox] xMax] < [[[dict get $bank 3] getBBox] xMin]}]
     set facing [expr {[pin_side [dict get $bank 0]] eq "east" && [pin_side [dict get $bank 1]] eq "west" &&
