@@ -85,21 +85,23 @@ $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha
 	$(call logged,grt,CTS_DB=$(BUILD)/cts/cts.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/global_route.tcl)
 	@cat $(@D)/summary.txt
 
-$(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb flow/route.tcl flow/settings/route.tcl $(ROUTE_FINISH) $(FLOW_COMMON) FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/grt.odb flow/route.tcl flow/route_checks.tcl flow/settings/route.tcl $(ROUTE_FINISH) \
+                           $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/route/routed.odb: $(BUILD)/route/inputs.sha
 	$(call logged,route,GRT_DB=$(BUILD)/grt/grt.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/route.tcl)
-	@cat $(@D)/summary.txt
+	@cat $(@D)/checks.txt
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco.tcl flow/settings/route.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco.tcl flow/route_checks.tcl flow/settings/route.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	$(call logged,eco,ROUTED_DB=$(BUILD)/route/routed.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/eco.tcl)
-	@cat $(@D)/summary.txt
+	@cat $(@D)/checks.txt
 
-# Fail on an unrouted net, a router violation or negative slack that signoff/pending does not list
+# Fail on an unrouted net, and on router markers, shorts, unmeasured slack or negative slack that
+# signoff/pending does not list
 route-gate: $(BUILD)/route/routed.odb
 	python3 flow/check_route.py $(BUILD)/route/checks.txt signoff/pending
 

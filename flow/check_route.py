@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 CORNERS = {"slow": "SS", "fast": "FF"}
+UNMEASURED_KEY = "spc:route:slack"
 
 
 def pending_keys(path):
@@ -24,12 +25,15 @@ def listed(key, keys):
 
 def main(checks_path, pending_path):
     keys = pending_keys(pending_path) if Path(pending_path).exists() else []
+    if not Path(checks_path).exists():
+        print(f"check_route: FAIL, {checks_path} is missing, so the route stage did not finish")
+        return 1
     text = Path(checks_path).read_text()
     faults = []
 
     # Read the stage's counts
     counts = {}
-    for name in ("unrouted", "router_violations"):
+    for name in ("unrouted", "router_violations", "shorts"):
         found = re.search(rf"^{name} (\d+)$", text, re.M)
         if not found:
             faults.append(f"{checks_path} gives no {name} count")
@@ -38,18 +42,37 @@ def main(checks_path, pending_path):
         print(f"check_route: {name} {counts[name]}")
     if counts.get("unrouted"):
         faults.append(f"{counts['unrouted']} nets are not routed")
-    if counts.get("router_violations") and not listed("spc:routing:rules/*", keys):
-        faults.append(f"{counts['router_violations']} router violations, not in {pending_path}")
 
-    # Compare each corner's worst slack with the pending list
-    slacks = re.findall(r"^(slow|fast) (setup|hold) worst slack (-?[\d.]+)$", text, re.M)
-    if len(slacks) != 4:
-        faults.append(f"{checks_path} gives {len(slacks)} of the 4 corner slacks")
-    for corner, side, value in slacks:
-        print(f"check_route: {corner} {side} worst slack {value} ps")
-        key = f"spc:slack:{side}/func/{CORNERS[corner]}"
-        if float(value) < 0 and not listed(key, keys):
-            faults.append(f"{side} slack {value} ps at {CORNERS[corner]}, and {pending_path} has no row {key}")
+    # Each marker needs its row: shorts under routing:shorts, the rest under routing:rules/RULE/LAYER
+    markers = re.findall(r"^marker (\S+) (\d+)$", text, re.M)
+    if sum(int(count) for _, count in markers) != counts.get("router_violations", 0):
+        faults.append(f"{checks_path} lists markers that do not add up to its router_violations count")
+    for rule, count in markers:
+        key = "spc:routing:shorts" if rule.startswith("Short/") else f"spc:routing:rules/{rule}"
+        state = "pending" if listed(key, keys) else "not pending"
+        print(f"check_route: markers {rule}: {count} ({key}, {state})")
+        if not listed(key, keys):
+            faults.append(f"markers {rule}: {count}, and {pending_path} has no row {key}")
+
+    # Slack on extracted wires, or the reason that it could not be measured
+    state = re.search(r"^routed_slack (measured|unmeasured)(.*)$", text, re.M)
+    if not state:
+        faults.append(f"{checks_path} does not say whether routed slack was measured")
+    elif state.group(1) == "unmeasured":
+        print(f"check_route: routed slack not measured{state.group(2)}")
+        if not listed(UNMEASURED_KEY, keys):
+            faults.append(f"routed slack was not measured, and {pending_path} has no row {UNMEASURED_KEY}")
+    else:
+        slacks = re.findall(r"^(slow|fast) (setup|hold) worst slack (-?[\d.]+)$", text, re.M)
+        if len(slacks) != 4:
+            faults.append(f"{checks_path} gives {len(slacks)} of the 4 corner slacks")
+        for corner, side, value in slacks:
+            print(f"check_route: {corner} {side} worst slack {value} ps")
+            key = f"spc:slack:{side}/func/{CORNERS[corner]}"
+            if float(value) < 0 and not listed(key, keys):
+                faults.append(f"{side} slack {value} ps at {CORNERS[corner]}, and {pending_path} has no row {key}")
+        if listed(UNMEASURED_KEY, keys):
+            print(f"check_route: note, routed slack was measured, so the row {UNMEASURED_KEY} can go")
 
     for fault in faults:
         print(f"check_route: FAIL, {fault}")

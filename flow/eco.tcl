@@ -3,6 +3,7 @@
 set timing_corners {slow fast}
 source flow/load.tcl
 source flow/settings/route.tcl
+source flow/route_checks.tcl
 
 load_design $::env(ROUTED_DB)
 set ::clock_tree_built 1
@@ -36,22 +37,12 @@ check_placement
 
 # Checks
 check_antennas -report_file $reports/antennas.txt
-set violations [detailed_route -check_only -output_drc $reports/drc_check.txt]
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-puts "Router violations: $violations, unrouted nets: $unrouted"
+file delete $reports/drc_check.txt
+detailed_route -check_only -output_drc $reports/drc_check.txt
 
 # Save ahead of extraction
 save_stage $reports eco
 write_verilog $reports/spc.v
 
-# Reports on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_corners $reports $timing_corners
-set checks [open $reports/checks.txt w]
-puts $checks "unrouted $unrouted\nrouter_violations $violations"
-close $checks
-exec cat $reports/summary.txt >> $reports/checks.txt
+# Time the extracted wires, where extraction can run
+write_checks $reports $timing_corners $reports/drc_check.txt

@@ -3,6 +3,7 @@
 set timing_corners {slow fast}
 source flow/load.tcl
 source flow/settings/route.tcl
+source flow/route_checks.tcl
 
 load_design $::env(GRT_DB)
 set ::clock_tree_built 1
@@ -20,25 +21,15 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Checks: wiring, router rules and antennas
+# Checks: antennas and router rules
 check_antennas -report_file $reports/antennas.txt
-set violations [detailed_route -check_only -output_drc $reports/drc_check.txt]
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-puts "Router violations: $violations, unrouted nets: $unrouted"
+file delete $reports/drc_check.txt
+detailed_route -check_only -output_drc $reports/drc_check.txt
 
 # Save the layout and its netlist ahead of extraction
 save_stage $reports routed
 write_verilog $reports/spc.v
 
-# Reports on extracted wires
+# Time the extracted wires, where extraction can run
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_corners $reports $timing_corners
-set checks [open $reports/checks.txt w]
-puts $checks "unrouted $unrouted\nrouter_violations $violations"
-close $checks
-exec cat $reports/summary.txt >> $reports/checks.txt
+write_checks $reports $timing_corners $reports/drc_check.txt
