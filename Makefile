@@ -145,7 +145,7 @@ check-floorplan: $(BUILD)/place/placed.odb
 	CHECK_DB=$(BUILD)/place/placed.odb $(LAYOUT) flow/check_floorplan.tcl
 
 ## Function: the specification's model, unit benches, and sign-off's lock, design, bench and mutant checks
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 model-check:
 	python3 -m model selftest
@@ -159,7 +159,12 @@ function:
 
 ## Continuous integration: function, own checks, and the flow at full size through detailed routing
 .PHONY: check-floorplan model-check unit function ci
-ci: model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate
+ci: model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate \
+    equivalence
 
 clean:
 	rm -rf $(BUILD)
+
+## Equivalence of the last netlist of the flow with the RTL
+EQUIV_DB ?= $(BUILD)/route/routed.odb
+include tools/equivalence.mk
