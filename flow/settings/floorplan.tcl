@@ -17,9 +17,11 @@ set east_column 40.0
 set halo_x 1.08
 set halo_y 1.08
 
-# Memory pin edges: the M4 and M5 pitch, and the place of a west and an east pin edge against it
+# Memory pins: the M4 pitch of their rows, and the common pitch of the 36 nm and 48 nm vertical tracks with
+# the place of a west and an east pin edge on it. Every bank at these two phases routed clean.
 set pin_pitch 0.048
-set pin_edge_west 0.021
+set pin_edge_pitch 0.144
+set pin_edge_west 0.117
 set pin_edge_east 0.008
 
 # Pins
