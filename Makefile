@@ -100,10 +100,10 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	$(call logged,eco,ROUTED_DB=$(BUILD)/route/routed.odb SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(LAYOUT) flow/eco.tcl)
 	@cat $(@D)/checks.txt
 
-# Fail on an unrouted net, and on router markers, shorts, unmeasured slack or negative slack that
-# signoff/pending does not list
-route-gate: $(BUILD)/route/routed.odb
-	python3 flow/check_route.py $(BUILD)/route/checks.txt signoff/pending
+# Fail on an unrouted net, and on router markers, shorts, unmeasured slack or negative slack of the layout
+# that sign-off reads (the ECO stage's), where signoff/pending does not list them
+route-gate: $(BUILD)/eco/eco.odb
+	python3 flow/check_route.py $(BUILD)/eco/checks.txt signoff/pending
 
 ## GDS: the routed DEF merged with the cells' layouts. The memories are abstract and have none.
 STREAM := klayout -zz
@@ -157,7 +157,7 @@ unit:
 function:
 	signoff run signoff/spc.toml --only $(FUNCTION_CHECKS) --out build/signoff-function
 
-## Continuous integration: function, own checks, and the flow at full size through detailed routing
+## Continuous integration: function, own checks, and the flow at full size through the routed ECO
 .PHONY: check-floorplan model-check unit function ci
 ci: model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate \
     equivalence

@@ -26,7 +26,7 @@ def listed(key, keys):
 def main(checks_path, pending_path):
     keys = pending_keys(pending_path) if Path(pending_path).exists() else []
     if not Path(checks_path).exists():
-        print(f"check_route: FAIL, {checks_path} is missing, so the route stage did not finish")
+        print(f"check_route: FAIL, {checks_path} is missing, so the stage did not finish")
         return 1
     text = Path(checks_path).read_text()
     faults = []
