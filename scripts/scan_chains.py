@@ -128,7 +128,7 @@ def parse_netlist(path, top, outputs_of):
         if word == "assign":
             left, position = read_expression(tokens, position + 1)
             right, position = read_expression(tokens, position + 1)
-            for bit, (target, source) in enumerate(zip(left, right)):
+            for target, source in zip(left, right):
                 name = f"assign {target}"
                 netlist.cells[name] = {"master": "assign", "pins": {"A": source, "Y": target}}
                 netlist.drivers[target] = (name, "Y")
@@ -348,23 +348,24 @@ def write_netlist_copy(netlist_path, work, macro_modules, model_files):
         target.write_text(text)
 
     # Verilator updates the models' sequential primitives at once, so a flop's new output reaches the next
-    # flop's SI within the same edge. Wrap each flop with an output delay of 1 ps to avoid that shoot-through.
+    # flop's SI within the same edge. Each flop is wrapped to pass its output on as a nonblocking update, which
+    # avoids that shoot-through far more cheaply than a delay.
     headers = {}
     for path in model_files:
         for match in re.finditer(r"\bmodule\s+(\w+)\s*\(([^)]*)\)", Path(path).read_text()):
             headers[match.group(1)] = [word.strip() for word in match.group(2).split(",")]
     outputs = read_model_outputs(model_files)
-    lines = ["`timescale 1ns/1ps", ""]
+    lines = []
     for flop in flops:
         model = f"{FLAVOUR.fullmatch(flop).group(1)}_ASAP7_75t_R"
         ports = headers[model]
-        declarations = [f"output {port}" if port in outputs[model] else f"input {port}" for port in ports]
+        declarations = [f"output logic {port}" if port in outputs[model] else f"input {port}" for port in ports]
         connections = [f".{port}({port}_early)" if port in outputs[model] else f".{port}({port})" for port in ports]
         lines.append(f"module {flop} ({', '.join(declarations)});")
         for port in ports:
             if port in outputs[model]:
                 lines.append(f"    wire {port}_early;")
-                lines.append(f"    assign #0.001 {port} = {port}_early;")
+                lines.append(f"    always @({port}_early) {port} <= {port}_early;")
         lines.append(f"    {model} model ({', '.join(connections)});")
         lines.append("endmodule")
         lines.append("")
@@ -374,9 +375,13 @@ def write_netlist_copy(netlist_path, work, macro_modules, model_files):
         target.write_text(text)
 
 
-def run_logged(command, log, cwd=None, env=None):
+def run_logged(command, log, env=None):
     with open(log, "w") as handle:
-        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, env=env).returncode
+        try:
+            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env).returncode
+        except OSError as error:
+            handle.write(f"{command[0]}: {error}\n")
+            return 127
 
 
 def simulate(args, work, chains, macro_files):
