@@ -52,7 +52,8 @@ module scan_bench;
     int          seed;
     int          chain_length [CHAINS];
     int          chain_inverted [CHAINS];
-    bit          pattern [CHAINS][];
+    localparam int MAX_CYCLES = 1 << 16;
+    bit          pattern [CHAINS][MAX_CYCLES];
     logic [31:0] lfsr [CHAINS];
     int          checked [CHAINS];
     int          errors [CHAINS];
@@ -61,12 +62,12 @@ module scan_bench;
     initial begin
         // Take the chains' lengths and polarities from the command line
         if (!$value$plusargs("cycles=%d", shift_cycles) || !$value$plusargs("seed=%d", seed)) $fatal(1, "scan: no +cycles or +seed");
+        if (shift_cycles > MAX_CYCLES) $fatal(1, "scan: more than %0d cycles", MAX_CYCLES);
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (!$value$plusargs($sformatf("length%0d=%%d", chain), chain_length[chain])
                 || !$value$plusargs($sformatf("inverted%0d=%%d", chain), chain_inverted[chain])) begin
                 $fatal(1, "scan: no +length%0d or +inverted%0d", chain, chain);
             end
-            pattern[chain] = new[shift_cycles];
             lfsr[chain] = 32'h1234_5678 ^ (seed * 32'h9e37_79b9) ^ (chain * 32'h0101_0101) | 32'h1;
             checked[chain] = 0;
             errors[chain] = 0;
