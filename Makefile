@@ -9,6 +9,7 @@ BUILD := build/spc
 include tools/tools.mk
 include tests/checks.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 # The list's words: sources, and +incdir+ folders for synthesis
 RTL_WORDS = $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST))
