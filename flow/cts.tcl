@@ -109,7 +109,8 @@ dict for {key iterms} $groups {
     set input [lindex [lmap iterm [$best getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     set output [lindex [lmap iterm [$best getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
     set cell [expr {[regexp {^(INV|CKINV)} [[$best getMaster] getName]] ? $memory_clock_inverter : $memory_clock_buffer}]
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cell] memory_clock_$count]
+    # Give the driver and its net different names, because a Verilog netlist can't hold a cell and a wire of one name
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cell] memory_clock_driver_$count]
     set leaf_net [odb::dbNet_create $block memory_clock_$count]
     $leaf_net setSigType CLOCK
     [$driver findITerm [[$input getMTerm] getName]] connect [$input getNet]
