@@ -18,6 +18,24 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Give each input port a buffer of its own, then keep its net as it is. Repair had split one reset's net and
+# left an AND gate on the port beside the new buffer, which sign-off counts as a port without a buffer.
+set block [ord::get_db_block]
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || $net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] > 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer -net_name port_net
+        incr port_buffers
+    }
+    set_dont_touch [$net getName]
+}
+puts "Port buffers added after repair: $port_buffers"
 detailed_placement
 
 # Setup repair
