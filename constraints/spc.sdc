@@ -85,6 +85,11 @@ foreach lane {0 1 2 3} {
         set_input_delay -clock lane_clk$lane -max 1400 $data
         set_input_delay -clock lane_clk$lane -min 250 $data
     }
+    if {$signoff_mode eq ""} {
+        # The layout also repairs shift mode's hold, whose early budget counts from the mean arrival at the
+        # registers, not from the pin: add it, as that is the tighter of the two once the tree is built.
+        set_input_delay {*}$outside(lane_clk$lane) -min 0 -add_delay $data
+    }
 }
 
 # Samples
