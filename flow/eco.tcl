@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 load_constraints
 set reports $::env(STAGE_DIR)
 set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
 
 # Time the routed layout
 define_process_corner -ext_model_index 0 X
@@ -20,6 +19,7 @@ file rename -force $reports/summary.txt $reports/before.txt
 
 # Repair, and route what changed
 remove_fillers
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
