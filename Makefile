@@ -169,3 +169,30 @@ clean:
 ## Equivalence of the last netlist of the flow with the RTL
 EQUIV_DB ?= $(BUILD)/route/routed.odb
 include tools/equivalence.mk
+
+## Sign-off: every result from the committed files to GDS, the sign-off command and the project's own checks
+# Each step runs even when an earlier one fails, and the target fails if any did, so that one run lists all
+# the open work.
+FINAL_DB := $(BUILD)/eco/eco.odb
+SIGNOFF_STEPS := gds full-signoff xcheck latency slvt check-floorplan gray-buses clock-tree scan-shift \
+                 equivalence bench-latency
+
+.PHONY: signoff full-signoff bench-latency
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step CHECK_DB=$(FINAL_DB) EQUIV_DB=$(FINAL_DB) \
+	        SCAN_NETLIST=build/scan/netlists/eco/eco.v || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+full-signoff: gds
+	signoff run signoff/spc.toml --out build/signoff-full
+
+# Latency repeatability across resets and re-locks, from the bench's latency run
+bench-latency:
+	signoff run signoff/spc.toml --only bench --out build/signoff-bench
+	python3 -c "import json, sys; figures = json.load(open('build/signoff-bench/report.json'))['figures']; \
+	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
+	    sys.exit(0 if spread is not None and spread <= 0.7407 else 1)"
+
