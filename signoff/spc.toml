@@ -39,6 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and the chains are stitched after the first global placement"
 
+# netlist structure
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the register bus addresses 32-bit words, so the byte offset of paddr is not decoded"
+
 # crossings that the specification calls asynchronous
 [[crossing]]
 scheme = "synchroniser"
