@@ -8,3 +8,9 @@ route-snap,829661e,route,,,,0,1945,,,memories snapped by the placer: 1945 router
 route-phase8,829661e,route,18,0,5,0,24,17316,,pin edges on a chosen M5 phase (west 21 nm and east 8 nm): 24 markers at engine 0's west banks; 4 faults stop extraction
 route-phase32,829661e,route,18,0,6,0,894,17333,,east pin edge phase 32 nm: 894 markers at engine 1's west banks; back to 8 nm
 route-finish,829661e,route,18,0,6,0,22,17316,71824,phase 8 nm with the router's mending step: 22 markers and 2 shorts left; slack figures from global route (SS setup +17.9 ps and FF hold +6.2 ps)
+route-straps,3c4a757,route,25,0,6,0,24,,,trial with the core M5 straps shifted 0.576 um so that no via stack lies within 3.2 um of a pin edge: 24 markers at the same pin edges; straps not the cause
+route-phase144,a49588b,route,60,0,-26,0,0,17310,81663,pin edges on the 144 nm common pitch of the 36 nm and 48 nm tracks (117 / 8 nm): no marker; extraction runs; hold before the ECO
+eco-phase144,3b0b8de,eco,38,0,6,0,0,17319,81439,ECO on extracted wires: SS setup +38.5 ps; SS hold +18.9 ps; FF hold +6.1 ps; no marker
+signoff-full-1,3b0b8de,signoff,41,,-19,,0,,,first whole sign-off: 18 pass; memory clock cell and net of one name stop the netlist checks; shift hold -18.5 ps on 128 lane inputs; lane_rst_n1 unbuffered; gatesim from all ones; no record row
+eco-fixes,4829cd8,eco,21,0,6,0,0,17296,81023,distinct memory clock driver names; one buffer on each input port; shift hold on the lane inputs in the layout constraints: SS setup +21.3 ps; FF hold +5.5 ps
+signoff-full-2,4829cd8,signoff,32,,4,,0,,81023,whole sign-off in both modes at SS TT FF: 26 pass; gatesim fails from all ones (both netlists) and random start 2 (final); paddr[1:0] unread (now allowed); power 227 mW; figures recorded

@@ -1,0 +1,73 @@
+Whole sign-off
+==============
+
+The whole sign-off run judges the ECO stage's layout (``build/spc/eco/eco.def`` and its GDS) in both modes, func
+and shift, at SS, TT and FF. You start it from the project's root, alone on the machine:
+
+.. code-block:: text
+
+   signoff run signoff/spc.toml --out build/signoff-full --record
+
+It takes about 32 minutes. The timing audits of the constraints (``sdc``, ``constrained``, ``exceptions``
+and ``clocks``) run on one thread each and take most of that time.
+
+First run
+---------
+
+The first run, on the layout that routed clean, passed 18 checks. Routing, drc and lvs passed, and so did
+clocks: the worst bank's high phase, 3.2 ps short at the tree stage, met its 333 ps on extracted wires. Three
+faults of the layout stopped or failed the rest:
+
+.. code-block:: text
+
+   ERROR rtl  error run: yosys exited with 1: .../final.v:378222: ERROR: Cannot add cell `\memory_clock_0'
+              because a signal with the same name was already created
+   FAIL  parasitics  fail SS: 25 of 81894 loaded nets have no or partial parasitics: memory_clock_0, ...
+   FAIL  slack  fail hold/shift/SS: -0.018529 ns (at least 0), lane_data3[23] to
+                gen_lane[3].u_receiver.word[23]$_DFF_P_/D; 128 of 30679 endpoints miss
+   FAIL  electrical  fail port_buffers: 1 ports meet logic with no buffer or pad between: lane_rst_n1
+
+The clock tree stage gave each memory clock driver the name of its net, which a Verilog reader refuses, so the
+netlist checks (rtl, structure, crossings, equiv), power and IR could not run. The drivers now have names of
+their own. In shift mode the lane inputs' early budget counts from the mean clock arrival at the registers,
+while the layout had repaired hold against func mode's budget at the pin. The layout's constraints now carry
+both. Repair at placement had left an AND gate on lane_rst_n1 beside its buffer, and each input port now
+keeps one buffer through the later repairs.
+
+Second run
+----------
+
+The second run, after those fixes, passed 26 checks and failed two:
+
+.. code-block:: text
+
+   FAIL  structure  fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input":
+                    paddr[0], paddr[1]
+   FAIL  gatesim    fail synth/test=workload: fails from ones: BENCH FAIL (3 errors), after: ERROR 1.5 ns:
+                    group overlap: path 3 at edge 2 starts a group at -8, previous group at -9
+                    fail final/test=workload: fails from seed2, ones: BENCH FAIL (1 errors), after: ERROR 0.7 ns:
+                    smp_tag/smp_data not zero (0, 0x760af764) while smp_valid is low
+   SIGNOFF FAIL spc (not signed off): 26 passed; failed: gatesim, structure
+
+The register bus addresses 32-bit words, so paddr[1:0] are unread in the RTL on purpose. They are listed under
+``[[allow]]``, and the structure check then passes (run alone with ``--only structure``). The gate-level bench
+fails from states that reset does not set, on the synthesized netlist as on the final one, and stands in
+``signoff/pending`` as ``spc:gatesim``.
+
+============================  ===============  ===============
+Figure                        First run        Second run
+============================  ===============  ===============
+checks passed                 18               26
+setup slack (func, SS)        +40.9 ps         +31.7 ps
+hold slack (func, FF)         +5.4 ps          +3.6 ps
+hold slack (shift, SS)        -18.5 ps         +16.6 ps
+clock latency / skew          229 / 22.6 ps    222 / 16.3 ps
+router and drc markers        0 / 0            0 / 0
+power                         not run          227.0 mW
+IR drop                       not run          1.24% (8.7 mV)
+utilization                   64.8%            64.8%
+============================  ===============  ===============
+
+The second run wrote its figures to ``runs/signoff.csv``, against which the ``record`` check compares later
+runs. The decks ran on 58 of the die's 288 windows, and lvs traced the metal to the cells' pins, because the
+kit has no LVS deck. The memories are black boxes in both.
