@@ -154,7 +154,10 @@ One sample leaves per valid cycle, with no backpressure. Every output of the
 sample interface is 0 in a cycle in which smp_valid is 0. Samples of one path
 leave in the order in which they arrived, and at least four cycles apart. A
 group's samples leave in consecutive cycles in path order, with a gap where a
-path is not admitted. While the core is in reset, smp_valid is 0.
+path is not admitted. The core's resets are synchronous behind their
+synchronizer, so the sample outputs are undefined after power-up until reset
+acts. From the third core_clk edge after core_rst_n falls, and for as long as
+the core is in reset, every output of the sample interface is 0.
 
 The latency of the reference lane is RELEASE + 7 + p core cycles from the
 cycle in which its entry became visible to the core, where p is the lane
