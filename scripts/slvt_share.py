@@ -26,6 +26,10 @@ INSTANCE = re.compile(
 MODULE = re.compile(r"\bmodule\s+(" + IDENTIFIER + r")(.*?)\bendmodule\b", re.S)
 
 
+# Fill, tap and decap cells carry no logic, so they stay out of the share
+PHYSICAL_PREFIXES = ("FILLER", "TAPCELL", "DECAP")
+
+
 def fail(message):
     print(f"slvt: {message}")
     print("SLVT FAIL")
@@ -76,6 +80,8 @@ def flatten(modules):
 
 
 def flavour_of(cell):
+    if cell.startswith(PHYSICAL_PREFIXES):
+        return "physical"
     for flavour, suffix in FLAVOURS:
         if cell.endswith(suffix):
             return flavour
@@ -114,7 +120,7 @@ def main():
     for flavour, _ in FLAVOURS:
         print(f"slvt:   {flavour:<8} {totals[flavour]:>8} {100.0 * totals[flavour] / standard:>7.2f}%")
     print(f"slvt:   {'standard':<8} {standard:>8} {100.0:>7.2f}%")
-    for flavour in ("memory", "other"):
+    for flavour in ("memory", "physical", "other"):
         print(f"slvt:   {flavour:<8} {totals[flavour]:>8}")
     others = sorted(cell for cell in cells if flavour_of(cell) == "other")
     if others:
