@@ -24,3 +24,19 @@ ENGINE_COUNT    Synthesis    Placed       Hold buffers  Total         From 85,00
 The placed figure at 6 engines is measured, the others are scaled from it. The hold buffers are an
 estimate until the first clock tree, and the figure is checked again there. With four engines the level
 holds 21 macros (16 template banks, 4 elastic buffers and the mode table).
+
+Check at sign-off
+-----------------
+
+The whole sign-off run on the ECO stage's layout (commit 4829cd8) counts 76,696 placed cells with the hold
+and scan buffers, from 68,156 synthesized (a growth of 12.5%, of which about 4,700 are hold buffers). A fifth
+engine would add 15,063 x 1.125 = 16,950 cells, or 93,650 in all.
+
+==============  ============  ==============
+ENGINE_COUNT    Placed        From 85,000
+==============  ============  ==============
+4               76,696        -8,304 (measured)
+5               93,650        +8,650 (scaled)
+==============  ============  ==============
+
+Four engines remain the nearest, by a small margin.
