@@ -1,0 +1,39 @@
+Continuous integration
+======================
+
+``make ci`` runs the model's self-test, the unit benches, sign-off's function checks (lock, design, bench and
+mutants), the X and latency checks, the flow from synthesis to the routed ECO with its own checks, sign-off's
+early checks, the route gate and the equivalence of the routed netlist. You run it as CI does, from a fresh
+clone with no build folder:
+
+.. code-block:: text
+
+   git clone /work/main /tmp/ci-clone && cd /tmp/ci-clone && bash .ci/run
+
+On commit 6af8e85 it passed end to end in 679 s of wall time, on 8 threads for the layout, while other jobs
+shared the machine:
+
+.. code-block:: text
+
+   build/spc/cts: cts took 37 s
+   build/spc/route: route took 25 s
+   build/spc/eco: eco took 35 s
+   check_route: PASS
+   equivalence: PASS
+   ci: wall time 679 s
+
+==============================  ==========
+Step                            Wall time
+==============================  ==========
+synthesis                       10 s
+floorplan and placement         24 s
+clock trees                     37 s
+global route                    18 s
+detailed route                  25 s
+ECO                             35 s
+equivalence                     32 s
+everything else                 498 s
+whole run                       679 s
+==============================  ==========
+
+Most of the rest is sign-off's function checks and its early checks of the placed design.
