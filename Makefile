@@ -167,7 +167,7 @@ clean:
 	rm -rf $(BUILD)
 
 ## Equivalence of the last netlist of the flow with the RTL
-EQUIV_DB ?= $(BUILD)/route/routed.odb
+EQUIV_DB ?= $(BUILD)/eco/eco.odb
 include tools/equivalence.mk
 
 ## Sign-off: every result from the committed files to GDS, the sign-off command and the project's own checks
