@@ -29,12 +29,12 @@ module spc_tb;
   int    error_count = 0;
   int    engine_count = ENGINE_COUNT;
   bit    trace = 0;
-  longint unsigned random_state;
+  longint unsigned random_state = 0;
 
   // ports
   logic [3:0]  lane_clk = '0;
   logic [3:0]  lane_rst_n = '0;
-  logic [31:0] lane_data [4];
+  logic [31:0] lane_data [4] = '{default: '0};
   logic        smp_valid;
   logic [1:0]  smp_tag;
   logic [31:0] smp_data;
@@ -98,9 +98,9 @@ module spc_tb;
   // ------------------------------------------------------------------
   // Clocks
 
-  real lane_period [4];
-  real lane_start_delay [4];
-  bit  lane_running [4];
+  real lane_period [4] = '{default: WORD_NS};
+  real lane_start_delay [4] = '{default: 1.0};
+  bit  lane_running [4] = '{default: 0};
   longint core_edge = 0;
   real    core_edge_time = 0.0;
 
@@ -152,17 +152,17 @@ module spc_tb;
   // ------------------------------------------------------------------
   // Sample source: spurs at the modes' frequencies plus noise
 
-  real spur_cycles [MAX_ENGINES];
-  real spur_amplitude [MAX_ENGINES];
-  real spur_offset [MAX_ENGINES][4];
+  real spur_cycles [MAX_ENGINES] = '{default: 0.0};
+  real spur_amplitude [MAX_ENGINES] = '{default: 0.0};
+  real spur_offset [MAX_ENGINES][4] = '{default: '{default: 0.0}};
   int  noise_amplitude = 300;
 
-  int     sample_i [4][RING];
-  int     sample_q [4][RING];
-  longint sample_tag [4][RING];
-  real    capture_time [4][RING];
-  real    capture_period [4][RING];
-  longint capture_tag [4][RING];
+  int     sample_i [4][RING] = '{default: '{default: 0}};
+  int     sample_q [4][RING] = '{default: '{default: 0}};
+  longint sample_tag [4][RING] = '{default: '{default: -1}};
+  real    capture_time [4][RING] = '{default: '{default: 0.0}};
+  real    capture_period [4][RING] = '{default: '{default: 0.0}};
+  longint capture_tag [4][RING] = '{default: '{default: -1}};
   longint newest_sample = -1;
 
   function automatic int noise(int lane, longint n, int part);
@@ -200,11 +200,11 @@ module spc_tb;
   // Lane transmitters
 
   int     frame_length = 40;
-  real    item_period;
-  longint next_item [4];
-  int     control_run [4];
-  longint pin_sample [4];
-  real    skew_words [4];
+  real    item_period = SAMPLE_NS;
+  longint next_item [4] = '{default: 0};
+  int     control_run [4] = '{default: 0};
+  longint pin_sample [4] = '{default: -1};
+  real    skew_words [4] = '{default: 0.0};
   int     extra_fill_percent = 0;
   longint missing_marker [4][$];
 
@@ -291,15 +291,15 @@ module spc_tb;
   // Register bus master
 
   bit          bus_busy = 0;
-  longint      bus_done_edge;
+  longint      bus_done_edge = 0;
   bit          bus_request = 0;
-  bit          bus_write;
-  int          bus_address;
-  logic [31:0] bus_data;
-  bit          bus_immediate;
-  logic [31:0] bus_read_data;
-  bit          bus_error;
-  bit          bus_dropped;
+  bit          bus_write = 0;
+  int          bus_address = 0;
+  logic [31:0] bus_data = '0;
+  bit          bus_immediate = 0;
+  logic [31:0] bus_read_data = '0;
+  bit          bus_error = 0;
+  bit          bus_dropped = 0;
 
   task automatic apb_access(input bit write, input int address, input logic [31:0] data, input bit immediate,
                             output logic [31:0] read_data, output bit error, output bit dropped);
@@ -386,8 +386,8 @@ module spc_tb;
   // ------------------------------------------------------------------
   // Mode table and mode changes
 
-  logic [63:0] table_copy [256];
-  bit          table_known [256];
+  logic [63:0] table_copy [256] = '{default: '0};
+  bit          table_known [256] = '{default: 0};
 
   typedef struct {
     longint group_number;
@@ -493,10 +493,10 @@ module spc_tb;
   } group_t;
 
   group_t group_queue[$];
-  group_t building;
+  group_t building = '{default: 0};
   bit     building_valid = 0;
   longint previous_start = -100;
-  int     seen_count [4];
+  int     seen_count [4] = '{default: 0};
   bit     reset_seen = 0;
   longint reset_edge = 0;
   bit     reset_pushed = 0;
@@ -615,7 +615,7 @@ module spc_tb;
   longint groups_checked = 0;
   longint samples_checked = 0;
   longint mismatches = 0;
-  int     checked_count [4];
+  int     checked_count [4] = '{default: 0};
   real    lane_latency_min [4];
   real    lane_latency_max [4];
   real    lane_excess_min [4];
@@ -624,8 +624,8 @@ module spc_tb;
   longint join_by [4] = '{-1, -1, -1, -1};
   bit [3:0] lanes_enabled = '0;
   bit     rate_window = 0;
-  real    rate_sum_n, rate_sum_t, rate_sum_nn, rate_sum_nt;
-  longint rate_groups, rate_samples;
+  real    rate_sum_n = 0.0, rate_sum_t = 0.0, rate_sum_nn = 0.0, rate_sum_nt = 0.0;
+  longint rate_groups = 0, rate_samples = 0;
   longint last_checked_edge = 0;
 
   function automatic void clear_latency();
@@ -1094,14 +1094,6 @@ module spc_tb;
     if ($value$plusargs("period_ns=%f", core_period)) ;
     trace = $test$plusargs("trace");
     random_state = mix(longint'(seed) * 64'h2545f4914f6cdd1d + 64'd17);
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_period[lane] = WORD_NS;
-      lane_start_delay[lane] = 1.0;
-      lane_running[lane] = 0;
-      skew_words[lane] = 0.0;
-      lane_data[lane] = '0;
-    end
-    for (int e = 0; e < engine_count; e++) spur_amplitude[e] = 0.0;
     clear_latency();
     set_frame_length(40);
     note($sformatf("seed %0d, core period %0.4f ns", seed, core_period));

@@ -86,6 +86,20 @@ package spc_tb_pkg;
     bit     visited_wrap_nonzero[MAX_ENGINES][PATHS];
 
     function new();
+      foreach (visited[e, p, b]) visited[e][p][b] = 0;
+      foreach (visited_wrap_nonzero[e, p]) visited_wrap_nonzero[e][p] = 0;
+      foreach (slot_active[p, e]) begin
+        slot_active[p][e] = 0;
+        slot_bin[p][e] = 0;
+        slot_weight[p][e] = 0;
+        slot_d_i[p][e] = 0;
+        slot_d_q[p][e] = 0;
+      end
+      foreach (y_sum_i[p]) begin
+        y_sum_i[p] = 0;
+        y_sum_q[p] = 0;
+        slot_read[p] = 0;
+      end
       reset();
     endfunction
 
@@ -97,7 +111,7 @@ package spc_tb_pkg;
     endfunction
 
     function void reset();
-      for (int e = 0; e < engines; e++) begin
+      for (int e = 0; e < MAX_ENGINES; e++) begin
         setting[e] = '{enable: 0, freq: 0, kp: 0, ki: 0, mu: 0};
         phase[e] = 0;
         integral[e] = 0;
