@@ -33,13 +33,13 @@ module spc_tb;
 
   // ports
   logic [3:0]  lane_clk = '0;
-  logic [3:0]  lane_rst_n = '0;
+  logic [3:0]  lane_rst_n = '1;
   logic [31:0] lane_data [4] = '{default: '0};
   logic        smp_valid;
   logic [1:0]  smp_tag;
   logic [31:0] smp_data;
   logic        pclk = 0;
-  logic        presetn = 0;
+  logic        presetn = 1;
   logic        psel = 0;
   logic        penable = 0;
   logic        pwrite = 0;
@@ -49,7 +49,7 @@ module spc_tb;
   logic        pready;
   logic        pslverr;
   logic        core_clk = 0;
-  logic        core_rst_n = 0;
+  logic        core_rst_n = 1;
   logic        scan_en = 0;
   logic        test_mode = 0;
   logic [11:0] scan_in = '0;
@@ -66,6 +66,14 @@ module spc_tb;
     .core_clk(core_clk), .core_rst_n(core_rst_n), .scan_en(scan_en), .test_mode(test_mode),
     .scan_in(scan_in), .scan_out(scan_out)
   );
+
+  // Assert every reset at time 0 with a falling edge. A reset that is merely low from the start gives the
+  // asynchronous reset flops no event, so the synchronizers would only clear at the first clock edge.
+  initial begin
+    core_rst_n = 0;
+    presetn = 0;
+    lane_rst_n = '0;
+  end
 
   // ------------------------------------------------------------------
   // Messages and random numbers
@@ -104,6 +112,14 @@ module spc_tb;
   longint core_edge = 0;
   real    core_edge_time = 0.0;
 
+  // Clock edges since each reset fell
+  real core_reset_fall = 0.0;
+  int  core_reset_edges = 0;
+  bit  sample_judged = 0;
+  real bus_reset_fall = 0.0;
+  int  bus_reset_edges = 0;
+  bit  bus_judged = 0;
+
   initial begin
     real next = 0.0;
     forever begin
@@ -135,6 +151,24 @@ module spc_tb;
   always @(posedge core_clk) begin
     core_edge++;
     core_edge_time = $realtime;
+    if (!core_rst_n && $realtime > core_reset_fall && core_reset_edges < 3) core_reset_edges++;
+    if (!core_rst_n && core_reset_edges == 3) sample_judged = 1;
+  end
+
+  // Count clock edges from each reset's fall; an edge at the very time of the fall is not counted
+  always @(negedge core_rst_n) begin
+    core_reset_fall = $realtime;
+    core_reset_edges = 0;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn && $realtime > bus_reset_fall && bus_reset_edges < 3) bus_reset_edges++;
+    if (!presetn && bus_reset_edges == 3) bus_judged = 1;
+  end
+
+  always @(negedge presetn) begin
+    bus_reset_fall = $realtime;
+    bus_reset_edges = 0;
   end
 
   // Pick a lane clock with an offset of up to 100 ppm and a random phase
@@ -363,6 +397,23 @@ module spc_tb;
     end
   end
 
+  // Watch the bus outputs in every bus reset, from its third pclk edge until presetn rises
+  int bus_reset_checks = 0;
+
+  initial begin
+    forever begin
+      @(pready, pslverr, prdata, presetn, pclk);
+
+      // Sample 1 ps later, so that the netlist's zero-delay logic has settled
+      #0.001;
+      if (!presetn && bus_reset_edges == 3) begin
+        bus_reset_checks++;
+        if (pready !== 0 || pslverr !== 0 || prdata !== 0)
+          fail($sformatf("bus outputs %b %b 0x%08x in bus reset, from the third pclk edge", pready, pslverr, prdata));
+      end
+    end
+  end
+
   task automatic reg_write(int address, logic [31:0] data);
     logic [31:0] ignored;
     bit error, dropped;
@@ -506,28 +557,10 @@ module spc_tb;
     building_valid = 0;
   endfunction
 
-  always @(negedge core_clk) begin
-    if (!core_rst_n) begin
-      if (!reset_seen) begin
-        reset_seen = 1;
-        reset_edge = core_edge;
-        reset_pushed = 0;
-      end
-      if (!reset_pushed && core_edge > reset_edge + 6) begin
-        group_t mark;
-        push_building();
-        mark = '{default: 0};
-        mark.reset_mark = 1;
-        mark.start_edge = core_edge;
-        group_queue.push_back(mark);
-        reset_pushed = 1;
-        previous_start = -100;
-      end
-      if (smp_valid && core_edge > reset_edge + 6) fail("smp_valid during core reset");
-      lanes_enabled = '0;
-    end else begin
-      reset_seen = 0;
-    end
+  function automatic void monitor_sample();
+    if (!core_rst_n && core_reset_edges == 3 && (smp_valid || smp_tag != 0 || smp_data != 0))
+      fail($sformatf("sample outputs %b %0d 0x%08x in core reset, from the third core_clk edge", smp_valid, smp_tag,
+                     smp_data));
 
     if (smp_valid) begin
       longint start;
@@ -550,6 +583,32 @@ module spc_tb;
     end else if (smp_tag != 0 || smp_data != 0) begin
       fail($sformatf("smp_tag/smp_data not zero (%0d, 0x%08x) while smp_valid is low", smp_tag, smp_data));
     end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      if (!reset_seen) begin
+        reset_seen = 1;
+        reset_edge = core_edge;
+        reset_pushed = 0;
+      end
+      if (!reset_pushed && core_edge > reset_edge + 6) begin
+        group_t mark;
+        push_building();
+        mark = '{default: 0};
+        mark.reset_mark = 1;
+        mark.start_edge = core_edge;
+        group_queue.push_back(mark);
+        reset_pushed = 1;
+        previous_start = -100;
+      end
+      lanes_enabled = '0;
+    end else begin
+      reset_seen = 0;
+    end
+
+    // Judge nothing until the first reset has acted, because the outputs are undefined from power-up
+    if (sample_judged) monitor_sample();
     if (building_valid && core_edge >= building.start_edge + 10) push_building();
   end
 
@@ -1043,6 +1102,7 @@ module spc_tb;
     lane_rst_n = '0;
     start_clocks();
     #(40.0);
+    if (!sample_judged || !bus_judged) fail("bench: power-on reset released before it had acted");
     core_rst_n = 1;
     presetn = 1;
     lane_rst_n = '1;

@@ -343,6 +343,7 @@
     logic [31:0] data;
     logic [63:0] entry20;
     bit error, dropped;
+    int checks;
     extra_fill_percent = 5;
     standard_start(1, 6'b111111, 0);
     #(600.0);
@@ -352,6 +353,7 @@
     reg_write(ADDR_TABLE + 20 * 8, 32'haaaa_0001);
 
     note("bus reset during a table write");
+    checks = bus_reset_checks;
     fork
       apb_access(1, ADDR_TABLE + 20 * 8 + 4, 32'h0055_0002, 0, data, error, dropped);
       begin
@@ -362,18 +364,6 @@
       end
     join
     if (!dropped) note("the access completed before the bus reset");
-
-    // Watch the bus outputs from the third pclk edge after presetn fell until it rises
-    fork
-      begin
-        #(0.1);
-        while (!presetn) begin
-          if (pready !== 0 || pslverr !== 0 || prdata !== 0)
-            fail($sformatf("bus outputs %b %b 0x%08x while presetn is low", pready, pslverr, prdata));
-          @(pready, pslverr, prdata, presetn);
-        end
-      end
-    join_none
 
     // Offer a RELEASE write while presetn is low, which must not be taken
     @(negedge pclk);
@@ -391,6 +381,8 @@
     @(negedge pclk);
     #1;
     presetn = 1;
+    note($sformatf("bus outputs checked %0d times in the bus reset", bus_reset_checks - checks));
+    if (bus_reset_checks - checks < 10) fail("bus outputs were hardly checked in the bus reset");
     apb_access(1, ADDR_TABLE + 21 * 8, 32'hbbbb_0003, 1, data, error, dropped);
     if (error || dropped) fail("table write in the first cycle after the bus reset failed");
     reg_write(ADDR_TABLE + 21 * 8 + 4, 32'h0066_0004);
