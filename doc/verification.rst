@@ -13,6 +13,14 @@ The core clock period comes from ``+period_ns``. Each lane clock runs at 312.5 M
 with its own offset of up to 100 ppm and a random phase, and pclk runs at 100 MHz.
 scan_en and scan_in are held at 0, and test_mode is set only in the registers run.
 
+Every run starts with core_rst_n, presetn and the lane resets asserted. They fall
+at time 0 rather than being low from the start, because an asynchronous reset flop
+acts on the falling edge, and without one the synchronizers would clear only at
+the first clock edge. The power-on reset is held for 40 ns, and the run fails if it
+is released before both the sample and the bus outputs are judged (see below).
+Every bench variable has a defined start value, and the random choices come from
+``+seed`` alone, so a run takes the same course from any initial memory contents.
+
 Each lane has a transmitter that sends a marker and then FRAME_LEN samples per frame.
 The markers take their own place in a schedule shared by all lanes, so every lane
 carries the same sample instants at 245.76 MS/s and stays within one word of them.
@@ -24,6 +32,28 @@ force, with a random phase per path, plus noise of up to 300 counts.
 
 Checking
 --------
+
+The outputs are undefined after power-up until reset has acted, so the testbench
+judges no output before then. The sample outputs are judged from the third rising
+core_clk edge after core_rst_n falls at time 0, and the bus outputs from the third
+rising pclk edge after presetn falls. An edge at the very time of the fall is not
+counted. From then on they are checked in every cycle until the end of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Must be 0
+     - Sampled
+   * - smp_valid, smp_tag, smp_data
+     - from the third core_clk edge after core_rst_n falls until it rises
+     - at every falling core_clk edge
+   * - pready, pslverr, prdata
+     - from the third pclk edge after presetn falls until it rises
+     - 1 ps after every pclk edge and every change of these outputs or presetn
+
+These rules apply to every reset in a run, not only to the first. The 1 ps delay
+lets the netlist's zero-delay logic settle before the bus outputs are sampled.
 
 The monitor rebuilds groups from the output timing. A sample leaving at core edge
 k was read at edge r = k - 7, and slot p of its group starts at t = r - p. Groups
@@ -97,10 +127,10 @@ All runs are built once with Verilator and take about 5 s together.
        first cycle after it, reset values, and traffic again.
      - Resets, register bus crossing
    * - ``+test=bus_reset``
-     - presetn during a table write in traffic. The bus outputs must be 0 from the
-       third pclk edge after presetn falls, a RELEASE write offered during the reset
-       is not taken, the dropped write may be performed once and never again, and
-       traffic loses nothing.
+     - presetn during a table write in traffic. The bus outputs are checked at least
+       ten times during the reset, a RELEASE write offered during the reset is not
+       taken, the dropped write may be performed once and never again, and traffic
+       loses nothing.
      - Resets, register bus crossing
    * - ``+test=mode_change``
      - Mode changes in traffic that turn engines off and on, a mode with a loop
@@ -160,6 +190,34 @@ a switch to a mode with no engine. You check a run against the model as follows:
 
    build/bench/rtl/spc_tb +test=mode_change +trace +period_ns=0.7407 > mode_change.log
    python3 -m model replay mode_change.log
+
+Gate-level runs
+---------------
+
+The sign-off gate-level check (``signoff run signoff/spc.toml --only gatesim``)
+runs every plusargs entry above on the synthesized and on the final netlist, each
+from three random starts and from all ones, and takes about 6 minutes. Before the
+outputs were judged from reset, every run from all ones failed at 1.5 ns with a
+group overlap, and the final netlist also failed at 0.7 ns from the second random
+start because smp_data was not 0 while smp_valid was low. Both were outputs seen
+before reset had acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Runs passed before
+     - Runs passed now
+   * - Synthesized
+     - 36 of 48
+     - 48 of 48
+   * - Final
+     - 24 of 48
+     - 48 of 48
+
+The RTL runs behave the same from all ones and from random starts as from zeros,
+with the same groups and samples checked. You repeat one gate-level run with the
+``.cmd`` file beside its log.
 
 Mutants
 -------
