@@ -145,8 +145,8 @@ early: $(BUILD)/place/placed.odb
 check-floorplan: $(BUILD)/place/placed.odb
 	CHECK_DB=$(BUILD)/place/placed.odb $(LAYOUT) flow/check_floorplan.tcl
 
-## Function: the specification's model, unit benches, and sign-off's lock, design, bench and mutant checks
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+## Function: the specification's model, unit benches, and sign-off's lock, design, bench, mutant and coverage checks
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 model-check:
 	python3 -m model selftest

@@ -1,12 +1,12 @@
 # Floorplan
 
 # Outline: 2:1, long east to west, for 63% utilization at placement. The cell area is the netlist's, grown
-# by what placement showed for scan flops, taps, port buffers and repair. A frozen outline gives the core's
-# width and height in um instead.
+# by what placement showed for scan flops, taps, port buffers and repair. The outline is frozen with the RTL,
+# so the core's width and height are given in um; they are the ones that the formula gave.
 set utilization 0.63
 set aspect 0.5
 set cell_growth 1.15
-set frozen_core {}
+set frozen_core {232.2 115.02}
 set core_margin 1.08
 
 # Columns beside the engine slices, in um
