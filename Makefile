@@ -25,7 +25,7 @@ cts: $(BUILD)/cts/cts.odb
 grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/routed.odb
 eco: $(BUILD)/eco/eco.odb
-picture: $(BUILD)/place/placed.png
+picture: $(BUILD)/place/placed.png $(BUILD)/eco/routed.png
 
 ## Content stamps
 # A stamp holds the hashes of a step's inputs and settings. It is written only when they change, so a step is
@@ -136,6 +136,12 @@ $(BUILD)/place/picture.sha: $(BUILD)/place/placed.odb flow/picture.tcl flow/sett
 
 $(BUILD)/place/placed.png: $(BUILD)/place/picture.sha
 	$(call logged,picture,PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl)
+
+$(BUILD)/eco/picture.sha: $(BUILD)/eco/eco.odb flow/picture.tcl flow/settings/design.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/eco/routed.png: $(BUILD)/eco/picture.sha
+	$(call logged,picture,PICTURE_DEF=$(BUILD)/eco/eco.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl)
 
 ## Sign-off's early checks
 early: $(BUILD)/place/placed.odb
