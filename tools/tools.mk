@@ -23,3 +23,10 @@ EARLY_CHECK := signoff run signoff/spc.toml --early
 # laypnr's own step that mends the router's last markers
 ROUTE_FINISH := tools/route_finish.tcl
 export ROUTE_FINISH
+
+# Fail at once when a tool of the flow is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools present: gatesyn laypnr poppy eqcheck"
