@@ -130,6 +130,40 @@ $(BUILD)/route/spc.gds: $(BUILD)/route/routed.odb
 $(BUILD)/eco/spc.gds: $(BUILD)/eco/eco.odb
 	$(call stream,$(BUILD)/eco/eco.def)
 
+## Hand-off views of the final layout: abstract, timing models, netlist, parasitics, constraints and GDS
+VIEWS := $(BUILD)/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_RUN = VIEWS_DB=$(BUILD)/eco/eco.odb VIEWS_DIR=$(@D) SDC_FILE=$(SDC) $(LAYOUT) flow/views.tcl
+
+$(VIEWS)/inputs.sha: $(BUILD)/eco/eco.odb flow/views.tcl flow/settings/design.tcl $(SDC) FORCE
+	$(call stamp)
+
+$(VIEWS)/spc.lef $(VIEWS)/spc_func.sdc $(VIEWS)/spc_shift.sdc &: $(VIEWS)/inputs.sha
+	$(call logged,abstract,VIEWS_STEP=abstract $(VIEWS_RUN))
+
+# One session for each corner, because a model written with several corners loaded takes the slow one's delays
+$(VIEWS)/spc_%.lib $(VIEWS)/spc_%.spef: $(VIEWS)/inputs.sha
+	$(call logged,$*,VIEWS_STEP=$* $(VIEWS_RUN))
+
+$(VIEWS)/spc.v: $(BUILD)/eco/eco.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/eco/spc.v $@
+
+$(VIEWS)/spc.gds: $(BUILD)/eco/spc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEWS_FILES := $(VIEWS)/spc.lef $(VIEWS)/spc_func.sdc $(VIEWS)/spc_shift.sdc $(VIEWS)/spc.v $(VIEWS)/spc.gds \
+               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/spc_$(corner).lib $(VIEWS)/spc_$(corner).spef)
+
+# Compare the abstract with the layout's die and pins, and each model's ports and clock-to-output
+$(VIEWS)/checks.txt: $(VIEWS_FILES) flow/check_views.py
+	python3 flow/check_views.py $(VIEWS) $(BUILD)/eco/eco.def $(VIEWS_CORNERS) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@; cat $@
+
+.PHONY: views
+views: $(VIEWS)/checks.txt
+
 ## Pictures
 $(BUILD)/place/picture.sha: $(BUILD)/place/placed.odb flow/picture.tcl flow/settings/design.tcl FORCE
 	$(call stamp)
