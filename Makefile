@@ -214,7 +214,7 @@ include tools/equivalence.mk
 # Each step runs even when an earlier one fails, and the target fails if any did, so that one run lists all
 # the open work.
 FINAL_DB := $(BUILD)/eco/eco.odb
-SIGNOFF_STEPS := gds full-signoff xcheck latency slvt check-floorplan gray-buses clock-tree scan-shift \
+SIGNOFF_STEPS := gds views full-signoff xcheck latency slvt check-floorplan gray-buses clock-tree scan-shift \
                  equivalence bench-latency
 
 .PHONY: signoff full-signoff bench-latency
