@@ -15,3 +15,4 @@ signoff-full-1,3b0b8de,signoff,41,,-19,,0,,,first whole sign-off: 18 pass; memor
 eco-fixes,4829cd8,eco,21,0,6,0,0,17296,81023,distinct memory clock driver names; one buffer on each input port; shift hold on the lane inputs in the layout constraints: SS setup +21.3 ps; FF hold +5.5 ps
 signoff-full-2,4829cd8,signoff,32,,4,,0,,81023,whole sign-off in both modes at SS TT FF: 26 pass; gatesim fails from all ones (both netlists) and random start 2 (final); paddr[1:0] unread (now allowed); power 227 mW; figures recorded
 ci-wall,6af8e85,ci,,,,,0,,,make ci from a fresh clone with no build folder: passes end to end in 679 s of wall time
+signoff-full-3,6c83ea4,signoff,37,,4,0,0,,77440,whole sign-off in both modes at SS TT FF after the RTL and outline freeze: SIGNOFF PASS (28 checks pass); power 227.1 mW; IR 1.34%; figures recorded

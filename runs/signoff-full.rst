@@ -71,3 +71,41 @@ utilization                   64.8%            64.8%
 The second run wrote its figures to ``runs/signoff.csv``, against which the ``record`` check compares later
 runs. The decks ran on 58 of the die's 288 windows, and lvs traced the metal to the cells' pins, because the
 kit has no LVS deck. The memories are black boxes in both.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+The testbench now judges the outputs only once the first reset has acted, as the interface states, and
+``paddr[1:0]`` are allowed as unread. The RTL and the outline were frozen at commit 6c83ea4, and the layout was
+rebuilt from that commit's files (``make eco gds``). The third whole run, with ``--record``, passed every check:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 988 s
+   PASS  slack        42 of 42 items passed, 544 s
+   PASS  drc          3 of 3 items passed, 1302 s
+   PASS  lvs          7 of 7 items passed, 643 s
+   PASS  rtl          7 of 7 items passed, 1518 s
+           note: not a full proof: 143 of 46702 compare points rest on 20000 random cycles
+   SIGNOFF PASS spc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================  ===============  ===============
+Figure                        Second run       Third run
+============================  ===============  ===============
+checks passed                 26               28
+setup slack (func, SS)        +31.7 ps         +37.2 ps
+setup slack (shift, SS)       +61.3 ps         +42.9 ps
+hold slack (func, FF)         +3.6 ps          +3.8 ps
+hold slack (shift, SS)        +16.6 ps         +19.3 ps
+clock latency / skew          222 / 16.3 ps    225 / 24.9 ps
+placed cells                  76,696           77,440
+power                         227.0 mW         227.1 mW
+IR drop                       1.24%            1.34% (9.4 mV)
+utilization                   64.8%            65.0%
+============================  ===============  ===============
+
+The run took 33 minutes. Its figures are in ``runs/signoff.csv``. What the run leaves out, as its notes say:
+the memories are black boxes in drc and lvs, the deck ran on 58 of the die's 288 windows, the IR drop is fed
+over the 66 M7 pin shapes of each supply with the memories' power allowances (an estimate on abstract views),
+and the rtl check rests on random cycles for 143 of its 46,702 compare points in the engines' phase
+detectors.
