@@ -1,0 +1,58 @@
+Own checks
+==========
+
+The project's own checks cover the targets that the sign-off command does not measure. Each was run on the
+final layout of the freeze (commit 6c83ea4) or on the frozen RTL, and each was seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Check (make target)
+     - What it holds
+     - Result on the final layout or RTL
+     - Seen to fail on
+   * - Floorplan (``check-floorplan``)
+     - outline 2:1, utilization 63 +-3%, memory places, orientation and keep-outs, pin sides and lane order,
+       supplies, supply pins on M7, routing layers, scan flops
+     - every item passes
+     - the first placement: outline 1.979 and 41,924 unconnected supply pins (``runs/floorplan-check.rst``)
+   * - Gray pointer buses (``gray-buses``)
+     - 600 ps per bit and 100 ps of skew per bus, for the eight buses
+     - 85.6 ps worst bit, 3.0 ps worst skew
+     - a database with one bus bit renamed, and a skew limit of 10 ps
+   * - Clock trees (``clock-tree``)
+     - insertion at most 380 ps and skew at most 60 ps per clock, memory pins included; duty-cycle loss at most
+       37 ps and 333 ps of pulse width at every bank clock pin
+     - core_clk 150.3 to 191.6 ps, skew 41.3 ps; lane clocks at most 92.7 ps, skew at most 15.0 ps; banks 1.8 ps
+       of loss, 345.6 ps of width
+     - the placed database (no clock tree), and limits of 30 ps skew and 345 ps width
+   * - Latency in cycles (``latency``)
+     - buffer read to output register at most 8 cycles, template read to write-back at most 12
+     - 7 cycles on every lane, 11 in every bank
+     - an RTL copy with two more output stages (9 cycles)
+   * - Four-state reset (``xcheck``)
+     - no control output unknown after each reset
+     - 12,797 core and 943 bus cycles checked, no unknown bit
+     - an RTL copy without the reset of smp_tag
+   * - SLVT share (``slvt``)
+     - at most 35% of the logic cells
+     - 9.7% of 76,696 logic cells in the final netlist
+     - a netlist with two thirds SLVT cells (``tests/cases/slvt_over_limit.v``)
+   * - Scan shift (``scan-shift``)
+     - every chain traced from scan_in to scan_out, one clock each, no end on a synchronizer's first stage, and a
+       pattern shifted through every chain
+     - 12 chains, 14,576 flops, every bit out as shifted in
+     - a netlist copy with one SI pin reconnected, and one flop moved to another clock
+   * - Equivalence (``equivalence``)
+     - the last netlist of the flow proved equal to the RTL in functional mode
+     - EQUIVALENT, 2,916 compare points
+     - a netlist copy with one AND gate turned into an OR gate
+   * - Latency repeatability (``bench-latency``)
+     - the bench's pin-to-output spread over 10 resets and re-locks at most one core cycle
+     - 0.74 ns (0.999 cycles)
+     - a sign-off report without the figure
+   * - Route gate (``route-gate``)
+     - no unrouted net, router marker, short or negative slack that ``signoff/pending`` does not list
+     - passes with an empty pending list
+     - the pending list with each of its rows removed in turn, while the layout still had markers
