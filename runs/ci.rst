@@ -37,3 +37,12 @@ whole run                       679 s
 ==============================  ==========
 
 Most of the rest is sign-off's function checks and its early checks of the placed design.
+
+After the freeze
+----------------
+
+From the freeze on, CI also runs sign-off's coverage check, and it builds the routed layout's picture. From a
+fresh clone at commit 7a4bb19 it passed in 934 s, while a whole sign-off run and a scan shift simulation shared
+the machine. Sign-off's function checks took 293 s (mutants 293 s of it, run beside the bench and coverage),
+the layout from synthesis to the ECO stage 3.4 minutes, and the early checks 295 s. Review item R9 stands as not
+upheld: the flat level routes in CI in minutes, well inside the 30-minute aim.

@@ -16,3 +16,4 @@ eco-fixes,4829cd8,eco,21,0,6,0,0,17296,81023,distinct memory clock driver names;
 signoff-full-2,4829cd8,signoff,32,,4,,0,,81023,whole sign-off in both modes at SS TT FF: 26 pass; gatesim fails from all ones (both netlists) and random start 2 (final); paddr[1:0] unread (now allowed); power 227 mW; figures recorded
 ci-wall,6af8e85,ci,,,,,0,,,make ci from a fresh clone with no build folder: passes end to end in 679 s of wall time
 signoff-full-3,6c83ea4,signoff,37,,4,0,0,,77440,whole sign-off in both modes at SS TT FF after the RTL and outline freeze: SIGNOFF PASS (28 checks pass); power 227.1 mW; IR 1.34%; figures recorded
+ci-freeze,7a4bb19,ci,,,,0,0,,,make ci from a fresh clone after the freeze (coverage added): pass in 934 s with other runs on the machine
