@@ -17,3 +17,4 @@ signoff-full-2,4829cd8,signoff,32,,4,,0,,81023,whole sign-off in both modes at S
 ci-wall,6af8e85,ci,,,,,0,,,make ci from a fresh clone with no build folder: passes end to end in 679 s of wall time
 signoff-full-3,6c83ea4,signoff,37,,4,0,0,,77440,whole sign-off in both modes at SS TT FF after the RTL and outline freeze: SIGNOFF PASS (28 checks pass); power 227.1 mW; IR 1.34%; figures recorded
 ci-freeze,7a4bb19,ci,,,,0,0,,,make ci from a fresh clone after the freeze (coverage added): pass in 934 s with other runs on the machine
+make-signoff,7a4bb19,signoff,,,,0,0,,,make signoff from a clean clone: rebuild to GDS and views; SIGNOFF PASS (lock not applicable outside the project folder; record within 2%); every own check passed

@@ -109,3 +109,25 @@ the memories are black boxes in drc and lvs, the deck ran on 58 of the die's 288
 over the 66 M7 pin shapes of each supply with the memories' power allowances (an estimate on abstract views),
 and the rtl check rests on random cycles for 143 of its 46,702 compare points in the engines' phase
 detectors.
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff`` was run in a fresh clone at commit 7a4bb19, with an empty build folder. It rebuilt every stage
+to the GDS and the hand-off views, ran the whole sign-off run and then every own check on the final layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS spc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   XCHECK PASS
+   LATENCY PASS
+   SLVT PASS
+   floorplan check: 0 failed
+   clock tree: PASS, insertion within 380 ps, skew within 60 ps, 32 bank clock pins within 37 ps of loss and 333 ps of pulse width
+   scan: SCAN SHIFT PASS: 12 chains, 14576 flops, 476 s
+   equivalence: PASS
+   latency spread 0.74 ns
+   signoff: every step passed
+
+The lock check has nothing to compare outside the project's own folder, so it was not applicable there. The
+record check compared the rebuilt layout's figures with ``runs/signoff.csv`` and passed, so the flow repeats.
