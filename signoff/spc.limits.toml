@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size, as a ceiling: twice the 85,000-cell estimate
-cells = 170000
+# planned size, as a ceiling: twice the 77,000-cell estimate at four engines
+cells = 154000
 
 [limits]
 ir_drop_pct = 3
@@ -104,3 +104,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_output_msps"
 min = 983.0
+
+# outline at RTL freeze: 63% utilization in a 2:1 die, 234.36 x 117.18 um
+[[goal]]
+figure = "die_area_um2"
+min = 27400.0
+max = 27463.0
