@@ -151,6 +151,12 @@ lane whose clock stopped with its reset released from stalling the other paths.
 While a lane is not locked in the core's view, its read pointer follows the
 synchronized write pointer, so its buffer is flushed.
 
+The core reads a buffer memory only in a cycle that takes an entry, by a seek
+or in the lane's slot, and only at a visible entry: one that the write side has
+written and that the read pointer has not yet passed. The memory's read enable
+is low in every other cycle, so an empty, flushed or disabled lane's memory is
+never read. A head that a seek keeps is read again in its slot.
+
 Deskew and slot scheduler
 -------------------------
 
@@ -463,7 +469,8 @@ After core reset a clear runs with every engine disabled, and no mode is loaded.
 
 Each engine has one clock gate, an ICGx8DC cell. Its enable is the engine's
 enable, or the core reset, or a clear in progress, so that reset and clearing
-reach every flop and bank. An engine's output register is zero before its gate
+reach every flop and bank. The enable is low in every other cycle: an engine
+that is disabled, out of reset and not clearing has its clock stopped. An engine's output register is zero before its gate
 closes, because its output is forced to zero while it is disabled and the clear
 runs with the clock on. The summing stage also masks each engine's output with
 an ungated copy of its enable.
@@ -688,6 +695,32 @@ the core. Each engine is a vertical slice with two banks against the north edge
 and two against the south edge, mirrored in pairs so that their pin edges face
 one shared channel. The summing stage and the output registers sit in front of
 the east pins.
+
+Instances
+~~~~~~~~~
+
+The floorplan, the clock tree scripts and the testbench's port checks find the
+memories and clock gates by these instance names, which stay the same from the
+RTL to the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Function
+   * - ``gen_lane[N].u_buffer.u_ram.u_macro``
+     - fakeregfile_32x46
+     - elastic buffer of lane N (read port on core_clk, write port on lane_clkN)
+   * - ``gen_engine[E].u_engine.gen_bank[B].u_bank.u_macro``
+     - fakeregfile_128x64
+     - template bank B of engine E
+   * - ``u_mode_table.u_ram.u_macro``
+     - fakeram_256x64
+     - mode table
+   * - ``gen_engine[E].u_engine.u_clock_gate.u_cell``
+     - ICGx8DC_ASAP7_75t_L
+     - clock gate of engine E
 
 Sizes
 -----
