@@ -116,6 +116,11 @@ if {$routed} {
     set parasitics "extracted from the routed wires"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Pass the extraction through a SPEF file, since the timer only takes extracted wires that it reads back
+    set spef_path [file join /tmp "${check_name}_[pid].spef"]
+    write_spef $spef_path
+    read_spef $spef_path
+    file delete $spef_path
 } elseif {$guided} {
     set parasitics "global route estimate"
     estimate_parasitics -global_routing
