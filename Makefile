@@ -214,7 +214,7 @@ include tools/equivalence.mk
 # Each step runs even when an earlier one fails, and the target fails if any did, so that one run lists all
 # the open work.
 FINAL_DB := $(BUILD)/eco/eco.odb
-SIGNOFF_STEPS := gds views full-signoff xcheck latency slvt check-floorplan gray-buses clock-tree scan-shift \
+SIGNOFF_STEPS := gds views full-signoff xcheck latency slvt check-floorplan gray-buses clock-tree clock-corners scan-shift \
                  equivalence bench-latency
 
 .PHONY: signoff full-signoff bench-latency
@@ -226,8 +226,16 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
+
 full-signoff: gds
-	signoff run signoff/spc.toml --out build/signoff-full
+	signoff run signoff/spc.toml --out build/signoff-full $(SIGNOFF_FLAGS)
+
+# The release bars on the final layout, which allow nothing open
+.PHONY: release
+release: gds
+	signoff run signoff/spc.toml --release --out build/signoff-release
 
 # Latency repeatability across resets and re-locks, from the bench's latency run
 bench-latency:

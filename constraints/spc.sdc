@@ -137,9 +137,11 @@ if {$signoff_mode ne ""} {
 # Resets
 foreach port {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 presetn} {
     # Resets assert asynchronously and are released through a synchronizer of their own domain, so the port
-    # has no clock: bound its wires to the crossing budget.
+    # has no clock: bound its wires to the crossing budget. In shift mode test_mode bypasses the synchronizers,
+    # and the same bound then times the port's paths into every synchronous reset of the domains it clears.
     set_max_delay 600 -ignore_clock_latency -from [get_ports $port]
-    # The synchronizer that releases this reset takes the place of a hold check.
+    # The synchronizer that releases this reset takes the place of a hold check. In shift mode the resets
+    # stand still while the clocks run, so the bypass paths have no hold check to keep.
     set_false_path -hold -from [get_ports $port]
 }
 
