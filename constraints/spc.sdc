@@ -152,7 +152,8 @@ foreach lane {0 1 2 3} {
     set_max_delay 600 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
     # Those synchronizers take the place of a hold check.
     set_false_path -hold -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
-    # Read pointers, the lane enable and the core's reset cross to the lane in the same way.
+    # Read pointers, the lane enable and the core's reset cross to the lane in the same way. The frame length
+    # reaches most of these endpoints: it changes only while every lane is disabled, so it is bounded alike.
     set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
     # Those synchronizers take the place of a hold check.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]

@@ -800,6 +800,225 @@ drop must be at most 3% per rail with 2.0 mW per template bank, 0.5 mW per
 elastic buffer and 0.2 mW for the mode table. These rest on abstract macros, so
 the drop figures are estimates.
 
+Constraints
+-----------
+
+One constraints file, ``constraints/spc.sdc``, serves the layout and both
+sign-off modes. Sign-off names the mode, and the layout reads the file with
+none. Sign-off times each mode at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock periods
+     - scan_en and test_mode
+     - What it holds
+   * - func
+     - as in the section Clocks
+     - held at 0 by case analysis
+     - normal operation, with every reset released through its synchronizer
+   * - shift
+     - 10 ns on every clock
+     - held at 1 by case analysis
+     - scan shift through the chains, with the engines' clock gates open and
+       the reset synchronizers bypassed by the reset inputs
+   * - layout (no mode)
+     - as in func
+     - free
+     - the paths of both modes at once, so that repair also sees the shift
+       paths
+
+The clocks and their setup and hold uncertainties are those of the section
+Clocks, and every clock is propagated once the tree is built. Cell and wire
+delays are derated by 5% early and late, and the memories' cell delays by 10%.
+Each memory clock pin has a minimum pulse width of 333 ps in both phases
+(section Clock trees and power). Every input is driven by a BUFx2 model and
+every output drives 4 fF.
+
+Port budgets
+~~~~~~~~~~~~
+
+An input's budget is the time after the clock edge at which its data
+arrives, and an output's budget is the time that the outside needs before the
+next edge. Except where the table says otherwise, a budget counts from the mean
+clock arrival at the registers of the port's domain, so that the tree's own
+insertion delay is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, late / early
+     - shift, late / early
+   * - lane_dataN
+     - lane_clkN
+     - 1,400 / 250 ps from the clock pin
+     - 3,000 / 0 ps
+   * - smp_valid, smp_tag, smp_data
+     - core_clk
+     - 300 / 0 ps
+     - 3,000 / 0 ps
+   * - psel, penable, pwrite, paddr, pwdata, prdata, pready, pslverr
+     - pclk
+     - 4,500 / 0 ps
+     - 3,000 / 0 ps
+   * - scan_in[n], scan_out[n]
+     - the chain's clock (section Test)
+     - 30% of its period / 0 ps
+     - 3,000 / 0 ps
+   * - scan_en, test_mode
+     - core_clk
+     - held constant
+     - held constant
+   * - core_rst_n, lane_rst_nN, presetn
+     - none
+     - at most 600 ps from the pin, no hold check
+     - at most 600 ps from the pin, no hold check
+
+The layout also adds shift mode's early budget on the lane inputs, because once
+the tree is built it is the tighter of the two.
+
+Exceptions
+~~~~~~~~~~
+
+The table gives every exception of the constraints, with the endpoints that it
+covers in each mode, as the third run of the whole sign-off counted them (Whole
+sign-off, section Third run). Where one line is repeated for each reset input
+or each lane, the counts are given for each. The last column names what takes
+the place of the timing that the exception removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 9 29 29
+
+   * - Command
+     - Func
+     - Shift
+     - Reason
+     - Check that stands in
+   * - ``set_case_analysis`` on scan_en and on test_mode (sign-off only)
+     - both held at 0
+     - both held at 1
+     - Each sign-off mode times only its own paths.
+     - The other sign-off mode, which times those paths.
+   * - ``set_max_delay 600 -ignore_clock_latency -from`` scan_en and test_mode
+       (layout only)
+     - not read
+     - not read
+     - The layout leaves both controls free, and both stand still while the
+       clocks run. Timed against core_clk they would cross into every other
+       domain.
+     - The case analysis of the sign-off modes.
+   * - ``set_false_path -hold -from`` scan_en and test_mode (layout only)
+     - not read
+     - not read
+     - Neither control changes near a clock edge.
+     - The case analysis of the sign-off modes.
+   * - ``set_max_delay 600 -ignore_clock_latency -from`` each reset input
+     - core_rst_n 24, lane_rst_nN 5 each, presetn 3
+     - core_rst_n 2,283, lane_rst_nN 49 each, presetn 37
+     - A reset is asserted asynchronously and has no clock, so its wires are
+       bounded by the crossing budget.
+     - The reset synchronizer structure (section Resets), and the crossings
+       check's reset scheme for core_rst_n.
+   * - ``set_false_path -hold -from`` each reset input
+     - as above
+     - as above
+     - The reset is released through a synchronizer of its own domain.
+     - As above.
+   * - ``set_max_delay 600 -ignore_clock_latency -from`` lane_clkN ``-to``
+       core_clk
+     - 9 per lane
+     - 9 per lane
+     - The write pointer, the lock and overflow levels and the lane side's
+       reset level reach the core through two-flop synchronizers.
+     - The crossings check (synchronizer scheme). The Gray bus check (``make
+       gray-buses``) for the pointer bits: each bit within 600 ps, the bits of
+       a bus within 100 ps.
+   * - ``set_false_path -hold -from`` lane_clkN ``-to`` core_clk
+     - 9 per lane
+     - 9 per lane
+     - The synchronizers take the place of a hold check.
+     - As above.
+   * - ``set_max_delay 600 -ignore_clock_latency -from`` core_clk ``-to``
+       lane_clkN
+     - 64 per lane
+     - 64 per lane
+     - The read pointer and the lane enable reach the lane through
+       synchronizers. FRAME_LEN is static while every lane is disabled.
+     - The crossings check (synchronizer scheme) and the Gray bus check, as
+       above. Nothing verifies the frame length: the crossings check lists it
+       as static, with its reason.
+   * - ``set_false_path -hold -from`` core_clk ``-to`` lane_clkN
+     - 64 per lane
+     - 64 per lane
+     - As above.
+     - As above.
+   * - ``set_max_delay 600 -ignore_clock_latency -from`` pclk ``-to`` core_clk
+     - 44
+     - 44
+     - The request level reaches the core through a synchronizer, and the held
+       address, write flag and data are qualified by it.
+     - The crossings check (synchronizer scheme for the request, qualified
+       scheme for the held words).
+   * - ``set_false_path -hold -from`` pclk ``-to`` core_clk
+     - 44
+     - 44
+     - The held words are stable when the core samples them.
+     - As above.
+   * - ``set_max_delay 600 -ignore_clock_latency -from`` core_clk ``-to`` pclk
+     - 34
+     - 34
+     - The acknowledge level reaches the bus side through a synchronizer, and
+       the held read data and error flag are qualified by it.
+     - The crossings check (synchronizer scheme for the acknowledge, qualified
+       scheme for the read data).
+   * - ``set_false_path -hold -from`` core_clk ``-to`` pclk
+     - 34
+     - 34
+     - The read data are stable when the bus side samples them.
+     - As above.
+
+The same run counts 14 exceptions and 6,606 excepted endpoints over 61,712
+timed endpoints. The timer merges the 32 calls that each mode makes into 14
+commands (11 maximum delays and 3 hold false paths). The excepted endpoints are
+the counts above added up over every call of both modes, 834 in func and 5,772
+in shift, so an endpoint under a maximum delay and its hold false path counts
+twice. The timed endpoints are those of func (30,860) and shift (30,852) added
+up.
+
+Two exceptions cover more endpoints than their reasons name.
+
+In shift mode, test_mode makes each reset synchronizer pass its reset input
+straight to the domain (section Resets). The 600 ps bound from a reset input
+then reaches every synchronously reset flop of the domains that it clears, not
+only the synchronizers: 2,283 endpoints from core_rst_n, 49 from each
+lane_rst_nN and 37 from presetn, for each of the two commands. A timing session
+on the same run's netlist and extraction finds 2,285 distinct endpoints in all.
+On those paths the bound is the only setup constraint, and their hold is not
+timed, because the hold false path from the same input covers them. The test
+program keeps every reset input still while the clocks run (section Test), so
+no hold check is lost. The worst
+of them leaves 142 ps at SS (core_rst_n to an NCO phase register). Four of
+these endpoints, the lane side's reset level flops
+(``gen_lane[N].u_buffer.write_ready``), have no other path in shift: their data
+input is the inverted lane reset, which the bypass takes straight from the
+reset inputs. The sign-off's audit, which looks at the paths before any
+exception, therefore lists these four as unconstrained in shift. Under the
+bound their setup leaves 355 ps to 392 ps at SS. In func they are timed from
+the last stage of the lane's reset synchronizer.
+
+From core_clk to each lane, only 7 of the 64 endpoints are the synchronizer
+inputs that the reason names (six read pointer bits and the lane enable). The
+other 57 are reached from the frame length register: the lane receiver's
+counters and flags, the buffer's write pointers, and the frame number, frame
+start, parity and write enable inputs of the buffer memory. These are held to
+the 600 ps bound like the synchronized bits, although the frame length does not
+change while they run. One of them has the worst setup slack in shift (42.9 ps
+at SS, to the parity bit of lane 3's buffer) and the fifth worst in func.
+
 Test
 ----
 
@@ -810,3 +1029,7 @@ chains 0 to 6 on core_clk, chains 7 to 10 on lane_clk0 to lane_clk3 and chain
 test enable of the engines' clock gates. The flow's own constraints leave
 scan_en free, so that shift paths behind the engine gates get hold repair, and
 only the sign-off shift mode holds it at 1.
+
+In test mode each reset input drives its domain's synchronous resets directly.
+The test program changes a reset input only while every clock is stopped, and
+holds all of them high while scan_en is high.
