@@ -442,11 +442,15 @@ The mode table holds 32 modes. Word 8m + e holds engine e's settings in mode m
 (see the interface document). Words of engines at or above ENGINE_COUNT are
 ignored.
 
-A write to MODE loads mode m: the table words 8m to 8m + 7 are read in eight
-consecutive cycles. The new settings take effect at the switch edge S. This is
+A write to MODE loads mode m. The load starts at the edge L at which the core
+takes the write, and the table words 8m to 8m + 7 are read in the eight
+cycles after it. The new settings take effect at the switch edge S. This is
 the edge at which the engines step their NCOs for the next group announced
-after the load (cycle -1 of its first slot), or the 16th edge after the load if
-no group is announced by then. At the switch edge, in every engine:
+once the eighth word has arrived (cycle -1 of its first slot, at L + 10 at the
+earliest), or edge L + 16 if no group is announced by then. S therefore lies
+between L + 10 and L + 16, and a switch at L + 16 can fall one or two edges
+ahead of the NCO step of the next group, which is then the new mode's first
+group. At the switch edge, in every engine:
 
 * the enables, F, kp, ki and mu of the new mode take effect,
 * phi is set so that the first group of the new mode has phi = F, and I and the

@@ -5,6 +5,8 @@ The top-level testbench ``spc_tb`` (``tb/spc_tb.sv``, with ``tb/spc_tb_pkg.sv`` 
 ``tb/spc_tb_tests.svh``, listed in ``tb/files.f``) drives ``spc`` at its ports with
 default parameters and checks every sample that leaves it. It is written from the
 specification and the interface document alone, so it checks the RTL independently.
+A second build of the same bench adds ``tb/spc_tb_ports.sv``, whose checkers are bound
+to the buffer memories and the engine clock gates (see Port checks).
 
 Stimulus
 --------
@@ -72,6 +74,20 @@ earlier read has already left the engine with the old mode's prediction. Where a
 MODE write is not followed by a MODE_GROUP read, the switch edge is found from the
 first zero prediction, which is read at S - 3.
 
+A fill word or a marker in the reference lane leaves a gap of eight or more cycles
+between two groups. If the table load ends in such a gap, the 16-edge limit can place
+S before the NCO step of the next group. The 16 edges count from the edge at which
+the load starts (Colesberg-SPC specification, section Mode changes and clearing): in
+``+test=mode_change`` the switch of MODE_GROUP 1800 came at edge 21236, two edges
+before the NCO step of the first group of the new mode. The load
+lasts eight cycles and
+the group before the gap (start t') was announced no later than its end, so S lies
+from t' + 6 to t - 1. The checker then runs one copy of the model for each of these
+edges and keeps the copies whose predictions match the outputs. The first zero
+prediction usually decides S at once. Copies that still agree at the next switch are
+dropped, because that switch clears every bank and restarts every loop, and their
+outputs were the same up to then.
+
 Every group is identified before it is compared. It must carry the instant after
 the previous group, or after a restart the reference lane's next frame start. The
 sample values decide which frame start it is, so no sample can be invented,
@@ -93,10 +109,79 @@ period of that lane's clock. At RELEASE 64 and p = 0 this is 75.32 to 76.32
 cycles. The tolerance is 3 ps, for the rounding of the clock edges to the time
 precision.
 
+Port checks
+-----------
+
+The checkers of ``tb/spc_tb_ports.sv`` are bound to every instance of the buffer memory
+and of the engine clock gate, which the specification names in its section Instances.
+They judge the pins of these cells against the rules of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Rule
+     - How it is judged
+   * - fakeregfile_32x46, ``gen_lane[N].u_buffer.u_ram.u_macro``
+     - A buffer memory is read only at a visible entry, one that the write side has
+       written and the read pointer has not yet passed. A kept head may be read again.
+     - At every rclk edge with ren_in high, the address must have been written since the
+       read pointer last passed it. An address counts as passed when a later read is at
+       another address further on, and then only for writes seen before the read that
+       left it, because a later write may belong to the next lap. From 20 ns after a
+       reset of the lane or of the core falls, no entry written before the reset may be
+       read. An unknown enable or address fails.
+   * - ICGx8DC_ASAP7_75t_L, ``gen_engine[E].u_engine.u_clock_gate.u_cell``
+     - ENA is low while engine E is disabled in the mode in force, the core is out of
+       reset and no clear is in progress.
+     - At every falling CLK edge. The engine number comes from the instance path. The
+       mode in force is taken from the bus: the engine enables of the table words that
+       the bus wrote, when a MODE write completes. A MODE write leaves ENA free from its
+       start until 144 edges after it completes, because the switch lies within the
+       write and the clear ends 128 edges after it. A core reset leaves ENA free from
+       its fall until 160 edges after its release, for the reset synchronizer and the
+       clear that follows.
+
+The checks are armed when the sample outputs start to be judged after the power-on
+reset. Each failure is printed with its time and counts as a bench error. With
+``+port_checks`` the run also fails unless four memory checkers and ENGINE_COUNT gate
+checkers are bound and each memory had reads checked and each gate was checked closed,
+so a bind that finds no cell cannot pass unnoticed.
+
+The main bench may not reach inside the design, so the port checks run in an extra bench
+of the sign-off (``[[extra_bench]]`` in ``signoff/spc.toml``). It has the same top and
+files plus ``tb/spc_tb_ports.sv``, and runs the tests below with ``+port_checks``. The
+extra bench counts for the coverage and mutant checks, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What is checked
+   * - ``+test=engine_enable +port_checks``
+     - With fill words, mode 2 turns engines 1 and 3 off and mode 1 turns them on again,
+       then mode 3 turns engines 0 and 2 off while lane 2 is disabled and enabled, and
+       mode 1 turns every engine on. The samples are checked as in every run.
+   * - ``+test=lane_reset +port_checks``
+     - Lane resets, clock stops and missing markers, as in the main run
+   * - ``+test=skew_12 +port_checks``
+     - The fullest buffers, with 12 words of skew
+   * - ``+test=reference_change +port_checks``
+     - Restarts, flushes and seeks at every change of reference lane
+
+Each rule was seen to fail. The sign-off's mutant check caught its mutant 18 (the read
+enable of lane 1's memory held at 1, read at 1.9 ns at an address never written) and
+its mutant 20 (the enable of engine 3's gate held at 1, at 159.3 ns, before the first
+MODE write) in every run of the extra bench. A scratch test that forced lane
+2's read address three entries back for one cycle, another that read lane 1's memory
+at an entry written before its reset, and a third that forced engine 1's ENA high
+while mode 2 was in force each gave one failure of the matching rule.
+
 Runs
 ----
 
-All runs are built once with Verilator and take about 5 s together.
+All runs are built once with Verilator. In the sign-off bench run on the working tree
+they took 4.2 s together, and the four runs of the extra bench 2.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +196,10 @@ All runs are built once with Verilator and take about 5 s together.
    * - ``+test=latency``
      - Ten resets, alternating core reset with a reset, a disable and a clock
        outage of reference lane 0, each with a new lane phase and ppm offset. The
-       reference lane's latency must stay within 75.32 to 76.32 cycles.
+       reference lane's latency must stay within 75.32 to 76.32 cycles. One line per
+       re-lock gives what was reset or lost, lane 0's clock phase within the core
+       cycle and its ppm offset, and the latency range in ns and in core cycles, and
+       the last line the spread over the ten against one core cycle.
      - Release delay line, restart, resets, sample output
    * - ``+test=lane_reset``
      - Each lane reset in traffic, lanes 1 and 2 with their clocks stopped. ERRORS
@@ -133,9 +221,16 @@ All runs are built once with Verilator and take about 5 s together.
        loses nothing.
      - Resets, register bus crossing
    * - ``+test=mode_change``
-     - Mode changes in traffic that turn engines off and on, a mode with a loop
-       gain high enough to move the interpolation weights, a MODE write during the
-       clear of the previous one, and one while updates are in flight.
+     - Mode changes in traffic with fill words that turn engines off and on, a mode
+       with a loop gain high enough to move the interpolation weights, a MODE write
+       during the clear of the previous one, and one while updates are in flight.
+       Engine 2 then learns a spur of 8000 counts in mode 6 and stays on in mode 7,
+       where its void reads of the trained template must leave the cleared bins and
+       the new loop untouched. In mode 7 its loop runs at kp 2 and ki 6, and its four
+       stored corrections must differ pairwise by 2^20 or more in at least 100 groups,
+       so that a wrong order of the corrections would move the weights. Mode 8 turns
+       engine 1 off while engine 2's loop runs and gives engine 2 a slow NCO, so that
+       a path's first sample after the clear reads the bins of its last void one.
      - Mode changes and clearing, phase detector and PLL
    * - ``+test=interpolation``
      - Engine e steps 2e + 1 bins per group, so that every bin of every path is
@@ -180,11 +275,22 @@ Build from the project root and run one test:
 The last line is ``BENCH PASS`` or ``BENCH FAIL`` with the number of errors, and
 every error is printed with its simulation time.
 
+For the port checks, build with ``tb/spc_tb_ports.sv`` added and run with
+``+port_checks``:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Mdir build/bench/ports --top-module spc_tb \
+       -f rtl/files.f -f macros/files.f -f tb/files.f tb/spc_tb_ports.sv -o spc_tb
+   build/bench/ports/spc_tb +test=engine_enable +port_checks +period_ns=0.7407
+
 With ``+trace`` the checker also prints the lines that the reference model's
 replay command reads (see the model document). ``TRACE slot`` is printed for every
 identified output sample, and ``TRACE cfg`` with ``TRACE switch`` for every mode
-switch, with edges counted from the start of the run. A core reset is printed as
-a switch to a mode with no engine. You check a run against the model as follows:
+switch, with edges counted from the start of the run. Where the switch edge is open
+(see Checking), the switch and the slots after it are printed once the outputs have
+decided the edge. A core reset is printed as a switch to a mode with no engine. You
+check a run against the model as follows:
 
 .. code-block:: sh
 
@@ -223,29 +329,70 @@ Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/spc.toml --only mutants``) takes
-about five minutes. With the runs above it gives the following.
+about seven minutes. It runs the main bench and the extra bench of the port checks,
+while a release counts the main bench alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Bar
-     - Before the tests of lanes, markers, test mode and loop gain
-     - Now
+     - Before the port checks (last whole sign-off run)
+     - Now (sign-off run on the working tree)
+     - Main bench alone, as at a release
    * - All modules
      - 26 of 30
-     - 23 of 30
+     - 27 of 30
+     - 29 of 30
      - 27 of 30
    * - Control logic
      - 14 of 20
-     - 16 of 20
+     - 18 of 20
+     - 18 of 20
      - 18 of 20
 
-Five mutants survive. The read enable of lane 1's buffer memory held at 1 and
-engine 3's clock gate enable held at 1 are expected to change no port value that
-the specification defines. The NCO's two-bit index that runs backwards most
-likely still visits the four stored corrections in a cycle of four, which keeps
-the correction delay at four groups. The unpacked sample flag of the scheduler
-held at 1 and the live flag of one stage of engine 2 held at 1 were not reached
-by any run.
+The five survivors of the last whole run fared as follows.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+     - Runs
+   * - 18, read enable of lane 1's buffer memory held at 1
+     - Caught by the buffer memory check, which sees a read of an address that was never
+       written as soon as the checks are armed (1.9 ns).
+     - every run of the extra bench, ``+test=skew_12 +port_checks`` in the sign-off run
+   * - 20, enable of engine 3's clock gate held at 1
+     - Caught by the clock gate check while no mode is loaded after the power-on reset
+       (159.3 ns).
+     - every run of the extra bench, ``+test=skew_12 +port_checks`` in the sign-off run
+   * - 106, the two-bit index of engine 2's four stored corrections runs backwards
+     - Survives. Engine 2's stored corrections differ pairwise by 2^20 or more in 240
+       groups of mode 7 and every output is compared exactly, yet no output changes.
+       A backward index still visits the four slots in a cycle of four, so each
+       correction is applied four groups after its own. It could only differ in the
+       first groups after a switch, where every correction is 0. Most likely
+       equivalent.
+     - ``+test=mode_change`` (modes 6 to 8), ``+test=interpolation``
+   * - 13, the scheduler's per-cycle slot flag held at 1
+     - Survives. The runs have fill words and markers between groups, engines turned
+       off by mode changes while loops run, clears and a loop gain that moves the
+       weights, and every output is compared exactly. The flag only adds cycles
+       without a sample to the phase detector's group sum, whose value is 0 there. Most
+       likely equivalent.
+     - ``+test=mode_change``, ``+test=engine_enable +port_checks``, ``+test=workload``
+   * - 100, engine 2's live flag held at 1
+     - Survives. Engine 2 learns a spur of 8000 counts in mode 6 and stays on in mode 7,
+       whose clear reads bins that are not yet cleared, and in mode 8 a slow NCO makes
+       a path's first sample after the clear read the bins of its last void one. Every
+       group near each switch is identified and compared exactly, yet no void read of
+       engine 2 writes, forwards, predicts or moves the loop with the flag held. Most
+       likely equivalent.
+     - ``+test=mode_change`` (modes 1 to 2 and 6 to 8), ``+test=engine_enable +port_checks``
+
+For each of mutants 13, 100 and 106, every output sample and every pin of every
+template bank was the same as without the mutant in all twelve runs and in
+``+test=engine_enable``. This was compared in scratch builds of the mutated design
+that the sign-off writes, with ``+trace`` and a bind that logged the banks' pins.
+Formal proofs of the three have not been made yet.

@@ -87,3 +87,15 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "lane_rst_n*", "presetn"]
 reason = "test mode bypasses the reset synchronizers by the reset inputs during shift"
+
+# the top-level bench with checks bound to the buffer memories and engine clock gates
+[[extra_bench]]
+top = "spc_tb"
+files = ["tb/spc_tb_pkg.sv", "tb/spc_tb.sv", "tb/spc_tb_ports.sv"]
+inc = ["tb"]
+plusargs = [
+  "+test=engine_enable +port_checks",
+  "+test=lane_reset +port_checks",
+  "+test=skew_12 +port_checks",
+  "+test=reference_change +port_checks",
+]

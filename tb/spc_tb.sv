@@ -108,6 +108,7 @@ module spc_tb;
 
   real lane_period [4] = '{default: WORD_NS};
   real lane_start_delay [4] = '{default: 1.0};
+  real lane_first_edge [4] = '{default: 0.0};
   bit  lane_running [4] = '{default: 0};
   longint core_edge = 0;
   real    core_edge_time = 0.0;
@@ -119,6 +120,20 @@ module spc_tb;
   real bus_reset_fall = 0.0;
   int  bus_reset_edges = 0;
   bit  bus_judged = 0;
+
+  // Engine clock gates: closed outside these windows while the engine is disabled in the mode in force. A clear
+  // ends 128 edges after the switch edge, and the switch lies within the MODE write.
+  localparam longint GATE_RESET_EDGES = 160;
+  localparam longint GATE_MODE_EDGES = 144;
+  longint   gate_free_until = NEVER;
+  bit [7:0] gate_enables = '0;
+  bit       gate_known = 0;
+
+  // Mode table as the bus wrote it, for the enables of a loaded mode
+  logic [63:0] bus_table [256] = '{default: '0};
+  bit          bus_table_known [256] = '{default: 0};
+  logic [31:0] bus_holding = '0;
+  bit          bus_holding_known = 0;
 
   initial begin
     real next = 0.0;
@@ -138,6 +153,7 @@ module spc_tb;
       forever begin
         wait (lane_running[lane]);
         next = $realtime + lane_start_delay[lane];
+        lane_first_edge[lane] = next + lane_period[lane] / 2.0;
         while (lane_running[lane]) begin
           next += lane_period[lane] / 2.0;
           #(next - $realtime) lane_clk[lane] = 1'b1;
@@ -152,13 +168,30 @@ module spc_tb;
     core_edge++;
     core_edge_time = $realtime;
     if (!core_rst_n && $realtime > core_reset_fall && core_reset_edges < 3) core_reset_edges++;
-    if (!core_rst_n && core_reset_edges == 3) sample_judged = 1;
+    if (!core_rst_n && core_reset_edges == 3) begin
+      sample_judged = 1;
+      port_checks_armed = 1;
+    end
+    gate_closed = core_rst_n && gate_known && core_edge > gate_free_until ? ~gate_enables & engine_mask() : '0;
   end
 
   // Count clock edges from each reset's fall; an edge at the very time of the fall is not counted
   always @(negedge core_rst_n) begin
     core_reset_fall = $realtime;
     core_reset_edges = 0;
+    for (int lane = 0; lane < 4; lane++) buffer_reset_time[lane] = $realtime;
+    gate_free_until = NEVER;
+    gate_enables = '0;
+    gate_known = 1;
+    bus_holding_known = 0;
+    bus_table_known = '{default: 0};
+  end
+
+  // After core reset a clear runs, which ends within this many edges of the release
+  always @(posedge core_rst_n) gate_free_until = core_edge + GATE_RESET_EDGES;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    always @(negedge lane_rst_n[lane]) buffer_reset_time[lane] = $realtime;
   end
 
   always @(posedge pclk) begin
@@ -351,6 +384,35 @@ module spc_tb;
     bus_busy = 0;
   endtask
 
+  // Follow the mode table and the engine enables in force from the writes that the bus performed
+  function automatic void record_write(int address, logic [31:0] data, bit error, bit dropped);
+    bit performed = !error && !dropped;
+    if (address >= ADDR_TABLE) begin
+      int entry = (address >> 3) & 255;
+      if ((address & 4) == 0) begin
+        bus_holding = data;
+        bus_holding_known = performed;
+      end else begin
+        bus_table[entry] = {data, bus_holding};
+        bus_table_known[entry] = performed && bus_holding_known;
+      end
+    end else if ((address & 'hffc) == ADDR_MODE) begin
+      int mode = int'(data[4:0]);
+      if (performed) begin
+        gate_known = 1;
+        for (int e = 0; e < engine_count; e++) begin
+          gate_enables[e] = bus_table[8 * mode + e][54];
+          if (!bus_table_known[8 * mode + e]) gate_known = 0;
+        end
+        gate_free_until = core_edge + GATE_MODE_EDGES;
+      end else if (core_rst_n) begin
+        // The write may have been performed, a little after the bus side gave up
+        gate_known = 0;
+        gate_free_until = core_edge + GATE_MODE_EDGES + 64;
+      end
+    end
+  endfunction
+
   // One bus master process, so that the protocol exists once in the compiled bench
   initial begin
     forever begin
@@ -361,6 +423,7 @@ module spc_tb;
       bus_read_data = '0;
       bus_error = 0;
       bus_dropped = 0;
+      if (bus_write && (bus_address & 'hffc) == ADDR_MODE) gate_free_until = NEVER;
       psel = 1;
       penable = 0;
       pwrite = bus_write;
@@ -389,6 +452,7 @@ module spc_tb;
         end
       end
       bus_done_edge = core_edge;
+      if (bus_write) record_write(bus_address, bus_data, bus_error, bus_dropped);
       if (!bus_dropped) @(negedge pclk);
       psel = 0;
       penable = 0;
@@ -657,6 +721,18 @@ module spc_tb;
 
   canceller_model model = new();
 
+  // Copies of the model that take another switch edge, kept while the outputs cannot tell them apart
+  typedef struct {
+    canceller_model model;
+    int     switch_index;
+    longint switch_edge;
+  } alternate_t;
+
+  alternate_t alternates[$];
+  bit     trace_held = 0;
+  int     trace_switch_index = -1;
+  string  trace_lines[$];
+
   typedef struct {
     int     lane;
     longint first_n;
@@ -686,6 +762,8 @@ module spc_tb;
   real    rate_sum_n = 0.0, rate_sum_t = 0.0, rate_sum_nn = 0.0, rate_sum_nt = 0.0;
   longint rate_groups = 0, rate_samples = 0;
   longint last_checked_edge = 0;
+  int     watched_engine = -1;
+  longint corrections_apart = 0;
 
   function automatic void clear_latency();
     for (int lane = 0; lane < 4; lane++) begin
@@ -700,29 +778,114 @@ module spc_tb;
     return n >= 0 && sample_tag[lane][int'(n % RING)] == n;
   endfunction
 
-  function automatic bit group_matches(group_t g, longint n);
+  function automatic bit model_matches(canceller_model candidate, group_t g, longint n);
     for (int p = 0; p < 4; p++) begin
       int slot = int'(n % RING);
       if (!g.valid_mask[p]) continue;
       if (!sample_known(p, n)) return 0;
-      if (residual(sample_i[p][slot], model.y_sum_i[p]) != g.data_i[p]) return 0;
-      if (residual(sample_q[p][slot], model.y_sum_q[p]) != g.data_q[p]) return 0;
+      if (residual(sample_i[p][slot], candidate.y_sum_i[p]) != g.data_i[p]) return 0;
+      if (residual(sample_q[p][slot], candidate.y_sum_q[p]) != g.data_q[p]) return 0;
     end
     return 1;
   endfunction
 
+  function automatic bit group_matches(group_t g, longint n);
+    return model_matches(model, g, n);
+  endfunction
+
+  // True when the four stored corrections of an engine differ pairwise by 2^20 or more, a sixteenth of a weight step
+  function automatic bit corrections_differ(int e);
+    for (int j = 0; j < 4; j++)
+      for (int k = j + 1; k < 4; k++) begin
+        longint difference = (model.correction[e][j] - model.correction[e][k]) & MASK40;
+        if (difference > (MASK40 >>> 1)) difference = MASK40 + 1 - difference;
+        if (difference < (64'sd1 <<< 20)) return 0;
+      end
+    return 1;
+  endfunction
+
   // Void reads: S-11 < r <= S+128 of any switch; blank reads (prediction 0): S-4 < r <= S+128
-  function automatic void switch_windows(longint start, output bit [3:0] void_mask, output bit [3:0] blank_mask);
+  function automatic void switch_windows(longint start, output bit [3:0] void_mask, output bit [3:0] blank_mask,
+                                         input int other_index = -1, input longint other_edge = 0);
     void_mask = '0;
     blank_mask = '0;
     foreach (switches[k]) begin
+      longint switch_at = k == other_index ? other_edge : switches[k].switch_edge;
       if (!switches[k].resolved) continue;
       for (int p = 0; p < 4; p++) begin
         longint r = start + p;
-        if (r > switches[k].switch_edge + 128) continue;
-        if (r > switches[k].switch_edge - 11) void_mask[p] = 1;
-        if (r > switches[k].switch_edge - 4) blank_mask[p] = 1;
+        if (r > switch_at + 128) continue;
+        if (r > switch_at - 11) void_mask[p] = 1;
+        if (r > switch_at - 4) blank_mask[p] = 1;
       end
+    end
+  endfunction
+
+  function automatic void trace_line(string text);
+    if (!trace) return;
+    if (trace_held) trace_lines.push_back(text);
+    else $display("%s", text);
+  endfunction
+
+  // Print the held switch with the edge that the outputs chose, then the slots behind it
+  function automatic void release_trace();
+    if (!trace_held) return;
+    trace_held = 0;
+    if (trace_switch_index >= 0)
+      trace_switch(switches[trace_switch_index].setting, 1, switches[trace_switch_index].switch_edge);
+    foreach (trace_lines[k]) $display("%s", trace_lines[k]);
+    trace_lines.delete();
+    trace_switch_index = -1;
+  endfunction
+
+  // When no group is announced for a while after the load, the 16-edge limit can place the switch edge in the gap
+  // before the first group of the new mode. The load lasts eight cycles and the group before the gap was announced
+  // no later than its end, so the edge lies from six edges after that group's start to the NCO step.
+  function automatic void open_switch(int index, longint lowest);
+    if (lowest < switches[index].start_edge) lowest = switches[index].start_edge;
+    if (lowest >= switches[index].switch_edge) return;
+    note($sformatf("switch edge of MODE_GROUP %0d open from %0d to %0d, the outputs decide",
+                   switches[index].group_number, lowest, switches[index].switch_edge));
+    for (longint switch_at = lowest; switch_at < switches[index].switch_edge; switch_at++) begin
+      alternate_t alternate;
+      alternate.model = new model;
+      alternate.switch_index = index;
+      alternate.switch_edge = switch_at;
+      alternates.push_back(alternate);
+    end
+  endfunction
+
+  // Keep the models that explain the group, and make one of them the checker's model if its own does not
+  function automatic void choose_model(group_t g);
+    bit keep [$];
+    bit primary;
+    int promoted = -1;
+    int index;
+    if (alternates.size() == 0) return;
+    index = alternates[0].switch_index;
+    primary = group_matches(g, last_n + 1);
+    foreach (alternates[a]) begin
+      bit [3:0] void_mask, blank_mask;
+      switch_windows(g.start_edge, void_mask, blank_mask, alternates[a].switch_index, alternates[a].switch_edge);
+      alternates[a].model.predict(g.start_edge, g.valid_mask, void_mask, blank_mask);
+      keep.push_back(model_matches(alternates[a].model, g, last_n + 1));
+      if (!primary && keep[a] && promoted < 0) promoted = a;
+    end
+    if (!primary && promoted < 0) begin
+      alternates.delete();
+    end else begin
+      if (promoted >= 0) begin
+        model = alternates[promoted].model;
+        switches[alternates[promoted].switch_index].switch_edge = alternates[promoted].switch_edge;
+        keep[promoted] = 0;
+      end
+      for (int a = alternates.size() - 1; a >= 0; a--) if (!keep[a]) alternates.delete(a);
+    end
+    if (alternates.size() == 0) begin
+      if (primary || promoted >= 0)
+        note($sformatf("switch of MODE_GROUP %0d at edge %0d, from the outputs", switches[index].group_number,
+                       switches[index].switch_edge));
+      release_trace();
     end
   endfunction
 
@@ -731,6 +894,8 @@ module spc_tb;
     foreach (switches[k]) begin
       longint offset;
       group_t first;
+      group_t previous;
+      bit     previous_checked = 0;
       if (switches[k].resolved) continue;
       offset = switches[k].group_number - model.group_number;
       if (offset < 0) begin
@@ -740,16 +905,23 @@ module spc_tb;
         switches[k].applied = 1;
         continue;
       end
-      if (offset == 0) first = current;
-      else if (offset - 1 < longint'(group_queue.size())) begin
+      if (offset == 0) begin
+        first = current;
+        previous = '{default: 0};
+        previous.start_edge = last_checked_edge;
+        previous_checked = 1;
+      end else if (offset - 1 < longint'(group_queue.size())) begin
         int index = int'(offset - 1);
         first = group_queue[index];
+        previous = index == 0 ? current : group_queue[index - 1];
       end else continue;
       if (first.reset_mark) continue;
       switches[k].resolved = 1;
       switches[k].switch_edge = first.start_edge - 1;
       note($sformatf("switch of MODE_GROUP %0d: first group at edge %0d, write from %0d to %0d", switches[k].group_number,
                      first.start_edge, switches[k].start_edge, switches[k].done_edge));
+      if (first.start_edge - 1 <= switches[k].done_edge && !previous.reset_mark && epoch_valid)
+        open_switch(k, previous.start_edge + (previous_checked ? 7 : 6));
       if (first.start_edge - 1 > switches[k].done_edge) begin
         // no group was announced within 16 edges of the load, so the switch came earlier
         switches[k].switch_edge = switches[k].done_edge;
@@ -784,7 +956,23 @@ module spc_tb;
       if (!model.switch_mode(switches[next].setting, switches[next].switch_edge))
         fail("bench: an update was still in flight at a switch edge");
       switches[next].applied = 1;
-      trace_switch(switches[next].setting, 1, switches[next].switch_edge);
+
+      // Alternates of an earlier switch agree from here on, because this one clears and restarts every engine
+      for (int a = alternates.size() - 1; a >= 0; a--) begin
+        if (alternates[a].switch_index != next) begin
+          alternates.delete(a);
+          continue;
+        end
+        alternates[a].model.discard_writes_after(alternates[a].switch_edge);
+        void'(alternates[a].model.switch_mode(switches[next].setting, alternates[a].switch_edge));
+      end
+      release_trace();
+      if (alternates.size() > 0) begin
+        trace_held = 1;
+        trace_switch_index = next;
+      end else begin
+        trace_switch(switches[next].setting, 1, switches[next].switch_edge);
+      end
     end
   endfunction
 
@@ -839,6 +1027,13 @@ module spc_tb;
     apply_switches(g.start_edge);
     switch_windows(g.start_edge, void_mask, blank_mask);
     model.predict(g.start_edge, g.valid_mask, void_mask, blank_mask);
+    if (epoch_valid) begin
+      choose_model(g);
+    end else if (alternates.size() > 0) begin
+      alternates.delete();
+      release_trace();
+    end
+    switch_windows(g.start_edge, void_mask, blank_mask);
     if (epoch_valid && !group_matches(g, last_n + 1)) find_unresolved_switch(g, void_mask, blank_mask);
 
     if (epoch_valid && group_matches(g, last_n + 1)) begin
@@ -925,11 +1120,15 @@ module spc_tb;
       x_q[p] = sample_q[p][slot];
     end
     model.update(g.valid_mask, x_i, x_q, e_i, e_q);
-    if (trace)
-      for (int p = 0; p < 4; p++)
-        if (g.valid_mask[p])
-          $display("TRACE slot %0d %0d %04x%04x %04x%04x", g.start_edge + p, p, 16'(x_i[p]), 16'(x_q[p]),
-                   16'(g.data_i[p]), 16'(g.data_q[p]));
+    foreach (alternates[a]) begin
+      int ignored_i [4], ignored_q [4];
+      alternates[a].model.update(g.valid_mask, x_i, x_q, ignored_i, ignored_q);
+    end
+    if (watched_engine >= 0 && corrections_differ(watched_engine)) corrections_apart++;
+    for (int p = 0; p < 4; p++)
+      if (g.valid_mask[p])
+        trace_line($sformatf("TRACE slot %0d %0d %04x%04x %04x%04x", g.start_edge + p, p, 16'(x_i[p]), 16'(x_q[p]),
+                             16'(g.data_i[p]), 16'(g.data_q[p])));
     groups_checked++;
     last_checked_edge = g.start_edge;
     for (int p = 0; p < 4; p++) begin
@@ -979,6 +1178,8 @@ module spc_tb;
   // A core reset disables every engine and clears the banks, which the trace gives as a switch to no engines
   function automatic void reset_checker(longint mark_edge);
     engine_setting_t none[MAX_ENGINES];
+    alternates.delete();
+    release_trace();
     model.reset();
     epoch_valid = 0;
     previous_mask = '0;
@@ -1140,6 +1341,22 @@ module spc_tb;
     expect_read(ADDR_ERRORS, expected, mask, what);
   endtask
 
+  // With +port_checks the bound checkers must be present on every memory and gate, and have judged something
+  function automatic void report_port_checks();
+    string text = $sformatf("port checks: %0d buffer memories, %0d clock gates, reads", buffer_checkers, gate_checkers);
+    for (int lane = 0; lane < 4; lane++) text = {text, $sformatf(" %0d", buffer_reads[lane])};
+    text = {text, ", closed-gate cycles"};
+    for (int e = 0; e < engine_count; e++) text = {text, $sformatf(" %0d", gate_checks[e])};
+    note({text, $sformatf(", %0d failures", port_errors)});
+    if (buffer_checkers != 4 || gate_checkers != engine_count)
+      fail($sformatf("bench: %0d buffer and %0d gate checkers bound, expected 4 and %0d", buffer_checkers,
+                     gate_checkers, engine_count));
+    for (int lane = 0; lane < 4; lane++)
+      if (buffer_reads[lane] == 0) fail($sformatf("bench: no read of buffer %0d was checked", lane));
+    for (int e = 0; e < engine_count; e++)
+      if (gate_checks[e] == 0) fail($sformatf("bench: the clock gate of engine %0d was never checked closed", e));
+  endfunction
+
   // ------------------------------------------------------------------
   // Tests
 
@@ -1161,7 +1378,10 @@ module spc_tb;
     run_test();
 
     drain_checker();
+    release_trace();
     report_checks();
+    if ($test$plusargs("port_checks")) report_port_checks();
+    error_count += port_errors;
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;

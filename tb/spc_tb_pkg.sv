@@ -262,4 +262,34 @@ package spc_tb_pkg;
     endfunction
   endclass
 
+  // Port checks of the buffer memories and the engine clock gates
+  bit       port_checks_armed = 0;
+  bit [7:0] gate_closed = '0;
+  real      buffer_reset_time [4] = '{default: -1.0};
+  int       port_errors = 0;
+  int       buffer_checkers = 0;
+  int       gate_checkers = 0;
+  longint   buffer_reads [4] = '{default: 0};
+  longint   gate_checks [MAX_ENGINES] = '{default: 0};
+
+  function automatic void port_fail(string message);
+    port_errors++;
+    if (port_errors <= 10) $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // Index in brackets after a generate name in an instance path, -1 if absent
+  function automatic int instance_index(string path, string name);
+    for (int k = 0; k + name.len() < path.len(); k++) begin
+      int value = 0;
+      int digits = 0;
+      if (path.substr(k, k + name.len() - 1) != name) continue;
+      for (int j = k + name.len(); j < path.len() && path[j] >= "0" && path[j] <= "9"; j++) begin
+        value = value * 10 + int'(path[j] - "0");
+        digits++;
+      end
+      if (digits > 0) return value;
+    end
+    return -1;
+  endfunction
+
 endpackage

@@ -105,13 +105,17 @@
   // ------------------------------------------------------------------
 
   task automatic test_latency();
+    real least = 1.0e9, most = -1.0e9;
     standard_start(1, 6'b111111, 0);
     #(600.0);
     for (int cycle = 0; cycle < 10; cycle++) begin
       int restart = allow(-1);
       int lost [4];
+      string what;
+      real phase, ppm;
       for (int p = 0; p < 4; p++) lost[p] = allow(p);
       if (cycle % 2 == 0) begin
+        what = "core reset";
         note($sformatf("cycle %0d: core reset", cycle));
         core_rst_n = 0;
         for (int lane = 0; lane < 4; lane++) stop_lane_clock(lane);
@@ -126,6 +130,7 @@
         int kind = (cycle / 2) % 3;
         set_reference(1);
         if (kind == 0) begin
+          what = "reset of lane 0";
           note($sformatf("cycle %0d: reset of lane 0", cycle));
           lane_rst_n[0] = 0;
           stop_lane_clock(0);
@@ -134,6 +139,7 @@
           #(100.0);
           lane_rst_n[0] = 1;
         end else if (kind == 1) begin
+          what = "lane 0 disabled and enabled";
           note($sformatf("cycle %0d: lane 0 disabled and enabled", cycle));
           enable_lanes(4'b1110, 0);
           stop_lane_clock(0);
@@ -142,6 +148,7 @@
           #(100.0);
           enable_lanes(4'b1111, 0);
         end else begin
+          what = "lane 0 clock outage";
           note($sformatf("cycle %0d: lane 0 clock outage", cycle));
           stop_lane_clock(0);
           #(400.0);
@@ -157,9 +164,23 @@
       if (epochs.size() > 0)
         note($sformatf("epoch on lane %0d from instant %0d: %0.3f to %0.3f ns over %0d groups", epochs[$].lane,
                        epochs[$].first_n, epochs[$].latency_min, epochs[$].latency_max, epochs[$].count));
-      if (epochs.size() == 0 || epochs[$].lane != 0 || epochs[$].count < 50)
+      if (epochs.size() == 0 || epochs[$].lane != 0 || epochs[$].count < 50) begin
         fail($sformatf("cycle %0d: lane 0 is not the reference again", cycle));
+        continue;
+      end
+
+      // Phase of lane 0's first rising edge within the core cycle, and its offset from 312.5 MHz
+      phase = lane_first_edge[0] - core_period / 2.0;
+      phase = phase - core_period * $floor(phase / core_period);
+      ppm = (lane_period[0] / WORD_NS - 1.0) * 1.0e6;
+      note({$sformatf("cycle %0d, %s: lane 0 clock phase %0.3f ns, %0.1f ppm, ", cycle, what, phase, ppm),
+            $sformatf("pin to output %0.3f to %0.3f ns, %0.2f to %0.2f cycles", epochs[$].latency_min,
+                      epochs[$].latency_max, epochs[$].latency_min / core_period, epochs[$].latency_max / core_period)});
+      if (epochs[$].latency_min < least) least = epochs[$].latency_min;
+      if (epochs[$].latency_max > most) most = epochs[$].latency_max;
     end
+    note($sformatf("over the 10 re-locks: %0.3f to %0.3f ns, spread %0.3f ns, %0.3f of one core cycle (%0.4f ns)", least,
+                   most, most - least, (most - least) / core_period, core_period));
     check_latency_spread(0, "latency over 10 resets");
     check_latency_bounds(0, 64);
     $display("FIGURE latency_spread_ns %0.3f", lane_latency_max[0] - lane_latency_min[0]);
@@ -405,14 +426,24 @@
 
   task automatic test_mode_change();
     logic [31:0] status;
-    extra_fill_percent = 0;
+    extra_fill_percent = 10;
     power_on();
     fill_mode(1, 6'b111111, 18, 24, 4, 0);
     fill_mode(2, 6'b010101, 20, 26, 5, 3);
     fill_mode(3, 6'b111111, 1, 4, 3, 5);
     fill_mode(4, 6'b000000, 16, 22, 3, 7);
     fill_mode(5, 6'b101010, 17, 25, 4, 9);
-    for (int m = 1; m <= 5; m++) write_mode(m);
+
+    // Engine 2 learns a strong spur in mode 6 and keeps its frequency in mode 7, with a loop gain that changes its
+    // correction in every group. In mode 8 it steps a bin only every 32 groups, so that a path's next sample after
+    // the clear reads the bins of the last void one, and engine 1 is turned off while engine 2's loop runs.
+    fill_mode(6, 6'b111111, 18, 24, 3, 11);
+    fill_mode(7, 6'b111111, 18, 24, 3, 11);
+    table_copy[8 * 7 + 2] = table_word(1, decode_table_word(table_copy[8 * 6 + 2]).freq, 2, 6, 3);
+    fill_mode(8, 6'b111101, 18, 24, 3, 11);
+    table_copy[8 * 8 + 0] = table_word(1, decode_table_word(table_copy[8 * 8 + 0]).freq, 3, 8, 3);
+    table_copy[8 * 8 + 2] = table_word(1, (64'd1 << 28) + 64'd12345, 18, 24, 3);
+    for (int m = 1; m <= 8; m++) write_mode(m);
     spurs_from_mode(1, 3000.0);
     set_mode(1);
     bring_up(4'hf, 0);
@@ -439,6 +470,31 @@
 
     note("mode 1 while updates are in flight");
     set_mode(1);
+    #(1200.0);
+
+    note("mode 6: engine 2 learns a spur of 8000 counts");
+    spurs_from_mode(6, 2000.0);
+    spur_amplitude[2] = 8000.0;
+    set_mode(6);
+    #(1500.0);
+
+    // Engine 2's void reads of a trained template must leave its cleared bins and its new loop untouched
+    note("mode 7: engine 2 stays on with kp 2 and ki 6, its corrections differ from group to group");
+    drain_checker();
+    watched_engine = 2;
+    corrections_apart = 0;
+    set_mode(7);
+    #(1500.0);
+    drain_checker();
+    watched_engine = -1;
+    note($sformatf("engine 2's four stored corrections were 2^20 or more apart in %0d groups", corrections_apart));
+    if (corrections_apart < 100) fail("engine 2's stored corrections hardly differed in mode 7");
+
+    note("mode 8: engine 1 off, engine 2 on a slow NCO, engine 0 on a loop gain of its own");
+    set_mode(8);
+    reg_read(ADDR_STATUS, status);
+    if (status[23:16] != (8'b0011_1101 & engine_mask()))
+      fail($sformatf("STATUS enables 0x%02x in mode 8", status[23:16]));
     #(1200.0);
     expect_errors(0, ERRORS_ALL, "mode changes");
     finish_traffic();
@@ -729,6 +785,47 @@
 
   // ------------------------------------------------------------------
 
+  task automatic test_engine_enable();
+    int lost;
+    extra_fill_percent = 10;
+    power_on();
+    fill_mode(1, 6'b111111, 18, 24, 4, 2);
+    fill_mode(2, 6'b110101, 18, 24, 4, 2);
+    fill_mode(3, 6'b111010, 18, 24, 4, 2);
+    for (int m = 1; m <= 3; m++) write_mode(m);
+    spurs_from_mode(1, 3000.0);
+    set_mode(1);
+    bring_up(4'hf, 0);
+    #(600.0);
+
+    note("mode 2: engines 1 and 3 off");
+    set_mode(2);
+    #(800.0);
+    note("mode 1: every engine on again");
+    set_mode(1);
+    #(600.0);
+
+    note("mode 3: engines 0 and 2 off, lane 2 disabled and enabled");
+    set_mode(3);
+    #(300.0);
+    lost = allow(2);
+    enable_lanes(4'b1011, 0);
+    #(100.0);
+    reg_write(ADDR_ERRORS, 32'h0000_0004);
+    expect_silent(2, 300.0, "lane 2 disabled");
+    enable_lanes(4'hf, 0);
+    wait_rejoin(2);
+    end_allowance(lost);
+
+    note("mode 1: every engine on again");
+    set_mode(1);
+    #(600.0);
+    expect_errors(0, 32'h000f_bffb, "engines off and on");
+    finish_traffic();
+  endtask
+
+  // ------------------------------------------------------------------
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -742,6 +839,7 @@
       "skew_13": test_skew_13();
       "registers": test_registers();
       "reference_change": test_reference_change();
+      "engine_enable": test_engine_enable();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
