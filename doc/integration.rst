@@ -1,0 +1,764 @@
+Colesberg-SPC integration notes
+===============================
+
+Colesberg-SPC (``spc``) is the receive spur canceller of the modem, a flat ASAP7 hard block of 234.36 x
+117.18 um. It takes four serial lanes on the west edge, each on its own recovered clock, and issues one
+corrected complex sample per core cycle on the east edge. Its registers sit on an APB3 bus at the north edge,
+and its 12 scan chains enter and leave at the south edge. The function, ports and registers are given in the
+Colesberg-SPC specification and the Colesberg-SPC interface.
+
+You receive the block as the hand-off views of its signed-off layout, the ECO stage of the layout built from
+commit 6c83ea4, which the third whole sign-off run passed (Whole sign-off, section Third run: SIGNOFF PASS).
+``make views`` writes them into ``build/spc/views/`` (Hand-off views of the final layout). You place the block
+as a macro, reach its signal pins at its edges and its supplies on M7, and time it either with one timing
+model per corner or flat, with its netlist and parasitics.
+
+Abstract
+--------
+
+The figures of this section were read by script from the abstract (``spc.lef``) and from the DEF of the final
+layout (``build/spc/eco/eco.def``). The two agree in the shape, layer and place of all 282 signal pins.
+
+Outline and signal pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 234.36 x 117.18 um (27,462 um2), class BLOCK, with its origin at the lower left corner. Every
+cell lies in the core, 1.08 um inside the outline on each side. Each signal pin is a single shape at the
+outline, 24 nm wide and 84 nm deep, on M4 on the west and east edges and on M5 on the north and south edges.
+The pins lie on the 48 nm tracks of their layer (12 nm offset), at least 96 nm apart and at least 2 um from a
+corner. The bits of a bus are not in bit order along the edge, so you take each bit's place from the abstract.
+
+.. list-table:: Signal pins by edge (y for the west and east edges, x for the north and south edges)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Clock and reset (um)
+   * - West, lane 0
+     - M4
+     - lane_data0[31:0], lane_clk0, lane_rst_n0
+     - 112.812 to 90.636
+     - lane_clk0 91.884, lane_rst_n0 90.636
+   * - West, lane 1
+     - M4
+     - lane_rst_n1, lane_clk1, lane_data1[31:0]
+     - 87.276 to 61.932
+     - lane_rst_n1 87.276, lane_clk1 84.012
+   * - West, lane 2
+     - M4
+     - lane_rst_n2, lane_clk2, lane_data2[31:0]
+     - 58.572 to 33.324
+     - lane_rst_n2 58.572, lane_clk2 57.996
+   * - West, lane 3
+     - M4
+     - lane_rst_n3, lane_clk3, lane_data3[31:0]
+     - 29.772 to 4.428
+     - lane_rst_n3 29.772, lane_clk3 29.676
+   * - North, centre
+     - M5
+     - core_clk, core_rst_n
+     - 112.236 to 122.124
+     - core_clk 112.236, core_rst_n 122.124
+   * - North, east third
+     - M5
+     - prdata, presetn, paddr[11:2], pwdata, penable, psel, pready, pwrite, pslverr, pclk
+     - 156.300 to 213.804
+     - pclk 168.300, presetn 160.332
+   * - North, east third
+     - M5
+     - paddr[1:0] (not read)
+     - 232.236 to 232.332
+     -
+   * - East
+     - M4
+     - smp_tag[1:0], smp_data[31:0], smp_valid
+     - 69.708 to 33.324
+     - smp_valid 64.620
+   * - South
+     - M5
+     - scan_in[11:0]
+     - 2.028 to 3.084
+     -
+   * - South
+     - M5
+     - scan_out[11:0]
+     - 116.364 to 117.420
+     -
+   * - South
+     - M5
+     - scan_en, test_mode
+     - 132.876 and 160.044
+     -
+
+Each lane keeps to its own quarter of the west edge, lane 0 northmost, with its clock and reset beside its
+data.
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS are each 22 straps on M7, 0.544 um wide, running the full height of the block from y = 0 to
+117.18 um at a pitch of 10.8 um. The VSS straps are centred at x = 2.080 + 10.8 k um and the VDD straps at
+x = 3.168 + 10.8 k um (k = 0 to 21). The abstract writes each strap as three rectangles, the strap and a
+32 nm end piece at each edge, so each net has 66 pin shapes. The M1 rails and the M5 and M6 straps inside
+are not pins. You connect every strap of both nets to your grid on M8, with vias along the strap's length,
+because the static IR analysis (see Power) fed the straps as ideal sources over their whole length.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's signals route on M2 to M7, and the block has no shape above M7 (sign-off routing check, 0 nets
+above M7). You may
+route over it on M8 (horizontal) and M9 (vertical). Both layers have an 80 nm pitch with tracks from 0.116 um,
+which gives 1,464 M8 tracks and 2,928 M9 tracks across the outline.
+
+The abstract's obstructions on M1 to M7 are the block's own shapes and not a cover, as the shares of the
+outline that they take show.
+
+=====  ==========================
+Layer  Share of the outline
+=====  ==========================
+M1     93%
+M2     94%
+M3     82%
+M4     83%
+M5     55%
+M6     68%
+M7     39%
+=====  ==========================
+
+Your router would therefore find gaps on M5 to M7. Put a routing blockage on M1 to M7 over the whole outline,
+because the block's timing and parasitics count no wire of yours beside its nets. The obstructions also carry
+the LVT and SLVT implant layers (LVTN, LVTP, SLVTN, SLVTP), which end at the core edge.
+
+Placement and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Place the block at R0 or MY with its origin on a multiple of 0.048 um in x and in y, so that its pins stay on
+your M4 and M5 tracks. MX and R180 put the west and east pins 36 nm off the M4 tracks, because the height is
+not a whole number of 48 nm tracks. The abstract has no halo. Keep your cells out of the outline, and leave
+room outside each pin for your router to reach it along its track (horizontally on M4 at the west and east
+edges, vertically on M5 at the north and south edges).
+
+Clocks
+------
+
+The six clocks are asynchronous to one another in both modes. Every path between core_clk and another clock
+is bounded to 600 ps with no hold check, and the crossings are built as the Colesberg-SPC specification
+describes in section Clocks, resets and crossings.
+
+.. list-table:: Clocks in the constraints
+   :header-rows: 1
+
+   * - Clock pin
+     - Period, func
+     - Period, shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core_clk
+     - 0.7407 ns (1.35 GHz)
+     - 10 ns
+     - 25 ps
+     - 8 ps
+   * - lane_clk0 to lane_clk3
+     - 3.1996 ns (312.5 MHz + 100 ppm)
+     - 10 ns
+     - 100 ps
+     - 8 ps
+   * - pclk
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+Mean arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints time most ports against the mean clock arrival at the registers that face the ports. The
+third whole sign-off run measured these means on extracted wires. Each cell
+gives the mean and, in parentheses, the largest distance of one port register from it. The sign-off holds that
+distance to 5% of the func period (37.0 ps on core_clk, 160.0 ps on the lane clocks, 500 ps on pclk). Shift
+mode gives the same figures.
+
+.. list-table:: Mean clock arrival at the port registers in ps, third whole sign-off run
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 49
+     - 224.7 (11.7)
+     - 168.0 (6.8)
+     - 136.7 (4.6)
+   * - lane_clk0
+     - 33
+     - 80.6 (0.6)
+     - 59.6 (0.7)
+     - 48.0 (0.8)
+   * - lane_clk1
+     - 33
+     - 75.7 (0.7)
+     - 55.8 (0.6)
+     - 44.8 (0.8)
+   * - lane_clk2
+     - 33
+     - 81.5 (1.3)
+     - 60.5 (1.1)
+     - 49.1 (1.4)
+   * - lane_clk3
+     - 33
+     - 88.8 (1.2)
+     - 66.6 (1.5)
+     - 54.6 (1.7)
+   * - pclk
+     - 79
+     - 85.8 (4.5)
+     - 63.8 (3.0)
+     - 51.5 (1.9)
+
+Balance the clocks of your registers that talk to the block against these means, because the block's port
+budgets assume that your flops see the clock when its port registers do.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The figures of this table come from the clock tree record (Clock trees), which measures each clock on the
+ECO layout's extracted wires at SS, TT and FF (``make clock-corners``). Each figure is the late latency of the
+rising edge from the clock pin, over the register and memory clock pins of the clock, with the constraints'
+5% derates at every corner. The Colesberg-SPC specification, section Clock trees and power, holds core_clk and
+each lane clock to 380 ps of insertion and 60 ps of skew at SS.
+
+.. list-table:: Clock insertion and skew on extracted wires, in ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Minimum insertion
+     - Maximum insertion
+     - Skew
+   * - core_clk
+     - SS
+     - 231.3
+     - 273.9
+     - 42.7
+   * - core_clk
+     - TT
+     - 174.0
+     - 208.4
+     - 34.4
+   * - core_clk
+     - FF
+     - 142.3
+     - 172.2
+     - 29.9
+   * - lane_clk0
+     - SS
+     - 91.0
+     - 95.1
+     - 4.1
+   * - lane_clk0
+     - TT
+     - 66.7
+     - 71.0
+     - 4.3
+   * - lane_clk0
+     - FF
+     - 53.1
+     - 57.6
+     - 4.4
+   * - lane_clk1
+     - SS
+     - 86.2
+     - 100.0
+     - 13.8
+   * - lane_clk1
+     - TT
+     - 62.9
+     - 74.0
+     - 11.1
+   * - lane_clk1
+     - FF
+     - 50.0
+     - 59.6
+     - 9.6
+   * - lane_clk2
+     - SS
+     - 92.6
+     - 108.1
+     - 15.5
+   * - lane_clk2
+     - TT
+     - 67.8
+     - 80.3
+     - 12.5
+   * - lane_clk2
+     - FF
+     - 54.2
+     - 65.0
+     - 10.8
+   * - lane_clk3
+     - SS
+     - 99.9
+     - 117.7
+     - 17.9
+   * - lane_clk3
+     - TT
+     - 74.2
+     - 88.9
+     - 14.8
+   * - lane_clk3
+     - FF
+     - 60.1
+     - 73.1
+     - 13.0
+   * - pclk
+     - SS
+     - 92.4
+     - 100.6
+     - 8.2
+   * - pclk
+     - TT
+     - 68.8
+     - 74.2
+     - 5.5
+   * - pclk
+     - FF
+     - 55.8
+     - 59.3
+     - 3.6
+
+What the lane PHYs may assume
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Lane N's data are timed against the rising edge of lane_clkN at the block's pins, not against the clock
+  inside the block. A new word may arrive from 0.25 ns to 1.4 ns after that edge and must then stay until
+  0.25 ns after the next one. The timing models ask for at most 60.5 ps of setup (SS) and 13.6 ps of hold
+  (FF) at the pins, at zero input slew, so that window leaves about 1.6 ns of setup margin and 0.23 ns of hold
+  margin for the skew of your routing between a lane's clock and its data.
+* The lane clocks run at 312.5 MHz within 100 ppm, at any phase to one another and to core_clk. Each phase
+  of a lane clock needs at least 347.4 ps at the pin at SS (timing model), far less than the 1.6 ns of a
+  50% clock.
+* The lanes may be skewed against one another by up to 12 words plus one word of fill at the reset value of
+  RELEASE (64).
+* A lane clock may stop. With its reset held the lane leaves the groups at once, and with its reset released
+  it times out after 64 core cycles. The other lanes continue in both cases.
+
+The core_clk duty cycle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The template banks need high and low phases of at least 333 ps at their clock pins. The specification's
+budget for the loss along the tree gives the port's driver and the first clock inverter 10 ps, with a root
+net of 10 fF or less, and the core_clk pin presents 10.0 fF at SS. Drive core_clk from a clock cell close to
+the pin, with no more duty-cycle loss than a BUFx2 driving that pin.
+
+The timing models carry a pulse-width check at core_clk. The SS model asks for 371.1 ps high and 374.5 ps
+low at zero slew, together 4.9 ps more than the 740.7 ps period, so a chip-level timer that uses the SS model
+reports a pulse-width miss at core_clk for any duty cycle. The flat sign-off does not. The model's figure
+appears to count the tree's early and late derates in full on both edges, which a flat timer removes as
+pessimism common to both edges. Time core_clk's pulse width flat, with ``spc.v`` and the SPEF, rather than
+from the SS model. The TT model asks for 361.4 and 363.7 ps and the FF model for 356.4 and 358.9 ps.
+
+Port timing
+-----------
+
+The constraints time each port in both sign-off modes as follows. A port against the mean arrival is timed
+from the mean clock arrival at the registers that face the ports (see Clocks), not from the clock pin.
+
+.. list-table:: Port delays in the constraints
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock and reference
+     - Late (max)
+     - Early (min)
+   * - lane_dataN, input
+     - func
+     - lane_clkN at the pin
+     - 1.4 ns
+     - 0.25 ns
+   * - smp_valid, smp_tag, smp_data, output
+     - func
+     - core_clk, mean arrival
+     - 0.3 ns
+     - 0
+   * - psel, penable, pwrite, paddr, pwdata, input
+     - func
+     - pclk, mean arrival
+     - 4.5 ns
+     - 0
+   * - prdata, pready, pslverr, output
+     - func
+     - pclk, mean arrival
+     - 4.5 ns
+     - 0
+   * - scan_in[N], scan_out[N]
+     - func
+     - chain N's clock, mean arrival
+     - 30% of the period (222.2 ps on core_clk, 959.9 ps on the lane clocks, 3.0 ns on pclk)
+     - 0
+   * - scan_en, test_mode, input
+     - func
+     - core_clk, mean arrival, both held at 0
+     - 222.2 ps
+     - 0
+   * - every port but the resets
+     - shift
+     - its own clock, mean arrival
+     - 3.0 ns
+     - 0
+   * - core_rst_n, lane_rst_nN, presetn
+     - both
+     - none
+     - 600 ps from the pin
+     - no hold check
+
+An input delay is the part of the cycle that your side takes before the pin. An output delay is the part left
+to you after the pin, so you have 0.3 ns from the sample pins to your registers, less their setup. An early
+delay of 0 means that an input must not change before the clock edge at the block's mean arrival, and that an
+output may change right after it.
+
+The timing models give the delay from each clock pin to the outputs, with the block's own tree included.
+The table gives it at 4 fF and zero clock slew.
+
+.. list-table:: Clock-to-output at the pins, timing models
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - Latest, SS
+     - Earliest, FF
+   * - smp_valid, smp_tag, smp_data
+     - core_clk
+     - 354.1 ps
+     - 161.7 ps
+   * - prdata, pready, pslverr
+     - pclk
+     - 208.3 ps
+     - 84.9 ps
+   * - scan_out[0] to scan_out[6]
+     - core_clk
+     - 444.6 ps
+     - 176.2 ps
+   * - scan_out[7] to scan_out[10]
+     - lane clocks
+     - 332.7 ps
+     - 145.1 ps
+   * - scan_out[11]
+     - pclk
+     - 329.6 ps
+     - 166.9 ps
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+The constraints drive every input, the clocks included, from a BUFx2_ASAP7_75t_L and load every output with
+4 fF, in both modes. Each clock pin meets the CKINVDCx16 root of its tree, and every other input meets one
+buffer inside the block. The TT model gives 10.1 to 10.7 fF on the clock pins, 0.8 to 2.7 fF on the resets,
+0.7 to 1.3 fF on the lane and bus inputs (paddr[1:0] aside, which are not read), 0.8 to 2.0 fF on scan_in and
+1.4 fF on scan_en and test_mode. The models accept input slews up to 316 to 320 ps, the max_transition of
+each pin, and tabulate output loads up to 92.16 fF. The block's own electrical check was run at 4 fF, so keep
+the output loads near that or time them with the models.
+
+Using the constraints and the mode files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/spc.sdc`` is the block's only source of constraints. It takes its mode from ``SIGNOFF_MODE``
+(``func`` or ``shift``), and with none set it gives the layout's own mode, which leaves scan_en and test_mode
+free. It finds the mean arrival at the registers with ``at_mean_arrival`` from the sign-off command's SDC
+library, so it needs the block's database with its clock tree, and it names the block's ports. You cannot
+read it at the chip level as it stands.
+
+The views hold the two sign-off modes written out flat, ``spc_func.sdc`` and ``spc_shift.sdc``. Every figure is
+resolved, and each mean arrival stands as the clock pin of one register whose arrival was nearest the mean
+at SS (``-reference_pin``). For core_clk that register is ``gen_engine[0].u_engine.weight[6][6]$_DFF_P_`` and
+for pclk ``u_registers.pready$_DFF_P_``. Use the mode files in three ways:
+
+* To time the block alone, read ``spc.v``, the SPEF of the corner and one mode file. This repeats the
+  sign-off's timing of that mode.
+* To budget your paths to and from the block, take the port delays above as the block's side of each path.
+* To time the chip flat, with ``spc.v`` and the SPEF under your top, carry the block's exceptions into your
+  constraints with hierarchical names and your own clock names. These are the 600 ps bounds and the removed
+  hold checks between core_clk and the other five clocks and from the six resets, the 333 ps pulse width at the
+  41 memory clock pins, the memories' derates of 0.90 and 1.10, and the case analysis of scan_en and test_mode
+  for each mode. Without them your timer takes the block's synchronizers for synchronous paths.
+
+With the timing models you need none of the port delays, because the models' arcs stand in for them. The
+models cover func mode only, and they leave out path exceptions with ``-through`` or ``-to``, so they may be
+tighter than the constraints.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a synchronizer in the domain that it
+clears. The synchronizer's two stages with an asynchronous clear are followed by two plain flops, and only
+their output drives the domain's synchronous resets. A reset therefore acts on the third edge of its domain's
+clock after it falls, and ends after the fourth edge after it rises. The clocks must run for a reset to act.
+In test mode the reset inputs bypass the synchronizers and act directly.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Effect
+   * - core_rst_n
+     - the core domain, the lane side of every buffer and the bus side's view of the core
+     - Every register returns to its reset value, no mode is loaded and every lane is disabled, so no sample
+       leaves until you enable the lanes again. The sample outputs are 0 from the third core_clk edge after
+       the fall. A clear of every bank runs with the engines disabled.
+   * - lane_rst_nN
+     - lane N's receiver and both sides of its buffer
+     - Lane N unlocks at once in the core's view and leaves the groups. If it was the reference lane, the
+       scheduler restarts on the lowest-numbered locked lane. The other paths lose nothing. Lane N joins
+       again at a frame start once it has locked again.
+   * - presetn
+     - the bus side of the register file
+     - The bus side returns to idle. From the third pclk edge after the fall to the fourth after the rise,
+       pready, pslverr and prdata are 0 and no access is taken. An access in progress is dropped on the bus
+       side. It may already have been performed in the core, and it is never performed twice.
+
+Order
+~~~~~
+
+No order between the resets is required, because each side of a crossing waits for the other side to be
+idle, and a lane's read side leaves reset only after its lane side has. Start the chip as follows:
+
+#. Start core_clk and pclk, and hold core_rst_n, presetn and every lane_rst_nN low.
+#. Release core_rst_n and presetn.
+#. Write LANES with FRAME_LEN, REF_LANE and the ENABLE bits in one access. FRAME_LEN changes only while every
+   lane was disabled before the write. Write RELEASE if 64 does not suit the lanes' skew, and write MODE.
+#. Release each lane_rst_nN once its PHY's clock runs, in any order.
+
+Cycles until a port takes a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One more edge can pass where a release falls close to an edge, because the synchronizer samples it.
+
+.. list-table:: First transfer after a release
+   :header-rows: 1
+
+   * - Ports
+     - Takes a transfer from
+   * - Register bus
+     - The fifth pclk edge after the later of presetn and core_rst_n rises. The access then usually ends three
+       to five pclk cycles later (Colesberg-SPC interface, section Register bus).
+   * - lane_dataN
+     - The receiver classifies words from the fifth lane_clkN edge after the later of lane_rst_nN and
+       core_rst_n rises, and only while LANES.ENABLE[N] is set, which reaches the lane two lane_clkN edges
+       after the write. It stores samples from the first sample after the third marker in place, two to three
+       frames after the lane is enabled. The core side of the buffer leaves reset about five lane_clkN cycles
+       and three core_clk cycles after the release.
+   * - smp_valid, smp_tag, smp_data
+     - The reference lane's first sample after lock leaves RELEASE + 7 + p core cycles after its entry becomes
+       visible to the core, with p the reference lane's number, and the other admitted paths leave beside it
+       in path order (Colesberg-SPC interface, section Sample output).
+
+The register bus during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus side sees core_rst_n through its own synchronizer in pclk. An access that reaches its access phase
+from the third pclk edge after core_rst_n falls to the fourth pclk edge after it rises ends after one wait
+state, with pslverr high and prdata 0, and is not performed. An access whose request was already with the core
+when core_rst_n fell also ends with pslverr, and it may have been performed before the reset. The bus
+outputs are not held at 0 during a core reset, only during presetn.
+
+Test
+----
+
+Scan flops replace every functional flop without an asynchronous clear after the floorplan, and the chains
+were stitched by location, each on one clock. The final netlist holds 12 chains of 14,576 flops in all,
+counted by ``make scan-trace SCAN_NETLIST=build/spc/views/spc.v``. The 22 flops with an asynchronous clear,
+the first two stages of the 11 reset synchronizers, stay outside the chains, and no chain ends on a
+synchronizer's first stage.
+
+.. list-table:: Scan chains of the final netlist
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - scan_out[N] gives
+   * - 0
+     - core_clk
+     - 2,018
+     - the bit as shifted in
+   * - 1
+     - core_clk
+     - 2,018
+     - the bit as shifted in
+   * - 2
+     - core_clk
+     - 2,018
+     - the bit as shifted in
+   * - 3
+     - core_clk
+     - 2,019
+     - the inverted bit
+   * - 4
+     - core_clk
+     - 2,018
+     - the bit as shifted in
+   * - 5
+     - core_clk
+     - 2,018
+     - the bit as shifted in
+   * - 6
+     - core_clk
+     - 2,019
+     - the inverted bit
+   * - 7
+     - lane_clk0
+     - 91
+     - the inverted bit
+   * - 8
+     - lane_clk1
+     - 91
+     - the inverted bit
+   * - 9
+     - lane_clk2
+     - 91
+     - the inverted bit
+   * - 10
+     - lane_clk3
+     - 91
+     - the inverted bit
+   * - 11
+     - pclk
+     - 84
+     - the bit as shifted in
+
+Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets one load of 2,019 shift cycles, or
+20.19 us at 100 MHz. The scan shift simulation of ``make signoff`` shifted a pattern through all 12 chains of
+this netlist and read every bit out as shifted in (Whole sign-off, section make signoff from a clean
+clone).
+
+For shift you set test_mode and scan_en to 1 and clock all six clock pins at 100 MHz. scan_en selects the
+scan input of every scan flop and opens the engines' clock gates through their test enable, so every engine
+shifts. test_mode makes the reset inputs act directly on their domains.
+
+The shift mode's constraints assume the following:
+
+* Every clock pin runs at 10 ns as a clock of its own, with the uncertainties of func mode. The clocks stay
+  asynchronous to one another, which is safe because no chain crosses from one clock to another.
+* scan_en and test_mode are held at 1. Their changes are not timed, so change them only while the clocks are
+  stopped.
+* Every port, scan_in and scan_out included, has 3.0 ns late and 0 early against its clock's mean arrival at
+  the registers.
+* The resets stand still while the clocks run. They are bounded to 600 ps from the pin, with no hold check.
+
+A capture cycle, with scan_en at 0 and test_mode at 1, is timed by neither sign-off mode. Its register paths
+are the functional ones, which func mode times at a far shorter period.
+
+Power
+-----
+
+The third whole sign-off run measured the power of the workload (``+test=workload``) at TT in func mode, with
+core_clk at 0.7407 ns, over a window of 17.0 us.
+
+.. list-table:: Power of the workload at TT, third whole sign-off run
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - Clock network
+     - 11.8 mW
+   * - Registers
+     - 31.2 mW
+   * - Combinational cells
+     - 16.2 mW
+   * - Memories
+     - 167.9 mW
+   * - Total
+     - 227.1 mW
+   * - Leakage, within the total
+     - 2.9 mW
+
+The memories' figure is an estimate. It holds 133.7 mW from their abstract timing models' power tables and
+34.2 mW of allowances (2.0 mW per template bank, 0.5 mW per elastic buffer and 0.2 mW for the mode table).
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The same run solved the static drop of each rail at 0.70 V, with each supply held ideal on its 66 M7 pin
+shapes and the memories at their allowances. The specification limits the drop to 3% per rail.
+
+.. list-table:: Static IR drop, third whole sign-off run
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - VDD
+     - 7.77 mV (1.11%)
+     - rebuffer3380 at (98.091, 114.21) um
+   * - VSS
+     - 9.39 mV (1.34%)
+     - memory_clock_driver_5 at (97.578, 114.48) um
+
+Both figures rest on abstract memories and are estimates. The two worst places lie 0.6 um apart near the north
+edge, so a cell there can see both drops together, 17.2 mV or 2.45% of the supply.
+
+Against a chip-level budget, assumed here as 5% static from bump to cell (35 mV at 0.70 V) for the VDD drop
+and the VSS rise together, the block's own 17.2 mV takes 49% and leaves 17.8 mV for the bumps, your grid and
+the vias down to the M7 straps. If you budget each rail alone at 5%, the block takes 22% of VDD's budget and
+27% of VSS's.
+
+Views
+-----
+
+``make views`` writes the views into ``build/spc/views/`` from the ECO stage's database, and ``make signoff``
+runs it too. The abstract and both mode files come from a session with the SS libraries loaded, and each
+timing model and SPEF file from a session of its own corner (Hand-off views of the final layout).
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Holds
+     - Corner and mode
+     - Leaves out
+   * - ``spc.lef``
+     - outline, 282 signal pins on M4 and M5, VDD and VSS on the M7 straps, obstructions on M1 to M7 and on
+       the implant layers
+     - none
+     - antenna figures (the kit has no antenna rules), a cover obstruction
+   * - ``spc_SS.lib``, ``spc_TT.lib``, ``spc_FF.lib``
+     - timing model with setup and hold, early and late clock-to-output, pulse width, minimum period and
+       clock tree arcs
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), func mode with scan_en and test_mode at 0
+     - shift mode, power, the input drivers of the constraints, exceptions with ``-through`` or ``-to``
+   * - ``spc_SS.spef``, ``spc_TT.spef``, ``spc_FF.spef``
+     - parasitics of 82,220 nets
+     - one RC model for all three files
+     - RC corners
+   * - ``spc.v``
+     - netlist of the final layout, with 4,306 tap cells and 291,068 fill cells
+     - none
+     - supply connections
+   * - ``spc_func.sdc``, ``spc_shift.sdc``
+     - each sign-off mode's constraints as read, with the mean arrivals as reference pins
+     - reference pins chosen at SS
+     - the layout's own mode
+   * - ``spc.gds``
+     - layout of the standard cells and wires, top cell ``spc``
+     - none
+     - the memories, which it names but does not define
+   * - ``checks.txt``
+     - the views check's results
+     -
+     -
+
+Three limits apply to every view:
+
+* The memories (fakeregfile_128x64, fakeregfile_32x46 and fakeram_256x64) are abstract. They have one
+  typical timing view, which stands in at every corner, no layout, and power figures that are estimates.
+* The platform's extraction rules hold one RC model, so the three SPEF files carry the same parasitics, and a
+  corner's name gives only its cells. The sign-off's corners check notes the same of its own extraction.
+* The models were written with the constraints' derates loaded, so their early and late arcs already hold
+  the block's own derates. Take care not to derate them a second time at the chip level.
