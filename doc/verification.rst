@@ -98,9 +98,14 @@ must equal the number of groups seen.
 
 After a restart, a lane that lags the reference lane by two words or more must
 join at the reference lane's first frame start, and any other lane at the next
-one. A lane that is disabled while a group that admitted it is in progress may
-get a deskew error for that group, so reference_change clears the flag after the
-disable and then requires that no deskew error is set while the lane is out.
+one. A lane that is disabled or reset while a group that admitted it is in
+progress may get a deskew error for that group, so reference_change clears the
+flag after the disable of lane 2 and after the reset of lane 0, and then requires
+that no deskew error is set while the lane is out. Until REF_LANE's lane has
+locked, the lowest-numbered locked lane is the reference (Colesberg-SPC
+specification, section Reference lane), so where REF_LANE's lane may still be
+unlocked the checker takes the lowest-numbered lane of a restart's first group as
+its reference.
 
 The latency of the reference lane is measured for every sample from the lane
 clock edge at which the word is at the pin to the output edge. It must lie in a
@@ -396,3 +401,23 @@ template bank was the same as without the mutant in all twelve runs and in
 ``+test=engine_enable``. This was compared in scratch builds of the mutated design
 that the sign-off writes, with ``+trace`` and a bind that logged the banks' pins.
 Formal proofs of the three have not been made yet.
+
+Seeds outside the registered runs
+---------------------------------
+
+Seeds 1 to 100 of ``+test=workload`` and of ``+test=reference_change`` were run
+once as a probe. Three faults of the testbench showed and are fixed: it took
+REF_LANE's lane as the first reference while that lane was still unlocked (workload
+seeds 12 and 46), it did not clear the deskew error that lane 0's reset may set in
+the group in progress (reference_change seeds 2, 8, 34, 48 and 61), and its
+transmitter skipped a sample when an extra fill word left an item a fraction of a
+picosecond more than two lane periods late (workload seeds 36, 70 and 82). In each
+case the design did what the specification says.
+
+One miss remains: ``+test=workload +seed=59`` reports an output rate of 982.991 MS/s
+against the limit of 983.0. Its lane clocks run slow within their 100 ppm, and the
+reference lane's own pin rate over the same groups is 982.991 MS/s, so the design
+issues every sample that arrives. The limit assumes lane clocks at their nominal
+rate. Over 99 seeds the figure averages 983.038 MS/s with a standard deviation of
+0.013. The registered runs keep the limit as it stands.
+

@@ -298,7 +298,9 @@ module spc_tb;
     bit     extra;
 
     due = ORIGIN_NS + real'(item) * item_period + skew_words[lane] * WORD_NS;
-    if (due < pin_time - 2.0 * lane_period[lane]) begin
+    // Allow 10 ps beyond two words: lane edges fall on whole picoseconds, so an item that an extra fill delayed
+    // from just under one word late can be due a fraction of a picosecond more than two lane periods ago.
+    if (due < pin_time - 2.0 * lane_period[lane] - 0.01) begin
       item = longint'($ceil((pin_time - lane_period[lane] - ORIGIN_NS - skew_words[lane] * WORD_NS) / item_period));
       due = ORIGIN_NS + real'(item) * item_period + skew_words[lane] * WORD_NS;
     end
@@ -1078,6 +1080,10 @@ module spc_tb;
       if (epoch_valid && !allowed(-1, g.start_edge))
         fail($sformatf("restart without cause: instant %0d follows %0d at edge %0d", n, last_n, g.start_edge));
       reference = reference_at(g.start_edge);
+
+      // Take the lowest-numbered lane of the group while REF_LANE may still be unlocked
+      if (!g.valid_mask[reference] && allowed(reference, g.start_edge))
+        for (int p = 3; p >= 0; p--) if (g.valid_mask[p]) reference = p;
       if (!g.valid_mask[reference])
         fail($sformatf("reference lane %0d missing from the first group after a restart (edge %0d)", reference,
                        g.start_edge));

@@ -748,11 +748,16 @@
     lost = allow(0);
     set_reference(1);
     lane_rst_n[0] = 0;
-    #(1200.0);
+
+    // The group in progress at the reset may find lane 0's entry missing
+    #(100.0);
+    reg_write(ADDR_ERRORS, 32'h0000_0001);
+    #(1100.0);
     drain_checker();
     if (epochs[$].lane != 1) fail("the scheduler did not restart on lane 1");
     check_latency_spread(1, "lane 1 by REF_LANE and by the outage");
     check_latency_bounds(1, 64);
+    expect_errors(0, 32'h0000_0001, "no deskew error while lane 0 is out");
     note("lane 0 locks again");
     lane_rst_n[0] = 1;
     reference_later(0, 300.0);
