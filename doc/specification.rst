@@ -888,8 +888,8 @@ Exceptions
 ~~~~~~~~~~
 
 The table gives every exception of the constraints, with the endpoints that it
-covers in each mode, as the third run of the whole sign-off counted them (Whole
-sign-off, section Third run). Where one line is repeated for each reset input
+covers in each mode, as the third and fourth runs of the whole sign-off counted
+them (Whole sign-off record; the Timing exceptions record lists each call). Where one line is repeated for each reset input
 or each lane, the counts are given for each. The last column names what takes
 the place of the timing that the exception removes.
 

@@ -2,7 +2,8 @@ Own checks
 ==========
 
 The project's own checks cover the targets that the sign-off command does not measure. Each was run on the
-final layout of the freeze (commit 6c83ea4) or on the frozen RTL, and each was seen to fail once on a bad input.
+final layout of the freeze (commit 6c83ea4, rebuilt byte for byte at 41b7a60) or on the frozen RTL, and each
+was seen to fail once on a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -19,14 +20,20 @@ final layout of the freeze (commit 6c83ea4) or on the frozen RTL, and each was s
      - the first placement: outline 1.979 and 41,924 unconnected supply pins (``runs/floorplan-check.rst``)
    * - Gray pointer buses (``gray-buses``)
      - 600 ps per bit and 100 ps of skew per bus, for the eight buses
-     - 85.6 ps worst bit, 3.0 ps worst skew
+     - 123.9 ps worst bit, 18.6 ps worst skew, on extracted wires (85.6 and 3.0 ps before the loader read the
+       extraction back, commit 407f236)
      - a database with one bus bit renamed, and a skew limit of 10 ps
    * - Clock trees (``clock-tree``)
      - insertion at most 380 ps and skew at most 60 ps per clock, memory pins included; duty-cycle loss at most
        37 ps and 333 ps of pulse width at every bank clock pin
-     - core_clk 150.3 to 191.6 ps, skew 41.3 ps; lane clocks at most 92.7 ps, skew at most 15.0 ps; banks 1.8 ps
-       of loss, 345.6 ps of width
+     - core_clk 229.8 to 270.0 ps, skew 40.2 ps; lane clocks at most 116.3 ps, skew at most 17.3 ps; banks 7.4 ps
+       of loss, 337.8 ps of width, on extracted wires (without wires before commit 407f236)
      - the placed database (no clock tree), and limits of 30 ps skew and 345 ps width
+   * - Clock trees at each corner (``clock-corners``)
+     - the same insertion and skew limits at SS on the whole sign-off run's SPEF, one session for each of SS,
+       TT and FF, registers, memory pins and clock gates apart
+     - core_clk 231.3 to 273.9 ps, skew 42.7 ps; lane clocks at most 117.7 ps, skew at most 17.9 ps (SS)
+     - a folder without SPEF files, a SPEF without the clock nets, the placed database, and a 30 ps skew limit
    * - Latency in cycles (``latency``)
      - buffer read to output register at most 8 cycles, template read to write-back at most 12
      - 7 cycles on every lane, 11 in every bank

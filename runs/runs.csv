@@ -18,3 +18,5 @@ ci-wall,6af8e85,ci,,,,,0,,,make ci from a fresh clone with no build folder: pass
 signoff-full-3,6c83ea4,signoff,37,,4,0,0,,77440,whole sign-off in both modes at SS TT FF after the RTL and outline freeze: SIGNOFF PASS (28 checks pass); power 227.1 mW; IR 1.34%; figures recorded
 ci-freeze,7a4bb19,ci,,,,0,0,,,make ci from a fresh clone after the freeze (coverage added): pass in 934 s with other runs on the machine
 make-signoff,7a4bb19,signoff,,,,0,0,,,make signoff from a clean clone: rebuild to GDS and views; SIGNOFF PASS (lock not applicable outside the project folder; record within 2%); every own check passed
+signoff-full-4,41b7a60,signoff,37,,4,0,0,,77440,make signoff SIGNOFF_FLAGS=--record from a clean clone with the die area goal and 154000-cell ceiling: SIGNOFF PASS (28 checks) and every own check; 43 min; layout identical to run 3
+ci-closure,35a21ec,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME): pass in 921 s

@@ -131,3 +131,32 @@ to the GDS and the hand-off views, ran the whole sign-off run and then every own
 
 The lock check has nothing to compare outside the project's own folder, so it was not applicable there. The
 record check compared the rebuilt layout's figures with ``runs/signoff.csv`` and passed, so the flow repeats.
+
+Fourth run: a clean clone with the updated limits
+-------------------------------------------------
+
+The locked limits gained a goal on the die area (27,400 to 27,463 um2, the frozen outline) and a ceiling of
+154,000 cells. ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone at commit 41b7a60 with an empty
+build folder. It rebuilt every stage to the GDS and the views in 6 minutes, ran the whole sign-off run with
+``--record`` and then every own check, and took 43 minutes in all:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1261 s
+   PASS  rtl          7 of 7 items passed, 1330 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   gray buses: PASS, 8 buses of 6 bits within 600 ps and 100 ps of skew
+   clock tree: PASS, insertion within 380 ps, skew within 60 ps, 32 bank clock pins within 37 ps of loss and 333 ps of pulse width
+   clock corners: PASS at SS, insertion within 380 ps and skew within 60 ps
+   scan: SCAN SHIFT PASS: 12 chains, 14576 flops, 515 s
+   equivalence: PASS
+   latency spread 0.74 ns
+   signoff: every step passed
+
+The lock check applied, because the clone stood beside the project's folder, and the die area goal passed
+with 27,462.3 um2. The layout is the same as the third run's, to the byte (``eco.def`` SHA-256 a43e6d99f4e8), so
+every figure of the third run repeated and ``runs/signoff.csv`` did not change. The worst paths, the
+exceptions, the clock trees at each corner and the Gray buses of this run are in their own records.
+

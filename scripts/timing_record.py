@@ -397,7 +397,7 @@ def quote(found, limit):
 def main():
     parser = argparse.ArgumentParser(description="Write the record of the worst timing paths of a sign-off run.")
     parser.add_argument("--run", default="build/signoff-full", help="the sign-off run folder")
-    parser.add_argument("--session", default="build/timing-t", help="folder of the own timing sessions")
+    parser.add_argument("--session", default="build/timing-record", help="folder of the own timing sessions")
     parser.add_argument("--time", action="store_true", help="run the own timing sessions before reading them")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default="runs/worst-paths.rst")
