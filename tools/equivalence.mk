@@ -34,3 +34,5 @@ $(EQUIV_DIR)/synth/stages/hints.lec: $(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl 
 equivalence: $(EQUIV_NETLIST) $(EQUIV_STAGES)/hints.lec
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) ENGINE_COUNT=$(ENGINE_COUNT) RTL_LIST=$(RTL_LIST) \
 	    tools/equivalence.sh check $(abspath $(EQUIV_NETLIST)) $(EQUIV_STAGES) $(EQUIV_DIR)/run
+
+include tools/mutant_proofs.mk

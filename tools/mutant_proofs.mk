@@ -1,0 +1,25 @@
+# Proofs that the surviving mutants are equivalent
+
+# eqcheck refuses a path through a symbolic link, and build/ is one
+MUTANT_DIR ?= $(shell readlink -f build)/mutants
+MUTANTS ?= 106 13
+
+.PHONY: mutant-proofs mutant-proofs-eqcheck
+
+# Prove each mutated copy by induction beside the committed RTL, with sby. eqcheck ended both mutants with exit 2
+# (no answer), so the open tools take this step; see mutant-proofs-eqcheck.
+mutant-proofs:
+	@failed=""; for mutant in $(MUTANTS); do \
+	    scripts/mutant_formal.sh $$mutant $(MUTANT_DIR)/formal-$$mutant || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs: no proof for$$failed"; exit 1; fi; \
+	echo "mutant proofs: PASS for $(MUTANTS)"
+
+# Prove each synthesized mutated copy against the RTL with eqcheck, from reset. Only exit 0 passes.
+mutant-proofs-eqcheck:
+	@failed=""; for mutant in $(MUTANTS); do \
+	    tools/mutant_proofs.sh $$mutant tools/mutant_proofs/$$mutant.yaml $(MUTANT_DIR)/eqcheck-$$mutant \
+	        || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs: no proof for$$failed"; exit 1; fi; \
+	echo "mutant proofs: PASS for $(MUTANTS)"
