@@ -342,8 +342,8 @@ while a release counts the main bench alone.
 
    * - Draw
      - Bar
-     - Before the port checks (last whole sign-off run)
-     - Now (sign-off run on the working tree)
+     - Before the port checks (third whole run)
+     - With the port checks (fourth whole run, commit 41b7a60)
      - Main bench alone, as at a release
    * - All modules
      - 26 of 30
@@ -373,19 +373,14 @@ The five survivors of the last whole run fared as follows.
        (159.3 ns).
      - every run of the extra bench, ``+test=skew_12 +port_checks`` in the sign-off run
    * - 106, the two-bit index of engine 2's four stored corrections runs backwards
-     - Survives. Engine 2's stored corrections differ pairwise by 2^20 or more in 240
-       groups of mode 7 and every output is compared exactly, yet no output changes.
-       A backward index still visits the four slots in a cycle of four, so each
-       correction is applied four groups after its own. It could only differ in the
-       first groups after a switch, where every correction is 0. Most likely
-       equivalent.
+     - Survives, proved equivalent (below). Engine 2's stored corrections differ
+       pairwise by 2^20 or more in 240 groups of mode 7 and every output is compared
+       exactly, yet no output changes.
      - ``+test=mode_change`` (modes 6 to 8), ``+test=interpolation``
    * - 13, the scheduler's per-cycle slot flag held at 1
-     - Survives. The runs have fill words and markers between groups, engines turned
-       off by mode changes while loops run, clears and a loop gain that moves the
-       weights, and every output is compared exactly. The flag only adds cycles
-       without a sample to the phase detector's group sum, whose value is 0 there. Most
-       likely equivalent.
+     - Survives, proved equivalent (below). The runs have fill words and markers
+       between groups, engines turned off by mode changes while loops run, clears and
+       a loop gain that moves the weights, and every output is compared exactly.
      - ``+test=mode_change``, ``+test=engine_enable +port_checks``, ``+test=workload``
    * - 100, engine 2's live flag held at 1
      - Survives. Engine 2 learns a spur of 8000 counts in mode 6 and stays on in mode 7,
@@ -400,7 +395,43 @@ For each of mutants 13, 100 and 106, every output sample and every pin of every
 template bank was the same as without the mutant in all twelve runs and in
 ``+test=engine_enable``. This was compared in scratch builds of the mutated design
 that the sign-off writes, with ``+trace`` and a bind that logged the banks' pins.
-Formal proofs of the three have not been made yet.
+
+Proofs
+~~~~~~
+
+``make mutant-proofs`` proves mutants 106 and 13 equivalent. For each it reads the
+committed RTL with only the mutant's changed logic added beside it, and shows by
+four-step induction (sby with Yosys and yices) that the outputs of the changed
+logic equal the design's in every cycle after a core reset, with scan_en and
+test_mode at 0. Nothing else of the mutant differs, so every port of spc and every
+memory pin agrees. The lane and bus clock domains, the memories, the resets, the
+residual and the template slopes are free inputs, so the proofs hold for any values
+that they take. The engine clock gates are modelled exactly, as enables. The
+equivalence checker, tried first on a synthesized mutated copy against the RTL,
+gave no answer on either (exit 2 after 1,506 s and 1,570 s). The setup fails, as it
+must, on a copy with engine 2's index stuck at 0, and on mutant 13's harness with
+the flag held at 0.
+
+Mutant 106 inverts bit 1 of engine 2's correction index at its increment, so the
+index fills the four slots in the opposite order: slot k of the design is slot
+(n + m - k) mod 4 of the mutant, where n and m are the two next indexes, whose sum
+stays 0 or 2. Only the first group after a switch at an announce falls outside
+this pairing. It is read in the first four cycles of the void window, so it writes
+0 into stores and an integrator that the switch has just cleared. The proof runs
+the mutant's NCO, the group numbers that engine 2 carries from it and a second
+phase detector beside the design, and shows that both NCO phases agree in every
+cycle (151 assertions, 34 s).
+
+Mutant 13 holds the scheduler's slot flag at 1. The mutant then clears its running
+sum in every cycle between groups, where the path is 0, while the design keeps its
+sum. This never reaches a correction, because a group's four slots follow each
+other in path order, so every slot whose sum is used comes right after its group's
+earlier slots, the first of which clears both sums. The proof does not rest on the
+detector being 0 between groups. It runs the mutant's slot pipeline and a second
+phase detector beside each engine, and shows that both give the same correction
+writes, values and integrator (285 assertions, 325 s).
+
+Mutant 100 has no proof. The runs above show no difference at any port or bank pin.
 
 Seeds outside the registered runs
 ---------------------------------
