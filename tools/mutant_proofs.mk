@@ -3,17 +3,18 @@
 # eqcheck refuses a path through a symbolic link, and build/ is one
 MUTANT_DIR ?= $(shell readlink -f build)/mutants
 MUTANTS ?= 106 13
+PROOF_MUTANTS ?= 106 13 100
 
 .PHONY: mutant-proofs mutant-proofs-eqcheck
 
-# Prove each mutated copy by induction beside the committed RTL, with sby. eqcheck ended both mutants with exit 2
-# (no answer), so the open tools take this step; see mutant-proofs-eqcheck.
+# Prove each mutated copy by induction beside the committed RTL, with sby. eqcheck ended mutants 106 and 13 with
+# exit 2 (no answer), so the open tools take this step; see mutant-proofs-eqcheck.
 mutant-proofs:
-	@failed=""; for mutant in $(MUTANTS); do \
+	@failed=""; for mutant in $(PROOF_MUTANTS); do \
 	    scripts/mutant_formal.sh $$mutant $(MUTANT_DIR)/formal-$$mutant || failed="$$failed $$mutant"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "mutant proofs: no proof for$$failed"; exit 1; fi; \
-	echo "mutant proofs: PASS for $(MUTANTS)"
+	echo "mutant proofs: PASS for $(PROOF_MUTANTS)"
 
 # Prove each synthesized mutated copy against the RTL with eqcheck, from reset. Only exit 0 passes.
 mutant-proofs-eqcheck:
