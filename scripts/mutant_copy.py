@@ -36,6 +36,21 @@ MUTANTS = {
         line=".sample_slot      (sample_slot),",
         old="(sample_slot)",
         new="(1'b1)"),
+    # The enable of the assignment to live[1] of engine 2 is stuck at 1. That assignment comes after the reset
+    # branch, so the flag takes live[0] && !mode_switch in reset as well, which the reset branch here now writes.
+    "100": Mutant(
+        file="rtl/spc_engine.sv",
+        line=" live[k] <= 1'b0;",
+        old="1'b0",
+        new="k == 1 ? live[k - 1] && !mode_switch : 1'b0",
+        instance="spc.gen_engine[2].u_engine"),
+    # Not equivalent: void samples of engine 2 read in the window of a switch get a prediction and a write-back
+    "100-live": Mutant(
+        file="rtl/spc_engine.sv",
+        line="live[k] <= live[k - 1] && !mode_switch;",
+        old="live[k - 1] && !mode_switch",
+        new="1'b1",
+        instance="spc.gen_engine[2].u_engine"),
     # Not equivalent: every group of engine 2 takes correction slot 0
     "106-stuck": Mutant(
         file="rtl/spc_engine_nco.sv",

@@ -16,9 +16,12 @@ case $work in
 esac
 
 # The harness that holds the mutant's changed logic and the lemmas of its proof
+defines=
 case $mutant in
     13) harness=sample_slot.sv ;;
     106 | 106-stuck) harness=engine_nco.sv ;;
+    100) harness=engine_live.sv ;;
+    100-live) harness=engine_live.sv; defines=-DLIVE_STUCK ;;
     *) echo "mutant $mutant: no harness for it"; exit 2 ;;
 esac
 
@@ -44,7 +47,7 @@ fi
 sources=$(sed -e 's@//.*@@' -e 's/#.*//' "$repository/rtl/files.f" | grep -v '^\s*$' | sed "s@^@$repository/@" | tr '\n' ' ')
 cat > "$work/read.ys" <<YOSYS
 read_verilog -lib $harnesses/boxes.v
-read_slang --top spc -j 1 --single-unit --ignore-timing --unroll-limit 100000 -I$repository/rtl $sources ${extra[*]} $harnesses/environment.sv $harnesses/$harness
+read_slang --top spc $defines -j 1 --single-unit --ignore-timing --unroll-limit 100000 -I$repository/rtl $sources ${extra[*]} $harnesses/environment.sv $harnesses/$harness
 hierarchy -top spc
 proc
 flatten
