@@ -382,13 +382,13 @@ The five survivors of the last whole run fared as follows.
        between groups, engines turned off by mode changes while loops run, clears and
        a loop gain that moves the weights, and every output is compared exactly.
      - ``+test=mode_change``, ``+test=engine_enable +port_checks``, ``+test=workload``
-   * - 100, engine 2's live flag held at 1
-     - Survives. Engine 2 learns a spur of 8000 counts in mode 6 and stays on in mode 7,
-       whose clear reads bins that are not yet cleared, and in mode 8 a slow NCO makes
-       a path's first sample after the clear read the bins of its last void one. Every
-       group near each switch is identified and compared exactly, yet no void read of
-       engine 2 writes, forwards, predicts or moves the loop with the flag held. Most
-       likely equivalent.
+   * - 100, the enable of engine 2's live flag at stage 1 held at 1, so the core
+       reset no longer clears it
+     - Survives, proved equivalent (below). Engine 2 learns a spur of 8000 counts in
+       mode 6 and stays on in mode 7, whose clear reads bins that are not yet
+       cleared, and in mode 8 a slow NCO makes a path's first sample after the clear
+       read the bins of its last void one. Every group near each switch is identified
+       and compared exactly, and no output changes.
      - ``+test=mode_change`` (modes 1 to 2 and 6 to 8), ``+test=engine_enable +port_checks``
 
 For each of mutants 13, 100 and 106, every output sample and every pin of every
@@ -399,7 +399,7 @@ that the sign-off writes, with ``+trace`` and a bind that logged the banks' pins
 Proofs
 ~~~~~~
 
-``make mutant-proofs`` proves mutants 106 and 13 equivalent. For each it reads the
+``make mutant-proofs`` proves mutants 106, 13 and 100 equivalent. For each it reads the
 committed RTL with only the mutant's changed logic added beside it, and shows by
 four-step induction (sby with Yosys and yices) that the outputs of the changed
 logic equal the design's in every cycle after a core reset, with scan_en and
@@ -408,7 +408,7 @@ memory pin agrees. The lane and bus clock domains, the memories, the resets, the
 residual and the template slopes are free inputs, so the proofs hold for any values
 that they take. The engine clock gates are modelled exactly, as enables. The
 equivalence checker, tried first on a synthesized mutated copy against the RTL,
-gave no answer on either (exit 2 after 1,506 s and 1,570 s). The setup fails, as it
+gave no answer on 106 and 13 (exit 2 after 1,506 s and 1,570 s). The setup fails, as it
 must, on a copy with engine 2's index stuck at 0, and on mutant 13's harness with
 the flag held at 0.
 
@@ -431,7 +431,20 @@ detector being 0 between groups. It runs the mutant's slot pipeline and a second
 phase detector beside each engine, and shows that both give the same correction
 writes, values and integrator (285 assertions, 325 s).
 
-Mutant 100 has no proof. The runs above show no difference at any port or bank pin.
+Mutant 100 holds at 1 the enable of the assignment to live[1] in engine 2. That
+assignment follows the reset branch, so the core reset no longer clears the flag,
+which takes live[0] && !mode_switch at every engine edge. live[1] is read only by
+live[2], and live[2] only by the engine's output enable, so the proof runs the
+mutant's two flags beside engine 2 and shows that both output enables agree in
+every cycle after a core reset (5 assertions, 2 s). live[1] can differ only in the
+cycle after a reset edge, and live[2] only in the cycle after the next edge. The
+same reset clears the unpack stage and starts the clear, so the engine clock runs
+at that edge and sample_valid is 0 in that cycle, which holds both output enables
+at 0. The reset is a free input, so this also covers a reset of one cycle. Setting
+the assignment's right-hand side to 1 instead is not equivalent: void samples of
+engine 2 read from S - 2 to S + 128 then take their prediction and write-back from
+banks that the clear has not reached, ``+test=mode_change`` and
+``+test=engine_enable`` fail on that copy, and so does the proof setup.
 
 Seeds outside the registered runs
 ---------------------------------
