@@ -8,7 +8,9 @@ and its 12 scan chains enter and leave at the south edge. The function, ports an
 Colesberg-SPC specification and the Colesberg-SPC interface.
 
 You receive the block as the hand-off views of its signed-off layout, the ECO stage of the layout built from
-commit 6c83ea4, which the third whole sign-off run passed (Whole sign-off, section Third run: SIGNOFF PASS).
+commit 6948bf1, release 1.0, which passed the whole sign-off run and the release run (Whole sign-off, section
+Release 1.0). The layouts built from commits 6c83ea4 and 41b7a60 are the same, byte for byte, so the figures of
+their runs quoted below hold for it.
 ``make views`` writes them into ``build/spc/views/`` (Hand-off views of the final layout). You place the block
 as a macro, reach its signal pins at its edges and its supplies on M7, and time it either with one timing
 model per corner or flat, with its netlist and parasitics.

@@ -46,3 +46,17 @@ fresh clone at commit 7a4bb19 it passed in 934 s, while a whole sign-off run and
 the machine. Sign-off's function checks took 293 s (mutants 293 s of it, run beside the bench and coverage),
 the layout from synthesis to the ECO stage 3.4 minutes, and the early checks 295 s. Review item R9 stands as not
 upheld: the flat level routes in CI in minutes, well inside the 30-minute aim.
+
+Release 1.0
+-----------
+
+CI now also runs the extra bench of pin checks inside sign-off's mutant and coverage checks. From a fresh clone at
+commit 6948bf1, the release commit, ``.ci/run`` with an empty ``HOME`` passed in 1,246 s of wall time, while
+``make signoff`` ran in another clone on the same machine (load about 18 on 15 cores). Alone, an earlier clone at
+commit 35a21ec took 921 s.
+
+.. code-block:: text
+
+   equivalence: PASS
+   ci: wall time 1246 s
+

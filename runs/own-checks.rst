@@ -44,7 +44,8 @@ was seen to fail once on a bad input.
      - an RTL copy without the reset of smp_tag
    * - SLVT share (``slvt``)
      - at most 35% of the logic cells
-     - 9.7% of 76,696 logic cells in the final netlist
+     - 3.5% of the synthesized netlist (the step of ``make signoff``), 10.6% of the 77,440 cells of the final
+       netlist (``make slvt SLVT_NETLIST=build/spc/eco/spc.v`` at commit 6948bf1)
      - a netlist with two thirds SLVT cells (``tests/cases/slvt_over_limit.v``)
    * - Scan shift (``scan-shift``)
      - every chain traced from scan_in to scan_out, one clock each, no end on a synchronizer's first stage, and a
@@ -59,6 +60,12 @@ was seen to fail once on a bad input.
      - the bench's pin-to-output spread over 10 resets and re-locks at most one core cycle
      - 0.74 ns (0.999 cycles)
      - a sign-off report without the figure
+   * - Mutant proofs (``mutant-proofs``)
+     - the surviving mutants 106, 13 and 100 equal to the design at every port and memory pin, by induction on
+       the committed RTL with the mutant's logic beside it
+     - PASS for all three at commit 03636ae (53 s, 411 s and 3 s of proof, 8 minutes in all)
+     - a copy with engine 2's index stuck at 0, mutant 13's harness with the flag at 0, and the live flag's next
+       value held at 1
    * - Route gate (``route-gate``)
      - no unrouted net, router marker, short or negative slack that ``signoff/pending`` does not list
      - passes with an empty pending list

@@ -20,3 +20,7 @@ ci-freeze,7a4bb19,ci,,,,0,0,,,make ci from a fresh clone after the freeze (cover
 make-signoff,7a4bb19,signoff,,,,0,0,,,make signoff from a clean clone: rebuild to GDS and views; SIGNOFF PASS (lock not applicable outside the project folder; record within 2%); every own check passed
 signoff-full-4,41b7a60,signoff,37,,4,0,0,,77440,make signoff SIGNOFF_FLAGS=--record from a clean clone with the die area goal and 154000-cell ceiling: SIGNOFF PASS (28 checks) and every own check; 43 min; layout identical to run 3
 ci-closure,35a21ec,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME): pass in 921 s
+ci-release,6948bf1,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME) at the release commit: pass in 1246 s beside make signoff in another clone
+signoff-full-5,6948bf1,signoff,37,,4,0,0,,77440,release 1.0: make signoff from a clean clone: SIGNOFF PASS (29 checks; lock and record applied) and every own check; 52 min
+release,6948bf1,signoff,37,,4,0,0,,77440,release 1.0: make release (signoff --release) on the same layout: SIGNOFF PASS spc: 29 passed with the release bars; 30 min
+mutant-proofs,03636ae,function,,,,,,,,make mutant-proofs: mutants 106 13 100 proved equivalent by induction (sby); the equivalence checker had given no answer on 106 and 13

@@ -160,3 +160,46 @@ with 27,462.3 um2. The layout is the same as the third run's, to the byte (``eco
 every figure of the third run repeated and ``runs/signoff.csv`` did not change. The worst paths, the
 exceptions, the clock trees at each corner and the Gray buses of this run are in their own records.
 
+Release 1.0
+-----------
+
+``make signoff`` ran once more in a fresh clone at commit 6948bf1, the release commit, with an empty build
+folder, and took 52 minutes beside a CI run. The lock and the record checks both applied, and the record check
+found every figure within 2% of ``runs/signoff.csv`` (in fact equal). Every own check passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gray buses: PASS, 8 buses of 6 bits within 600 ps and 100 ps of skew
+   clock tree: PASS, insertion within 380 ps, skew within 60 ps, 32 bank clock pins within 37 ps of loss and 333 ps of pulse width
+   clock corners: PASS at SS, insertion within 380 ps and skew within 60 ps
+   scan: SCAN SHIFT PASS: 12 chains, 14576 flops, 482 s
+   equivalence: PASS
+   latency spread 0.74 ns
+   signoff: every step passed
+
+``make release`` then ran the sign-off with the release bars on the same layout (``signoff run
+signoff/spc.toml --release``), where nothing may be open and the design's own bench alone counts for the
+mutant and coverage checks. It passed in 30 minutes:
+
+.. code-block:: text
+
+   $ make release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  coverage     3 of 3 items passed, 226 s
+   PASS  gatesim      24 of 24 items passed, 1040 s
+   PASS  mutants      2 of 2 items passed, 1185 s
+           note: survivor 13 (all): rtl/spc_scheduler_unpack.sv:78: u_scheduler.u_unpack.sample_slot stuck at 1
+   PASS  rtl          7 of 7 items passed, 1495 s
+           note: not a full proof: 143 of 46702 compare points rest on 20000 random cycles
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant check at the release counts 27 of 30 and 18 of 20, as the design's own bench catches them; the three
+survivors are proved equivalent by ``make mutant-proofs`` (``doc/verification.rst``, Mutants), and the two
+others are caught only by the extra bench of pin checks. ``signoff/pending`` stayed empty.
+
