@@ -6,13 +6,15 @@ lane cycle, plus up to one core cycle for the sampling of the write pointer's sy
 p = 0 this is 75.32 to 76.32 core cycles. ``+test=latency`` checks that the latency of lane 0 repeats to
 within one core cycle after ten resets and re-locks, each with a new phase and ppm offset of the lane clock.
 
-The figures below come from the sign-off bench run on the working tree of commit 41f7a2b:
+The figures below come from the bench run of ``make signoff`` at commit 6948bf1, release 1.0 (the step
+``bench-latency``):
 
 .. code-block:: text
 
-   signoff run signoff/spc.toml --only design,bench,coverage,mutants --out build/signoff-mut-b
+   signoff run signoff/spc.toml --only bench --out build/signoff-bench
 
-Its log of ``+test=latency`` is ``build/signoff-mut-b/bench/run.test=latency.log``. The phase is that of lane
+Its log of ``+test=latency`` is ``build/signoff-bench/bench/run.test=latency.log``. The bench run on the working
+tree of commit 41f7a2b and the whole runs at commits 41b7a60 and 6948bf1 printed the same lines. The phase is that of lane
 0's first rising edge after the restart within the core cycle, and the offset is from 312.5 MHz. Each range
 is the least and the greatest latency of lane 0 over the groups of that epoch.
 
