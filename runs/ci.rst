@@ -60,3 +60,6 @@ commit 35a21ec took 921 s.
    equivalence: PASS
    ci: wall time 1246 s
 
+After the release records (commit d096dd8, which adds the mutant proofs and documents), a fresh clone passed
+alone in 685 s.
+

@@ -24,3 +24,4 @@ ci-release,6948bf1,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty
 signoff-full-5,6948bf1,signoff,37,,4,0,0,,77440,release 1.0: make signoff from a clean clone: SIGNOFF PASS (29 checks; lock and record applied) and every own check; 52 min
 release,6948bf1,signoff,37,,4,0,0,,77440,release 1.0: make release (signoff --release) on the same layout: SIGNOFF PASS spc: 29 passed with the release bars; 30 min
 mutant-proofs,03636ae,function,,,,,,,,make mutant-proofs: mutants 106 13 100 proved equivalent by induction (sby); the equivalence checker had given no answer on 106 and 13
+ci-final,d096dd8,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME) after the release records: pass in 685 s alone
