@@ -133,6 +133,7 @@ $(BUILD)/eco/spc.gds: $(BUILD)/eco/eco.odb
 ## Hand-off views of the final layout: abstract, timing models, netlist, parasitics, constraints and GDS
 VIEWS := $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
 VIEWS_RUN = VIEWS_DB=$(BUILD)/eco/eco.odb VIEWS_DIR=$(@D) SDC_FILE=$(SDC) $(LAYOUT) flow/views.tcl
 
 $(VIEWS)/inputs.sha: $(BUILD)/eco/eco.odb flow/views.tcl flow/settings/design.tcl $(SDC) FORCE
@@ -141,9 +142,18 @@ $(VIEWS)/inputs.sha: $(BUILD)/eco/eco.odb flow/views.tcl flow/settings/design.tc
 $(VIEWS)/spc.lef $(VIEWS)/spc_func.sdc $(VIEWS)/spc_shift.sdc &: $(VIEWS)/inputs.sha
 	$(call logged,abstract,VIEWS_STEP=abstract $(VIEWS_RUN))
 
-# One session for each corner, because a model written with several corners loaded takes the slow one's delays
-$(VIEWS)/spc_%.lib $(VIEWS)/spc_%.spef: $(VIEWS)/inputs.sha
-	$(call logged,$*,VIEWS_STEP=$* $(VIEWS_RUN))
+$(VIEWS)/spc_%.spef: $(VIEWS)/inputs.sha
+	$(call logged,spef_$*,VIEWS_STEP=spef VIEWS_CORNER=$* $(VIEWS_RUN))
+
+# One session for each corner and mode, because a model written with several corners loaded takes the slow
+# one's delays. The model's pulse widths and reset bounds are then replaced by the flat timing's.
+define model_view
+$(VIEWS)/spc_$(1)_$(2).lib: $(VIEWS)/spc_$(1).spef flow/model_patch.py
+	$$(call logged,$(1)_$(2),VIEWS_STEP=model VIEWS_CORNER=$(1) VIEWS_MODE=$(2) $$(VIEWS_RUN))
+	python3 flow/model_patch.py $$(@D)/spc_$(1)_$(2).raw.lib $$(@D)/spc_$(1)_$(2).pulse.txt \
+	    $$(@D)/spc_$(1)_$(2).bounds.txt $$@ "the model of $(1) in $(2) mode as written" > $$(@D)/$(1)_$(2).patch.log
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(eval $(call model_view,$(corner),$(mode)))))
 
 $(VIEWS)/spc.v: $(BUILD)/eco/eco.odb
 	@mkdir -p $(@D)
@@ -153,16 +163,49 @@ $(VIEWS)/spc.gds: $(BUILD)/eco/spc.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/spc_$(corner)_$(mode).lib))
 VIEWS_FILES := $(VIEWS)/spc.lef $(VIEWS)/spc_func.sdc $(VIEWS)/spc_shift.sdc $(VIEWS)/spc.v $(VIEWS)/spc.gds \
-               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/spc_$(corner).lib $(VIEWS)/spc_$(corner).spef)
+               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/spc_$(corner).spef) $(VIEWS_MODELS)
 
-# Compare the abstract with the layout's die and pins, and each model's ports and clock-to-output
+# Compare the abstract with the layout's die, pins and routed shapes, and each model's ports and clock-to-output
 $(VIEWS)/checks.txt: $(VIEWS_FILES) flow/check_views.py
 	python3 flow/check_views.py $(VIEWS) $(BUILD)/eco/eco.def $(VIEWS_CORNERS) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@; cat $@
 
-.PHONY: views
-views: $(VIEWS)/checks.txt
+## Timing models against flat timing: a chip-level wrapper timed with the block flat and with each model
+MODEL_CHECK := $(VIEWS)/model-check
+MODEL_CHECK_INPUTS := flow/model_check.tcl constraints/spc_chip.sdc $(MODEL_CHECK)/spc_chip.v
+MODEL_CHECK_RUN = VIEWS_DIR=$(VIEWS) CHECK_WRAPPER=$(MODEL_CHECK)/spc_chip.v CHECK_SDC=constraints/spc_chip.sdc \
+                  CHECK_OUT=$@ $(LAYOUT) flow/model_check.tcl
+
+$(MODEL_CHECK)/spc_chip.v: $(VIEWS)/spc.v flow/chip_wrapper.py
+	@mkdir -p $(@D)
+	python3 flow/chip_wrapper.py $< $@
+
+define model_check
+$(MODEL_CHECK)/$(1)_$(2)_flat.txt: $(VIEWS)/spc.v $(VIEWS)/spc_$(1).spef $(MODEL_CHECK_INPUTS)
+	$$(call logged,$(1)_$(2)_flat,CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_VIEW=flat $$(MODEL_CHECK_RUN))
+
+$(MODEL_CHECK)/$(1)_$(2)_model.txt: $(VIEWS)/spc.lef $(VIEWS)/spc_$(1)_$(2).lib $(MODEL_CHECK_INPUTS)
+	$$(call logged,$(1)_$(2)_model,CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_VIEW=model $$(MODEL_CHECK_RUN))
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(eval $(call model_check,$(corner),$(mode)))))
+
+MODEL_CHECK_PAIRS := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),\
+                         $(corner):$(mode):$(MODEL_CHECK)/$(corner)_$(mode)_flat.txt:$(MODEL_CHECK)/$(corner)_$(mode)_model.txt))
+
+$(VIEWS)/models.txt: $(foreach pair,$(MODEL_CHECK_PAIRS),$(word 3,$(subst :, ,$(pair))) $(word 4,$(subst :, ,$(pair)))) \
+                     flow/compare_models.py flow/settings/model_causes.txt
+	python3 flow/compare_models.py --causes flow/settings/model_causes.txt $(MODEL_CHECK_PAIRS) > $@.new \
+	    || { cat $@.new; exit 1; }
+	@mv $@.new $@; cat $@
+
+.PHONY: views views-bad
+views: $(VIEWS)/checks.txt $(VIEWS)/models.txt
+
+# Each views check on a bad copy: a pin moved by a track, a pulse width below flat, an arc 20 ps optimistic
+views-bad: views
+	VIEWS=$(VIEWS) DEF=$(BUILD)/eco/eco.def OUT=build/views-bad LAYOUT='$(LAYOUT)' tests/views/run_bad_views.sh
 
 ## Pictures
 $(BUILD)/place/picture.sha: $(BUILD)/place/placed.odb flow/picture.tcl flow/settings/design.tcl FORCE
