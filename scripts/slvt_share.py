@@ -93,6 +93,7 @@ def flavour_of(cell):
 def main():
     parser = argparse.ArgumentParser(description="Count a netlist's cells by threshold flavour.")
     parser.add_argument("netlist", help="Verilog netlist")
+    parser.add_argument("--label", default="final", help="name of the netlist in the figure's name")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT,
                         help="largest SLVT share of the standard cells, in percent")
     arguments = parser.parse_args()
@@ -128,12 +129,13 @@ def main():
 
     # Judge the share
     share = 100.0 * totals["SLVT"] / standard
-    print(f"FIGURE slvt_share_percent {share:.2f}")
+    name = "slvt_share_percent" if arguments.label == "final" else f"slvt_share_{arguments.label}_percent"
+    print(f"FIGURE {name} {share:.2f}")
     if share > arguments.limit:
-        print(f"slvt: SLVT share {share:.2f}% is over {arguments.limit:.0f}%")
+        print(f"slvt: SLVT share of the {arguments.label} netlist {share:.2f}% is over {arguments.limit:.0f}%")
         print("SLVT FAIL")
         return 1
-    print(f"slvt: SLVT share {share:.2f}% is within {arguments.limit:.0f}%")
+    print(f"slvt: SLVT share of the {arguments.label} netlist {share:.2f}% is within {arguments.limit:.0f}%")
     print("SLVT PASS")
     return 0
 

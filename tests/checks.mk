@@ -6,7 +6,8 @@ CHECKS_BUILD := build/checks
 RTL_LIST ?= rtl/files.f
 VERILATOR ?= verilator
 PYTHON3 ?= python3
-SLVT_NETLIST ?= build/spc/synth/spc.v
+SLVT_NETLIST ?= $(BUILD)/eco/spc.v
+SLVT_SYNTH_NETLIST ?= $(BUILD)/synth/spc.v
 
 .PHONY: xcheck latency slvt
 
@@ -18,6 +19,7 @@ xcheck:
 latency:
 	VERILATOR='$(VERILATOR)' RTL_LIST=$(RTL_LIST) CHECKS_BUILD=$(abspath $(CHECKS_BUILD)) tests/latency/run_latency.sh
 
-# Hold the SLVT share of the synthesized netlist under its limit
-slvt:
-	$(PYTHON3) scripts/slvt_share.py $(SLVT_NETLIST)
+# Hold the SLVT share of the final netlist under its limit, with the synthesized netlist's share beside it
+slvt: $(BUILD)/eco/eco.odb
+	$(PYTHON3) scripts/slvt_share.py --label synthesized $(SLVT_SYNTH_NETLIST)
+	$(PYTHON3) scripts/slvt_share.py --label final $(SLVT_NETLIST)
