@@ -7,13 +7,15 @@ corrected complex sample per core cycle on the east edge. Its registers sit on a
 and its 12 scan chains enter and leave at the south edge. The function, ports and registers are given in the
 Colesberg-SPC specification and the Colesberg-SPC interface.
 
-You receive the block as the hand-off views of its signed-off layout, the ECO stage of the layout built from
-commit 6948bf1, release 1.0, which passed the whole sign-off run and the release run (Whole sign-off, section
-Release 1.0). The layouts built from commits 6c83ea4 and 41b7a60 are the same, byte for byte, so the figures of
-their runs quoted below hold for it.
+You receive the block as the hand-off views of its signed-off layout, release 1.0.1. Its layout is the one of
+release 1.0 (commit 6948bf1), byte for byte, which passed the whole sign-off run and the release run (Whole
+sign-off, sections Release 1.0 and Release 1.0.1). The layouts built from commits 6c83ea4 and 41b7a60 are the
+same too, so the figures of their runs quoted below hold for it. Release 1.0.1 changes the views only: timing
+models for both modes, with pulse widths and reset bounds from flat timing, each checked against flat timing of
+the layout, and an abstract whose pins and obstructions are checked against the layout.
 ``make views`` writes them into ``build/spc/views/`` (Hand-off views of the final layout). You place the block
-as a macro, reach its signal pins at its edges and its supplies on M7, and time it either with one timing
-model per corner or flat, with its netlist and parasitics.
+as a macro, reach its signal pins at its edges and its supplies on M7, and time it with one timing model per
+corner and chip mode, or flat with its netlist and parasitics.
 
 Abstract
 --------
@@ -116,7 +118,7 @@ route over it on M8 (horizontal) and M9 (vertical). Both layers have an 80 nm pi
 which gives 1,464 M8 tracks and 2,928 M9 tracks across the outline.
 
 The abstract's obstructions on M1 to M7 are the block's own shapes and not a cover, as the shares of the
-outline that they take show.
+outline that they take show. The cut layers V1 to V6 are covered over the whole outline.
 
 =====  ==========================
 Layer  Share of the outline
@@ -342,8 +344,8 @@ What the lane PHYs may assume
   (FF) at the pins, at zero input slew, so that window leaves about 1.6 ns of setup margin and 0.23 ns of hold
   margin for the skew of your routing between a lane's clock and its data.
 * The lane clocks run at 312.5 MHz within 100 ppm, at any phase to one another and to core_clk. Each phase
-  of a lane clock needs at least 347.4 ps at the pin at SS (timing model), far less than the 1.6 ns of a
-  50% clock.
+  of a lane clock needs at most 341.3 ps at the pin at SS and zero slew (timing models), far less than the
+  1.6 ns of a 50% clock.
 * The lanes may be skewed against one another by up to 12 words plus one word of fill at the reset value of
   RELEASE (64).
 * A lane clock may stop. With its reset held the lane leaves the groups at once, and with its reset released
@@ -357,12 +359,11 @@ budget for the loss along the tree gives the port's driver and the first clock i
 net of 10 fF or less, and the core_clk pin presents 10.0 fF at SS. Drive core_clk from a clock cell close to
 the pin, with no more duty-cycle loss than a BUFx2 driving that pin.
 
-The timing models carry a pulse-width check at core_clk. The SS model asks for 371.1 ps high and 374.5 ps
-low at zero slew, together 4.9 ps more than the 740.7 ps period, so a chip-level timer that uses the SS model
-reports a pulse-width miss at core_clk for any duty cycle. The flat sign-off does not. The model's figure
-appears to count the tree's early and late derates in full on both edges, which a flat timer removes as
-pessimism common to both edges. Time core_clk's pulse width flat, with ``spc.v`` and the SPEF, rather than
-from the SS model. The TT model asks for 361.4 and 363.7 ps and the FF model for 356.4 and 358.9 ps.
+The timing models carry this pulse width at core_clk, referred to the pin. At zero slew the SS func model asks
+for 352.9 ps high and 354.9 ps low, together 707.8 ps of the 740.7 ps period, so your clock may lose up to
+32.9 ps of duty cycle at the pin. TT asks for 347.5 and 348.6 ps, FF for 345.0 and 346.5 ps. The figures come
+from the flat timing of the layout (Hand-off views of the final layout, section Pulse width in the models), and
+a chip-level timer that uses the models sees the same margin as flat timing, less 0.3 to 1.6 ps.
 
 Port timing
 -----------
@@ -489,9 +490,7 @@ for pclk ``u_registers.pready$_DFF_P_``. Use the mode files in three ways:
   41 memory clock pins, the memories' derates of 0.90 and 1.10, and the case analysis of scan_en and test_mode
   for each mode. Without them your timer takes the block's synchronizers for synchronous paths.
 
-With the timing models you need none of the port delays, because the models' arcs stand in for them. The
-models cover func mode only, and they leave out path exceptions with ``-through`` or ``-to``, so they may be
-tighter than the constraints.
+With the timing models you need none of the port delays, because the models' arcs stand in for them.
 
 Resets
 ------
@@ -730,11 +729,15 @@ timing model and SPEF file from a session of its own corner (Hand-off views of t
        the implant layers
      - none
      - antenna figures (the kit has no antenna rules), a cover obstruction
-   * - ``spc_SS.lib``, ``spc_TT.lib``, ``spc_FF.lib``
+   * - ``spc_SS_func.lib``, ``spc_TT_func.lib``, ``spc_FF_func.lib``
      - timing model with setup and hold, early and late clock-to-output, pulse width, minimum period and
        clock tree arcs
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), func mode with scan_en and test_mode at 0
-     - shift mode, power, the input drivers of the constraints, exceptions with ``-through`` or ``-to``
+     - power, the input drivers of the constraints, exceptions with ``-through`` or ``-to``
+   * - ``spc_SS_shift.lib``, ``spc_TT_shift.lib``, ``spc_FF_shift.lib``
+     - the same, for scan shift
+     - the same corners, shift mode with scan_en and test_mode at 1 and every clock at 10 ns
+     - the same
    * - ``spc_SS.spef``, ``spc_TT.spef``, ``spc_FF.spef``
      - parasitics of 82,220 nets
      - one RC model for all three files
@@ -751,10 +754,33 @@ timing model and SPEF file from a session of its own corner (Hand-off views of t
      - layout of the standard cells and wires, top cell ``spc``
      - none
      - the memories, which it names but does not define
-   * - ``checks.txt``
-     - the views check's results
+   * - ``checks.txt``, ``models.txt``
+     - the views checks' results: abstract against the layout, models against flat timing
      -
      -
+
+Timing models
+~~~~~~~~~~~~~
+
+Use the func models while the chip runs its function, with scan_en and test_mode at 0, and the shift models
+for scan shift, with both at 1 and every clock pin at 100 MHz. No model covers a capture cycle (scan_en at 0
+with test_mode at 1), which the block's own sign-off does not time either (see Test). Each model holds one
+corner: SS for setup, FF for hold, TT for typical figures.
+
+Two parts of each model come from flat timing of the layout rather than from the model writer, and the file's
+header says so. The pulse width of each clock pin is the flat requirement of its binding pin plus the duty-cycle
+loss along its path, at each input slew. The high phase is taken with a falling slew of half the rising one
+and the low phase with equal slews, so the model holds for any clock driver whose falling slew lies between
+half its rising slew and all of it. The resets' arcs carry the 600 ps bound from the pin of the constraints,
+and the chip must apply the same bound with ``set_max_delay 600 -ignore_clock_latency -from`` each reset pin.
+
+``make views`` times a chip-level wrapper with the block flat and with each model, at SS, TT and FF in both
+modes, under ``constraints/spc_chip.sdc``, which applies the block's port budgets as an integrator would: the
+block's delays against the mean arrivals of section Clocks, a BUFx2 on every input, 4 fF on every output and
+derates of 0.95 and 1.05 on every cell. Over 8,856 figures (each port's setup and hold slack, each
+clock-to-output arc, each clock's pulse width) the models are within 1.6 ps of flat timing, none more than
+0.4 ps optimistic, and no pulse width optimistic (Hand-off views of the final layout, section Models against
+flat timing). You can start from ``constraints/spc_chip.sdc`` for your own constraints of the block's ports.
 
 Three limits apply to every view:
 
@@ -762,5 +788,6 @@ Three limits apply to every view:
   typical timing view, which stands in at every corner, no layout, and power figures that are estimates.
 * The platform's extraction rules hold one RC model, so the three SPEF files carry the same parasitics, and a
   corner's name gives only its cells. The sign-off's corners check notes the same of its own extraction.
-* The models were written with the constraints' derates loaded, so their early and late arcs already hold
-  the block's own derates. Take care not to derate them a second time at the chip level.
+* The models' setup, hold, pulse width and reset arcs hold the block's own derates, and their clock-to-output
+  arcs do not. Derate the model's cell delays by 0.95 early and 1.05 late, as you derate your own cells, and
+  the clock-to-output arcs then agree with flat timing. A timer does not derate setup and hold arcs.

@@ -43,9 +43,9 @@ was seen to fail once on a bad input.
      - 12,797 core and 943 bus cycles checked, no unknown bit
      - an RTL copy without the reset of smp_tag
    * - SLVT share (``slvt``)
-     - at most 35% of the logic cells
-     - 3.5% of the synthesized netlist (the step of ``make signoff``), 10.6% of the 77,440 cells of the final
-       netlist (``make slvt SLVT_NETLIST=build/spc/eco/spc.v`` at commit 6948bf1)
+     - at most 35% of the logic cells of the final netlist, with the synthesized netlist's share beside it
+     - 10.64% of the 77,440 cells of the final netlist, 3.5% of the synthesized netlist (``make slvt`` at
+       commit 7aa3656; before it the step of ``make signoff`` judged the synthesized netlist only)
      - a netlist with two thirds SLVT cells (``tests/cases/slvt_over_limit.v``)
    * - Scan shift (``scan-shift``)
      - every chain traced from scan_in to scan_out, one clock each, no end on a synchronizer's first stage, and a
@@ -70,3 +70,18 @@ was seen to fail once on a bad input.
      - no unrouted net, router marker, short or negative slack that ``signoff/pending`` does not list
      - passes with an empty pending list
      - the pending list with each of its rows removed in turn, while the layout still had markers
+   * - Abstract (``views``, ``flow/check_views.py``)
+     - the abstract's size, pin names, directions, and each pin's shapes, layers and places to 1 nm against the
+       layout's DEF, supplies included; every wire and via of the layout inside the abstract's obstructions and
+       pins on its layer
+     - 284 pins equal, every one of 5,165,542 routed shapes on M1 to M7 and V1 to V6 inside (commit 7aa3656)
+     - lane_clk0 moved up one M4 track; an M4 obstruction cut back under a wire (384 shapes outside); the
+       abstract as written, with no cut-layer obstruction (every via outside)
+   * - Models against flat timing (``views``, ``flow/compare_models.py``)
+     - a chip-level wrapper timed flat and with each model at SS, TT and FF in func and shift: every port's
+       setup and hold slack, clock-to-output arc and pulse width within 2 ps optimistic (pulse width 0 ps), and
+       within 5 ps pessimistic or with a named cause
+     - every one of 8,856 figures within 1.6 ps, at most 0.4 ps optimistic, pulse width never optimistic
+       (``runs/views.rst``)
+     - the models as written (pulse width 18.7 ps and reset arcs 110 ps optimistic); a copy with core_clk's
+       high pulse width 3 ps low; a copy with smp_data[0]'s arcs 20 ps fast (``make views-bad``)

@@ -2,157 +2,245 @@ Hand-off views of the final layout
 ==================================
 
 The views of the spc level are written from the ECO stage's database (``build/spc/eco/eco.odb``) by
-``make views`` into ``build/spc/views/``, and ``make signoff`` makes the same target. The layout tool runs four
-sessions of about 20 s each with 4 threads: one for the abstract and the two modes' constraints, which loads
-the SS libraries, and one for each corner, which loads only that corner's libraries. The target is redone only
-when the database, ``flow/views.tcl``, the design settings or the constraints change.
-
-The views in ``build/spc/views/`` were written from the layout that the third whole sign-off run passed
-(Whole sign-off, section Third run: SIGNOFF PASS). The stamp of the views names the same database as
-``build/spc/eco/``, and the GDS copy and the ECO stage's DEF have the hashes that the sign-off report lists as
-its inputs. The constraints have since changed in their comments only (commit 37f84fc), so the next
-``make views`` writes the views again.
+``make views`` into ``build/spc/views/``, and ``make signoff`` makes the same target. From release 1.0.1 the
+target writes a timing model for each corner and mode, replaces the two parts of each model that the model
+writer gets wrong with figures from the flat timing of the same session, times a chip-level wrapper with each
+model and flat, and fails where a model promises more than the layout gives. The figures below come from
+``make views`` on the layout built from commit 7aa3656 (ECO stage DEF SHA-256 a43e6d99f4e8, the layout of
+release 1.0).
 
 Views
 -----
 
-The files have rules of their own in the Makefile (the abstract and both mode files share one), and
-``make views`` builds them all and then runs the check below.
+==========================  ==================================  =====================================================
+File                        Written by                          Content
+==========================  ==================================  =====================================================
+``spc.lef``                 abstract session (SS)               abstract, 234.36 x 117.18 um, 282 signal pins on M4
+                                                                and M5, obstructions on M1 to M7, V1 to V6 and the
+                                                                implant layers, VDD and VSS on the M7 straps
+``spc_func.sdc``            abstract session                    sign-off's func mode as read, mean arrivals as
+                                                                reference pins
+``spc_shift.sdc``           abstract session                    sign-off's shift mode as read
+``spc_SS.spef`` and TT, FF  one session a corner                parasitics of 82,220 nets
+``spc_SS_func.lib``         one session a corner and mode,      timing model of the corner and mode, with the pulse
+and five more               then ``flow/model_patch.py``        widths and reset bounds of flat timing
+``spc_SS_func.raw.lib``     the same session                    the model as the writer gave it, kept for comparison
+and five more
+``spc.v``                   copy                                netlist of the ECO stage
+``spc.gds``                 copy                                layout of the ECO stage, memories named but not
+                                                                defined
+``checks.txt``              ``flow/check_views.py``             abstract and model checks
+``models.txt``              ``flow/compare_models.py``          models against flat timing
+==========================  ==================================  =====================================================
 
-==================  ========  =======================  =========================================================
-File                Size      Written by               Content
-==================  ========  =======================  =========================================================
-``spc.lef``         1.7 MB    abstract session         abstract, 234.36 x 117.18 um, 282 signal pins on M4 and
-                                                       M5, obstructions on M1 to M7 and the implant layers, VDD
-                                                       and VSS on the M7 straps
-``spc_func.sdc``    111 kB    abstract session         sign-off's func mode as read, mean arrivals as reference
-                                                       pins
-``spc_shift.sdc``   131 kB    abstract session         sign-off's shift mode as read, mean arrivals as reference
-                                                       pins
-``spc_SS.lib``      747 kB    SS session               timing model at SS (0.63 V, 100 C), func mode
-``spc_TT.lib``      744 kB    TT session               timing model at TT (0.70 V, 25 C), func mode
-``spc_FF.lib``      742 kB    FF session               timing model at FF (0.77 V, 0 C), func mode
-``spc_SS.spef``     79 MB     SS session               parasitics of 82,220 nets
-``spc_TT.spef``     79 MB     TT session               the same
-``spc_FF.spef``     79 MB     FF session               the same
-``spc.v``           21 MB     copy                     netlist of the ECO stage
-``spc.gds``         104 MB    copy                     layout of the ECO stage, memories named but not defined
-``checks.txt``      311 B     ``flow/check_views.py``  the check's results
-==================  ========  =======================  =========================================================
+Each model session loads only its corner's libraries and takes 24 to 29 s with 4 threads. The whole target
+takes 1.5 minutes with ``make -j4`` and 4 threads a session.
 
-The timing models are written from the constraints without their ``set_driving_cell`` lines, because the
-model would otherwise count the clock port's driver into every arc. The mode files keep them, and their port
-delays count from one register's clock pin for each clock, the one whose arrival at SS lay nearest the mean.
+Pulse width in the models
+-------------------------
 
-Headers
--------
+Release 1.0's SS model asked for 371.1 ps high and 374.5 ps low at core_clk at zero slew, 4.9 ps more than the
+740.7 ps period, so a chip-level timer reported a miss for any duty cycle. The flat sign-off passed the same
+pins with 4.8 ps to spare.
 
-The abstract::
+Cause
+~~~~~
 
-    MACRO spc
-      FOREIGN spc 0 0 ;
-      CLASS BLOCK ;
-      SIZE 234.36 BY 117.18 ;
-      PIN core_clk
-        DIRECTION INPUT ;
+Four sessions on the SS func database told the cause apart. Each wrote a model and reported every pulse width
+check flat.
 
-A timing model::
+==============================  ====================  ======================  ===================================
+Session                         Model, high at 0 ps   Flat, worst high pin    Flat requirement at the port
+==============================  ====================  ======================  ===================================
+Derates on, no port driver      371.12 ps             17.94 ps of slack       352.41 ps
+Derates off, no port driver     350.51 ps             19.84 ps of slack       350.51 ps
+==============================  ====================  ======================  ===================================
 
-    library (spc_TT) {
-      time_unit : "1ps";
-      nom_voltage : 0.70;
-      cell ("spc") {
-        area : 17038.735;
-        timing_model_type : extracted;
+Without derates the model and the flat timing agree to the picosecond. With them the model asks 18.7 ps more.
+The flat timer takes the open edge late and the close edge early too, but it removes the pessimism of the tree
+that both edges share (21.3 ps of clock reconvergence pessimism at the worst bank pin). The model writer keeps
+it, so the early and late derates count in full along the whole tree. The writer has no setting for this
+(its help lists none), and the constraints must keep their derates, because the port arcs of the same model
+depend on them.
 
-The parasitics::
+Fix
+~~~
 
-    *SPEF "ieee 1481-1999"
-    *DESIGN "spc"
-    *T_UNIT 1 NS
-    *C_UNIT 1 PF
-    *R_UNIT 1 OHM
+The model session now takes each clock pin's requirement from its own flat timing after writing the model, and
+``flow/model_patch.py`` writes it into the model's ``min_pulse_width`` tables, with a header that says so. For
+each clock and each input slew of the table it sets the port's slew, reads every pulse width check of the clock
+flat, and takes the port's half period less the worst slack of the phase. That is the binding pin's own
+requirement plus the duty-cycle loss along its path, referred to the port. The model gets it rounded up to
+0.01 ps with 0.5 ps added.
 
-A mode's constraints::
+A chip timer looks the high phase up by the rising edge's slew and the low phase by the falling edge's (seen
+with the model at unequal slews), while the requirement depends on both edges. A faster other edge shortens
+the phase, so the flat session takes it at the fastest a clock driver gives: the falling slew at half the rising
+one for the high phase, and the rising slew equal to the falling one for the low phase. With the constraints'
+BUFx2 driver the falling slew is 0.74 of the rising one at core_clk. Taking the other edge at zero slew instead
+was tried first and left the model 10 to 11 ps pessimistic at every clock, with core_clk's high phase
+failing by 5.9 ps at the chip level.
 
-    current_design spc
-    create_clock -name core_clk -period 740.7000 [get_ports {core_clk}]
-    set_clock_uncertainty -setup 25.0000 core_clk
-    set_propagated_clock [get_clocks {core_clk}]
+The 0.5 ps margin covers the load that the chip's driver sees: the model's clock pin is one capacitance, the
+flat port net has its wires, and the pulse widths differed by up to 0.2 ps between the two in the model check
+before the margin was added.
 
-The corner of each timing model
--------------------------------
+Figures
+~~~~~~~
 
-Each model's session log lists the ten cell libraries of its own corner and no other, beside the memories'
-single typical libraries. The library headers agree (``nom_voltage`` 0.63, 0.70 and 0.77 V, ``nom_temperature``
-100, 25 and 0 C). Every model holds two clock-to-output arcs for each of the 81 outputs, a late one and an early
-one (in the groups with an ``sdf_cond``), each with a rise and a fall table. The first value of each table,
-at no input slew and the smallest load, was compared across the three models by script.
+Requirement at zero input slew, as written and in the models of release 1.0.1, in ps. A phase is high or low
+at the clock pin. Release 1.0 shipped the func models as written.
 
-=======  ======================  ======================  ========================
-Model    Late, 81 outputs        Early, 81 outputs       Slowest late arc
-=======  ======================  ======================  ========================
-SS       148.6 to 428.5 ps       138.4 to 401.0 ps       436.1 ps, scan_out[6]
-TT       108.3 to 311.8 ps       101.0 to 292.4 ps       314.9 ps, scan_out[6]
-FF       85.0 to 243.8 ps        79.6 to 228.7 ps        244.6 ps, scan_out[6]
-=======  ======================  ======================  ========================
+=========  ======  =================  =================  =================  =================
+Clock      Phase   SS func            SS shift           TT func            FF func
+=========  ======  =================  =================  =================  =================
+core_clk   high    371.12 -> 352.92   371.12 -> 351.89   361.38 -> 347.47   356.44 -> 344.98
+core_clk   low     374.47 -> 354.92   374.47 -> 354.92   363.67 -> 348.62   358.87 -> 346.49
+lane_clk0  high    339.04 -> 334.61   339.04 -> 334.61   339.29 -> 335.88   339.09 -> 336.22
+lane_clk0  low     344.84 -> 340.41   344.84 -> 340.41   340.89 -> 337.47   339.02 -> 336.16
+lane_clk1  high    341.68 -> 336.91   341.68 -> 336.90   340.58 -> 336.92   339.58 -> 336.55
+lane_clk1  low     345.08 -> 340.30   345.08 -> 340.30   341.39 -> 337.73   339.65 -> 336.62
+lane_clk2  high    344.43 -> 339.01   344.43 -> 339.01   342.33 -> 338.18   340.95 -> 337.50
+lane_clk2  low     345.86 -> 340.44   345.86 -> 340.43   342.26 -> 338.11   340.73 -> 337.27
+lane_clk3  high    346.09 -> 340.03   346.09 -> 340.03   343.81 -> 339.04   342.36 -> 338.29
+lane_clk3  low     347.35 -> 341.29   347.35 -> 341.29   344.07 -> 339.30   342.49 -> 338.41
+pclk       high    54.05 -> 49.84     54.05 -> 49.84     38.06 -> 34.77     30.21 -> 27.35
+pclk       low     50.86 -> 46.30     50.86 -> 46.30     34.63 -> 31.14     26.19 -> 23.26
+=========  ======  =================  =================  =================  =================
 
-None of the 324 first values is shared by two models. Every one is smaller at TT than at SS and smaller at FF
-than at TT, the late ones by factors of 0.70 to 0.75 and 0.75 to 0.81. The late ranges are those of
-``checks.txt``, which takes the smaller of rise and fall for each output. Each model therefore carries its own
-corner's clock-to-output, SS in ``spc_SS.lib``, TT in ``spc_TT.lib`` and FF in ``spc_FF.lib``.
+The TT and FF shift models differ from func by at most 0.74 ps (core_clk high, TT shift 346.73 ps and FF shift
+344.38 ps; FF shift low 346.11 ps). At SS in func mode core_clk now asks for 352.92 + 354.92 = 707.84 ps, which
+leaves 32.9 ps of the 740.7 ps period for the duty cycle of your clock. The binding pins are the template
+banks' read clocks (gen_engine[2].u_engine.gen_bank[2] high at SS) and lane 3's buffer read clock (low). The
+memory clock pins need 333 ps in each phase, as the constraints set.
 
-The parasitics
+Reset bounds in the models
+--------------------------
+
+The model check found a second fault of the writer. The resets are bounded to 600 ps from the pin with
+``-ignore_clock_latency``, and the writer turned each bound into a setup arc against every clock that
+subtracts the clock's latency inside the block, while the chip timer applies the same bound without latency.
+The arcs were up to 110 ps optimistic (core_rst_n's fall, SS func), and the falling edge, whose worst path ends
+in a clock network pin with no clock of its own, had no arc at all. The model session now reports the worst
+slack from each reset pin to each clock's endpoints for each edge and each input slew of the arc's table, and
+the model takes 600 ps less that slack. Where an endpoint without a clock is worse than every clocked one, its
+figure bounds the edge at every clock of the port. Setup values of core_rst_n against core_clk went from
+-64.76 ps to 111.38 ps at zero slew, and presetn's against pclk from -41.98 ps to 28.82 ps.
+
+Clock-to-output and derates
+---------------------------
+
+The model check also showed that the writer leaves the constraints' derates out of the clock-to-output arcs
+(prdata[0] at SS: 166.95 ps in the model, 175.16 ps flat, a factor of 1.05), while the setup and hold arcs hold
+them. The chip timer must therefore derate the model's cell delays like its own cells. The chip constraints
+apply the block's 0.95 and 1.05 to every cell, the model included, and the arcs then agree with flat timing
+within 1.2 ps. The integration notes say so.
+
+Models against flat timing
+--------------------------
+
+``make views`` times a chip-level wrapper (``spc_chip``, generated by ``flow/chip_wrapper.py``, which joins each
+chip port to the block pin of the same name) at each corner and mode twice, in ``flow/model_check.tcl``: once
+with the block flat (``spc.v`` and the corner's SPEF) and once as the model with the abstract. Flat, the block's
+netlist stands as the chip, because the timer does not join the parasitics of a port net across the wrapper's
+boundary (it warned of 280 nets without resistors). Both read ``constraints/spc_chip.sdc``: the mode's clocks,
+uncertainties and case analysis, a BUFx2 on every input and 4 fF on every output, 0.95 and 1.05 derates on all
+cells, the port delays of the block's constraints against the mean arrivals of the integration notes, the reset
+bounds and the crossings' bounds.
+
+``flow/compare_models.py`` compares 1,476 figures of each run: each port's worst setup and hold slack for each
+edge, each output's late and early arrival from its clock edge, the worst pulse width slack of each clock and
+phase, and each clock's arrival where it enters the block. A figure fails when the model is more than 2 ps
+optimistic (any amount for pulse width, since no model may ask for less than flat timing), or more than 5 ps
+pessimistic without a cause in ``flow/settings/model_causes.txt``. That list is empty.
+
+Largest differences over the six runs (SS, TT, FF in func and shift), in ps. Optimistic is how much the model
+promises beyond flat timing, pessimistic how much it takes away.
+
+====================================  =======  ==========  ===========  =========================================
+Class                                 Figures  Optimistic  Pessimistic  Where, and cause
+====================================  =======  ==========  ===========  =========================================
+Inputs on core_clk (scan_in 0 to 6)   168      0.4         0.6          scan_in[3] at FF
+Inputs on lane_clk0 to lane_clk3      3,168    0.2         0.4          lane_data1 at FF, shift
+Inputs on pclk                        1,104    0.2         0.3          pwdata at FF
+Resets (bounded from the pin)         72       -0.1        0.6          presetn, lane_rst_n0
+Outputs on core_clk                   1,008    0.4         1.2          smp_data, scan_out[6] at TT
+Outputs on the lane clocks            96       0.3         0.7          scan_out[8] at FF
+Outputs on pclk                       840      0.2         0.6          prdata at TT
+Clock-to-output, every output         1,944    0.4         1.2          the same arcs as the outputs' slack
+Pulse width, six clocks               72       -0.3        1.6          core_clk high at SS shift; the pairing
+                                                                        of edge slews and the 0.5 ps margin
+Clock pins, arrival                   144      1.0         0.7          core_clk at FF; model pin load against
+                                                                        the flat net's wires
+====================================  =======  ==========  ===========  =========================================
+
+Every figure is within 1.6 ps of flat timing. The pulse widths are never optimistic: the model's slack is 0.3
+to 1.6 ps below the flat slack. The clock pins' arrival is reported but not judged, since it enters every arc
+that is judged.
+
+``models.txt``::
+
+   input            none                         setup_slack      12     -0.1    0.6  presetn ... / lane_rst_n0 ...
+   pulse_width      core_clk                     high_slack       6      -1.0    1.1  core_clk high_slack FF shift / ...
+   models: every figure within bounds
+
+Abstract check
 --------------
 
-The platform's extraction rules hold a single model, so the three SPEF files carry the same RC. Net by net,
-the total capacitance agrees to 1 part in 100,000 and the summed resistance to 3 parts in 10,000. TT differs
-from SS in the values of 53 nets (183 lines). FF differs from SS in the values of 55 nets and in the node
-numbering of 7 more, two of which it splits into one more resistor. No file holds an RC corner of its own.
+``flow/check_views.py`` compares the abstract with ``build/spc/eco/eco.def`` and fails on any difference: the
+size against the die to 1 nm; the pin names and directions; each pin's shapes, layer by layer, at their
+absolute places to 1 nm, supplies included; every M7 stripe of VDD and VSS in the special nets as a pin shape of
+its net; and every wire and via of the layout's nets and special nets inside the abstract's obstructions and pin
+shapes on its layer. It reads the DEF (100 MB) and the abstract in 21 s and checks them in 28 s.
 
-Check
------
-
-``flow/check_views.py`` compares the views with ``build/spc/eco/eco.def`` and fails on any difference:
-
-* the abstract's size against the die, to 1 nm
-* the set of pin names in the abstract and in the DEF, VDD and VSS included, and each pin's direction
-* the layers of each pin, where the DEF's must be among the abstract's, and VDD and VSS on M7 alone
-* every signal port of the DEF in each timing model
-* a late clock-to-output for every output in each model, between 20 and 1,000 ps, read at the first slew and
-  load of its tables
-* every output faster at TT than at SS and faster at FF than at TT
-
-It passed on these views:
+The abstract writer writes no obstruction on the cut layers, so all 2,319,616 V1 cuts and the rest lay outside
+the abstract. Every cut lay inside the obstructions of both metal layers beside it (a separate scratch count),
+but a via of the chip's router needs no more than a gap, so the abstract step now covers V1 to V6 over the whole
+outline.
 
 .. code-block:: text
 
-   die 234.360 x 117.180 um, LEF 234.360 x 117.180 um
-   pins: 284 in the layout, 284 in the LEF
-   SS: 282 ports, clock-to-output 148.6 to 428.5 ps over 81 outputs
-   TT: 282 ports, clock-to-output 108.3 to 311.8 ps over 81 outputs
-   FF: 282 ports, clock-to-output 85.0 to 243.8 ps over 81 outputs
+   pin shapes: 284 of 284 pins, supplies included, have the layout's layers, rectangles and places in the LEF, to 1 nm
+   VDD: 22 M7 stripes in the layout's special nets, 22 of them are VDD pin shapes in the LEF
+     M1: 263415 shapes, 0 outside
+     V1: 2319616 shapes, 0 outside
+     M2: 890133 shapes, 0 outside
+     ...
+     M7: 14520 shapes, 0 outside
+   SS func: 282 ports, clock-to-output 148.6 to 428.5 ps over 81 outputs
+   SS shift: 282 ports, clock-to-output 148.6 to 428.5 ps over 81 outputs
    views: every check passed
 
-It was seen to fail twice on copies of these views. With ``spc_SS.lib`` in place of ``spc_TT.lib`` it reported
-``FAIL TT not faster than SS at 81 outputs``, and with the abstract's height changed to 117.21 um it reported
-``FAIL LEF size differs from the die``. With lane_clk0 moved to y = 10.02 um in the abstract it passed, which
-shows that pin places are not compared. A separate script compared the shape and place of all 282 signal pins
-of the abstract with the DEF, and found no difference.
+The cells' and the memories' own shapes are not in the DEF and are not checked against the obstructions.
+
+Bad inputs
+----------
+
+``make views-bad`` (``tests/views/run_bad_views.sh``) makes three bad copies and fails unless each check fails
+on its copy:
+
+=====================================  ====================================================================
+Bad copy                               Check's result
+=====================================  ====================================================================
+lane_clk0 moved up one M4 track        ``FAIL lane_clk0: 1 layout shapes not in the LEF ['M4 (0.000 91.872
+(48 nm) in the abstract                0.084 91.896)'], 1 LEF shapes not in the layout [...]``
+core_clk's high pulse width 3 ps       ``FAIL SS func pulse_width core_clk high_slack: model 1.4 ps
+lower in the SS func model             optimistic (flat 4.8, model 6.3)``
+every table of smp_data[0] 20 ps       ``FAIL SS func clock_to_output smp_data[0] late_rise: model 20.4 ps
+lower in the SS func model             optimistic (flat 371.1, model 350.7)``
+=====================================  ====================================================================
+
+A copy with one M4 obstruction cut back under a wire failed with ``FAIL M4: 384 routed shapes outside the
+LEF's obstructions and pins``. Before the 0.5 ps margin, the copy 3 ps low passed at 1.9 ps optimistic,
+which is why pulse width has no tolerance.
 
 Not checked
 -----------
 
-* The places and shapes of the pins, and the obstructions. The check compares names, directions and layers
-  only.
-* The models' early arcs, setup and hold arcs, pulse widths and clock tree arcs, and any model against flat
-  timing of the layout. The layout tool warns that the models leave out path exceptions with ``-through`` or
-  ``-to``, so they may be tighter than the constraints.
-* The pulse width at core_clk in the SS model, 371.1 ps high and 374.5 ps low at zero slew, which together
-  exceed the 740.7 ps period. A chip-level timer with that model reports a miss that the flat sign-off does
-  not have. The TT and FF models ask for 361.4 and 363.7 ps, and 356.4 and 358.9 ps.
-* Ports that a model has beyond the DEF's, and the directions of the models' ports.
-* The SPEF files and the mode files, which the check does not read.
-* The models' area (17,039 um2), which is the cells' area, not the die's (27,462 um2).
-* The models are in func mode only, with ``scan_en`` and ``test_mode`` held low.
-* The GDS copy against the abstract, and the netlist copy against the database.
+* The check times the wrapper with the constraints' own driver and load. A clock driver whose falling slew is
+  below half of its rising one, or whose rising slew is below its falling one, shortens a phase more than the
+  model allows.
+* The models' clock tree arcs (insertion of each clock), minimum period (712.2 ps at SS for core_clk), power,
+  and path exceptions with ``-through`` or ``-to``, which the writer leaves out.
+* The SPEF files against the database, and the GDS copy against the abstract.
+* The memories are abstract, with one typical timing view at every corner, so every figure above rests on it.
