@@ -42,7 +42,24 @@ Data flow
                            residual e broadcast to every engine
 
 Four paths at 245.76 MS/s give 983.04 million samples per second, which fill
-983 of every 1,350 million core cycles.
+983 of every 1,350 million core cycles. The block issues every sample that
+arrives, so the output rate is the transceiver's sample rate as the reference
+lane delivers it. It does not scale with the lane clocks, because a lane clock
+away from 312.5 MHz (within its 100 ppm) changes only the number of fill words.
+
+A rate that you measure over a short time also moves with the wait of each
+reference lane sample for its lane clock edge, which is up to one word (3.2 ns),
+or two behind a fill word. If the average wait grows by D over a measurement
+that lasts M, the measurement reads
+
+.. math::
+
+   R = 983.04 \ \text{MS/s} \times (1 - D / M)
+
+The average wait drifts most where the sample instants and the lane clock edges
+nearly line up, by up to about 0.9 ns. Over 12 us that reads up to 0.07 MS/s
+off 983.04 MS/s with every sample delivered, so the rate of 983.04 MS/s is an
+average and not a bound on each such measurement.
 
 Lane words and receivers
 ------------------------

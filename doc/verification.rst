@@ -459,9 +459,20 @@ picosecond more than two lane periods late (workload seeds 36, 70 and 82). In ea
 case the design did what the specification says.
 
 One miss remains: ``+test=workload +seed=59`` reports an output rate of 982.991 MS/s
-against the limit of 983.0. Its lane clocks run slow within their 100 ppm, and the
-reference lane's own pin rate over the same groups is 982.991 MS/s, so the design
-issues every sample that arrives. The limit assumes lane clocks at their nominal
-rate. Over 99 seeds the figure averages 983.038 MS/s with a standard deviation of
-0.013. The registered runs keep the limit as it stands.
+against the limit of 983.0. The workload run counts, over the measured window, the
+samples that entered on each lane and those that left on the sample port, each
+output identified with its lane and instant by the checker's bit-exact match. At
+seed 59, 11,836 samples entered (2,959, 2,958, 2,960 and 2,959 on lanes 0 to 3),
+11,840 left (2,960 a lane), 63 were in flight at the start of the window and 59 at
+its end, and none was lost. A lost sample fails the run and is named.
+
+The figure is the reference lane's own pin rate over the same groups, and it does
+not follow the lane clocks: seed 59's reference lane runs 23.8 ppm fast, and with
+every lane clock forced to 312.5 MHz the same run reads 983.058 MS/s. Its frame
+length of 58 lines the transmitter's sample instants up with the lane clock edges,
+so the average wait of a reference lane sample for its edge drifts by 0.567 ns over
+the 12,041 ns window, which reads 47 ppm low (specification, section Data flow).
+Over seeds 1 to 400 that relation matches the figure to 0.007 MS/s, seed 59 is the
+only one below the limit, and no seed lost a sample. The registered runs keep the
+limit as it stands.
 

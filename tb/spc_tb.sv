@@ -232,6 +232,12 @@ module spc_tb;
   longint capture_tag [4][RING] = '{default: '{default: -1}};
   longint newest_sample = -1;
 
+  // Pin and output times of each sample, by lane and instant, while a run accounts for its samples
+  bit     account_samples = 0;
+  real    entry_time [4][longint];
+  real    exit_time [4][longint];
+  real    port_times [4][$];
+
   function automatic int noise(int lane, longint n, int part);
     longint unsigned h = mix(longint'(seed) * 64'h100000001b3 ^ (longint'(n) << 4) ^ longint'(lane * 2 + part));
     return int'(h % longint'(2 * noise_amplitude + 1)) - noise_amplitude;
@@ -289,6 +295,12 @@ module spc_tb;
     item_period = SAMPLE_NS * real'(length) / real'(length + 1);
   endfunction
 
+  // Time at which the transmitter schedules instant n on a lane, before it waits for a lane clock edge
+  function automatic real sample_due(int lane, longint n);
+    longint item = (n / frame_length) * (frame_length + 1) + n % frame_length + 1;
+    return ORIGIN_NS + real'(item) * item_period + skew_words[lane] * WORD_NS;
+  endfunction
+
   // Markers take an item slot of their own, so each lane's samples stay within a word of their instants
   function automatic void transmit(int lane);
     real    pin_time = $realtime + lane_period[lane] / 2.0;
@@ -342,6 +354,7 @@ module spc_tb;
         capture_time[lane][int'(pin_sample[lane] % RING)] = $realtime;
         capture_period[lane][int'(pin_sample[lane] % RING)] = lane_period[lane];
         capture_tag[lane][int'(pin_sample[lane] % RING)] = pin_sample[lane];
+        if (account_samples) entry_time[lane][pin_sample[lane]] = $realtime;
       end
     end
   end
@@ -646,6 +659,7 @@ module spc_tb;
       building.data_q[smp_tag] = int'($signed(smp_data[15:0]));
       building.out_time[smp_tag] = core_edge_time;
       seen_count[smp_tag]++;
+      if (account_samples) port_times[smp_tag].push_back(core_edge_time);
     end else if (smp_tag != 0 || smp_data != 0) begin
       fail($sformatf("smp_tag/smp_data not zero (%0d, 0x%08x) while smp_valid is low", smp_tag, smp_data));
     end
@@ -762,6 +776,10 @@ module spc_tb;
   bit [3:0] lanes_enabled = '0;
   bit     rate_window = 0;
   real    rate_sum_n = 0.0, rate_sum_t = 0.0, rate_sum_nn = 0.0, rate_sum_nt = 0.0;
+  real    rate_sum_pin_t = 0.0, rate_sum_pin_nt = 0.0, rate_sum_due_t = 0.0, rate_sum_due_nt = 0.0;
+  real    rate_first_time = 0.0, rate_last_time = 0.0;
+  longint rate_first_n = 0, rate_last_n = 0;
+  int     rate_lane = 0;
   longint rate_groups = 0, rate_samples = 0;
   longint last_checked_edge = 0;
   int     watched_engine = -1;
@@ -1143,6 +1161,7 @@ module spc_tb;
       checked_count[p]++;
       if (found && (e_i[p] != g.data_i[p] || e_q[p] != g.data_q[p]))
         fail($sformatf("bench: model disagrees with its own match on path %0d", p));
+      if (found && account_samples) exit_time[p][n] = g.out_time[p];
     end
 
     // latency of the reference lane, from its pin to the output edge
@@ -1172,10 +1191,24 @@ module spc_tb;
 
     if (rate_window && g.valid_mask == 4'hf) begin
       real t = g.out_time[0];
+      real pin = capture_time[rate_lane][int'(n % RING)];
+      real due = sample_due(rate_lane, n);
+      if (capture_tag[rate_lane][int'(n % RING)] != n)
+        fail($sformatf("bench: pin time of lane %0d instant %0d no longer known", rate_lane, n));
+      if (rate_groups == 0) begin
+        rate_first_time = t;
+        rate_first_n = n;
+      end
+      rate_last_time = g.out_time[3];
+      rate_last_n = n;
       rate_sum_n += real'(n);
       rate_sum_t += t;
       rate_sum_nn += real'(n) * real'(n);
       rate_sum_nt += real'(n) * t;
+      rate_sum_pin_t += pin;
+      rate_sum_pin_nt += real'(n) * pin;
+      rate_sum_due_t += due;
+      rate_sum_due_nt += real'(n) * due;
       rate_groups++;
       rate_samples += 4;
     end
@@ -1342,6 +1375,78 @@ module spc_tb;
                    samples_checked, checked_count[0], checked_count[1], checked_count[2], checked_count[3],
                    epochs.size()));
   endtask
+
+  // Least-squares time per instant over the groups of the rate window, from the sums of one of their times
+  function automatic real fitted_slope(real sum_t, real sum_nt);
+    return (real'(rate_groups) * sum_nt - rate_sum_n * sum_t)
+           / (real'(rate_groups) * rate_sum_nn - rate_sum_n * rate_sum_n);
+  endfunction
+
+  function automatic real fitted_rate(real sum_t, real sum_nt);
+    return real'(rate_samples) / real'(rate_groups) / fitted_slope(sum_t, sum_nt) * 1000.0;
+  endfunction
+
+  function automatic string lane_counts(string what, longint count [4]);
+    return $sformatf("%s %0d %0d %0d %0d (%0d)", what, count[0], count[1], count[2], count[3],
+                     count[0] + count[1] + count[2] + count[3]);
+  endfunction
+
+  // Account for the samples that entered while the fitted groups left, from the first group's output to the last
+  // one's. A sample is lost when the checker identified no output as it, and the count at the port must equal the
+  // entries, less those still in flight at the end, plus those in flight at the start.
+  function automatic void account_window();
+    real    from_time = rate_first_time;
+    real    to_time = rate_last_time;
+    longint entered [4] = '{default: 0};
+    longint left [4] = '{default: 0};
+    longint carried_in [4] = '{default: 0};
+    longint carried_out [4] = '{default: 0};
+    longint lost [4] = '{default: 0};
+    string  first_lost = "";
+    account_samples = 0;
+    if (rate_groups == 0) begin
+      fail("bench: no group in the rate window, nothing to account for");
+      return;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      longint n;
+      if (entry_time[lane].first(n)) do begin
+        real entry = entry_time[lane][n];
+        if (entry < from_time || entry > to_time) continue;
+        entered[lane]++;
+        if (!exit_time[lane].exists(n)) begin
+          if (lost[lane] == 0)
+            first_lost = {first_lost, $sformatf(", lane %0d instant %0d at %0.3f ns", lane, n, entry)};
+          lost[lane]++;
+          fail($sformatf("lane %0d instant %0d entered at %0.3f ns and no output sample was identified as it", lane, n,
+                         entry));
+        end else if (exit_time[lane][n] > to_time) begin
+          carried_out[lane]++;
+        end
+      end while (entry_time[lane].next(n));
+
+      if (exit_time[lane].first(n)) do begin
+        if (exit_time[lane][n] < from_time || exit_time[lane][n] > to_time) continue;
+        if (!entry_time[lane].exists(n))
+          fail($sformatf("bench: lane %0d instant %0d left at %0.3f ns with no recorded entry", lane, n,
+                         exit_time[lane][n]));
+        else if (entry_time[lane][n] < from_time) carried_in[lane]++;
+      end while (exit_time[lane].next(n));
+
+      foreach (port_times[lane][k])
+        if (port_times[lane][k] >= from_time && port_times[lane][k] <= to_time) left[lane]++;
+      if (left[lane] != entered[lane] - carried_out[lane] - lost[lane] + carried_in[lane])
+        fail($sformatf("lane %0d: %0d samples left the sample port in the window, its entries account for %0d",
+                       lane, left[lane], entered[lane] - carried_out[lane] - lost[lane] + carried_in[lane]));
+    end
+
+    note($sformatf("samples from %0.3f to %0.3f ns by lane and in total: %s, %s, %s, %s, %s%s", from_time, to_time,
+                   lane_counts("entered", entered), lane_counts("left", left),
+                   lane_counts("in flight at the start", carried_in), lane_counts("at the end", carried_out),
+                   lane_counts("lost", lost), first_lost == "" ? "" : {", first lost", first_lost}));
+    if (entered[0] + entered[1] + entered[2] + entered[3] == 0) fail("bench: no sample entered in the rate window");
+  endfunction
 
   task automatic expect_errors(logic [31:0] expected, logic [31:0] mask, string what);
     expect_read(ADDR_ERRORS, expected, mask, what);

@@ -72,20 +72,35 @@
   // ------------------------------------------------------------------
 
   task automatic test_workload();
-    real slope, rate;
+    real rate, wait_change;
+    string clocks = "lane clocks";
     set_frame_length(32 + random_below(33));
     extra_fill_percent = 10;
     for (int lane = 0; lane < 4; lane++) skew_words[lane] = real'(random_below(4));
     note($sformatf("frame length %0d, skews %0.0f %0.0f %0.0f %0.0f words", frame_length, skew_words[0],
                    skew_words[1], skew_words[2], skew_words[3]));
     standard_start(1, 6'b111111, 0);
+    account_samples = 1;
     #(1000.0);
+
+    for (int lane = 0; lane < 4; lane++)
+      clocks = {clocks, $sformatf(" %0.4f", 1000.0 / lane_period[lane])};
+    clocks = {clocks, " MHz, offsets"};
+    for (int lane = 0; lane < 4; lane++)
+      clocks = {clocks, $sformatf(" %0.1f", (WORD_NS / lane_period[lane] - 1.0) * 1.0e6)};
+    if (epochs.size() == 0) fail("bench: no reference lane after bring-up");
+    else rate_lane = epochs[$].lane;
+    note($sformatf("%s ppm, reference lane %0d", clocks, rate_lane));
 
     note("measuring the output rate");
     rate_sum_n = 0;
     rate_sum_t = 0;
     rate_sum_nn = 0;
     rate_sum_nt = 0;
+    rate_sum_pin_t = 0;
+    rate_sum_pin_nt = 0;
+    rate_sum_due_t = 0;
+    rate_sum_due_nt = 0;
     rate_groups = 0;
     rate_samples = 0;
     drain_checker();
@@ -93,13 +108,22 @@
     #(12000.0);
     drain_checker();
     rate_window = 0;
-    slope = (real'(rate_groups) * rate_sum_nt - rate_sum_n * rate_sum_t)
-            / (real'(rate_groups) * rate_sum_nn - rate_sum_n * rate_sum_n);
-    rate = real'(rate_samples) / real'(rate_groups) / slope * 1000.0;
+    rate = fitted_rate(rate_sum_t, rate_sum_nt);
     $display("FIGURE output_msps %0.3f", rate);
+
+    // Fit the reference lane's pin times and its transmitter's schedule over the same groups, and the change of
+    // the lane's wait for a clock edge from the first group to the last, which moves the output rate
+    wait_change = (fitted_slope(rate_sum_pin_t, rate_sum_pin_nt) - fitted_slope(rate_sum_due_t, rate_sum_due_nt))
+                  * real'(rate_last_n - rate_first_n);
+    note($sformatf("%0d groups, output %0.3f MS/s, lane %0d pins %0.3f MS/s, schedule %0.3f MS/s, nominal %0.3f MS/s",
+                   rate_groups, rate, rate_lane, fitted_rate(rate_sum_pin_t, rate_sum_pin_nt),
+                   fitted_rate(rate_sum_due_t, rate_sum_due_nt), 4000.0 / SAMPLE_NS));
+    note($sformatf("lane %0d wait for a clock edge changes by %0.3f ns from the first group to the last, %0.1f ns later",
+                   rate_lane, wait_change, rate_last_time - rate_first_time));
     if (rate < 983.0) fail($sformatf("output rate %0.3f MS/s is below 983.0", rate));
     expect_errors(0, ERRORS_ALL, "steady traffic");
     finish_traffic();
+    account_window();
   endtask
 
   // ------------------------------------------------------------------
