@@ -1,8 +1,11 @@
 Colesberg-SPC interface
 =======================
 
-This document gives what is seen at the ports and registers of ``spc``. The
-function behind them is described in the Colesberg-SPC specification.
+This document gives what is seen at the ports and registers of ``spc`` in
+release 1.1. The function behind them is described in the Colesberg-SPC
+specification. Release 1.1 adds the adaptation hold (register CONTROL and STATUS
+bit 12) and a new version number in ID, and is otherwise the same as release
+1.0 at its ports and registers.
 
 Parameters
 ----------
@@ -191,8 +194,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x5350_0144
-     - [31:16] 0x5350, [15:8] version 0x01, [7:4] ENGINE_COUNT, [3:0] lane count 4
+     - 0x5350_0244
+     - [31:16] 0x5350, [15:8] version 0x02, [7:4] ENGINE_COUNT, [3:0] lane count 4
    * - 0x004
      - MODE
      - RW
@@ -213,7 +216,8 @@ Register map
      - RO
      - 0x0000_0000
      - [3:0] locked in the core's view, [7:4] admitted, [9:8] active reference lane,
-       [10] scheduler running, [11] clear in progress, [23:16] engine enables in force
+       [10] scheduler running, [11] clear in progress, [12] HOLD, the level that the engines sample,
+       [23:16] engine enables in force
    * - 0x014
      - ERRORS
      - RW1C
@@ -230,6 +234,11 @@ Register map
      - RO
      - 0x0000_0000
      - GROUPS at the first group of the mode in force
+   * - 0x020
+     - CONTROL
+     - RW
+     - 0x0000_0000
+     - [0] HOLD
    * - 0x800 to 0xFFF
      - TABLE
      - RW
@@ -238,6 +247,10 @@ Register map
 
 Register details
 ~~~~~~~~~~~~~~~~
+
+ID. The version is 0x02 in release 1.1, so the register reads 0x5350_0244 with
+four engines. Releases 1.0 and 1.0.1 read 0x5350_0144 (version 0x01) and have
+no CONTROL register. In those releases 0x020 is a reserved address.
 
 MODE. A write loads mode pwdata[4:0] as the specification describes and
 completes only after the new mode has taken effect and its clear has started.
@@ -260,6 +273,13 @@ error N: lane N's entry was missing or failed its identity check in a group.
 Overflow N: lane N's overflow level was seen. Parity error N: an entry of lane
 N failed its parity check. Lock lost N: lane N stopped being locked in the
 core's view while it was enabled. Timeout N: lane N timed out.
+
+CONTROL. A group that samples HOLD at 1 teaches no template and no loop of any
+engine, and cancellation goes on, as the specification describes (section
+Adaptation hold). Bits 31:1 read 0 and ignore writes. A write completes like any
+register write, and HOLD takes its value one core_clk edge after the edge that
+takes the write. STATUS bit 12 is the HOLD flop itself, so it reads the same
+level as CONTROL, also while no group runs.
 
 TABLE. Entry j holds a 64-bit word. A write to the low half (paddr[2] = 0)
 only loads a holding register. A write to the high half writes {pwdata, holding
@@ -317,9 +337,17 @@ Requests that meet
    * - An access in progress when presetn is asserted
      - It is dropped on the bus side. It may have been performed, and is never
        performed twice.
+   * - A CONTROL write near a group's NCO step
+     - Only the pins are seen, so the take edge T is the fourth or fifth core_clk
+       edge after the pclk edge that ends the setup phase (specification,
+       section Register bus crossing). The one group whose NCO step falls on the
+       edge between may be held or not. Every group before it keeps the old
+       level and every group after it takes the new one.
    * - A change of reference lane during traffic
      - The group in progress finishes, and the scheduler restarts at the new
        reference lane's next frame start. Samples between are discarded.
    * - A write of LANES that sets ENABLE and FRAME_LEN while every lane is
        disabled
      - Both take effect.
+   * - A MODE write while HOLD is 1
+     - The mode switches, clears and voids as in release 1.0, and HOLD stays 1.

@@ -10,7 +10,8 @@ aggressor clock with a numerically controlled oscillator (NCO) and a
 second-order phase-locked loop (PLL), and predict that aggressor's spur from a
 learned template. The summing stage subtracts every prediction from the sample.
 The residual leaves on the east edge and also updates every template and every
-loop.
+loop. From release 1.1 the modem can hold these updates while cancellation goes
+on.
 
 The block is one flat level, ``spc``, on ASAP7 with routing on M1 to M7, at
 1.35 GHz. The ports and registers are specified in the interface document
@@ -404,7 +405,7 @@ its path with the step shift mu (0 to 15). For each of I and Q:
 
 sat32 clamps to -2^31 and 2^31 - 1. Both words are written in one cycle, also
 when w is 0. A_base and B_base are the newest values, as the visibility rules
-below define.
+below define. Release 1.1 can stop these updates (section Adaptation hold).
 
 Visibility and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,7 +451,8 @@ shifts:
 all modulo 2^40. The correction of group g is applied to the NCO exactly four
 groups later, so the loop does not depend on the spacing of the slots. A
 positive P means that the aggressor's phase leads the NCO, and the correction
-speeds the NCO up.
+speeds the NCO up. Release 1.1 can stop the phase detector while the NCO keeps
+stepping (section Adaptation hold).
 
 Mode changes and clearing
 -------------------------
@@ -496,12 +498,81 @@ closes, because its output is forced to zero while it is disabled and the clear
 runs with the clock on. The summing stage also masks each engine's output with
 an ungated copy of its enable.
 
+Adaptation hold
+---------------
+
+Release 1.1 adds an adaptation hold. A group that samples HOLD (bit 0 of the
+CONTROL register, see the interface document) at 1 teaches no template and no
+loop, and cancellation goes on with what they have learned. You set HOLD while the
+transmitter changes its power or the receive gain steps, so that the canceller
+does not learn the transient. Release 1.0 has no hold, and release 1.1 with HOLD
+at 0 behaves as the rest of this document describes.
+
+Sampling edge
+~~~~~~~~~~~~~
+
+Every engine samples HOLD at the NCO step of each group, which is cycle -1 of
+its first slot (section Pipeline). The group keeps the sampled value for its
+four slots and its whole pipeline, up to its last write-back and its phase
+detector sum. A group that samples 1 is held.
+
+Let T be the edge at which the core takes a CONTROL write (section Register bus
+crossing). HOLD takes the written value at edge T + 1, so a group whose NCO step
+is at edge T + 1 or earlier samples the old value, and a group whose NCO step is
+at edge T + 2 or later samples the new one. A write that sets HOLD therefore
+holds exactly the groups whose NCO step is at edge T + 2 or later, until a write
+that clears HOLD releases the groups by the same rule. The rule is given in
+edges and not as a number of groups, because the scheduler releases groups at
+no fixed spacing.
+
+Held group
+~~~~~~~~~~
+
+A held group predicts, subtracts and outputs exactly as in release 1.0, from the
+bin values that the visibility rules give. Its samples have no template
+write-back, no forwarding entry and no phase detector value. For a held group g
+the equations of section Phase detector and PLL then give
+
+.. math::
+
+   P(g) = 0, \qquad I(g) = I(g-1), \qquad c(g) = I(g)
+
+   \phi(g+1) = \phi(g) + F + c(g-3)
+
+so the NCO keeps stepping at the frequency that the integrator has learned, and
+the corrections of the groups before the hold still reach it four groups after
+each of them.
+Groups that sampled 0 finish their write-backs and their P as usual, also when
+these fall after edge T + 1, up to edge T + 16 for a group whose NCO step is at
+T + 1. When HOLD clears, the first group that samples 0 adapts again, from the
+bins and the integrator as the hold left them.
+
+The bus side completes a CONTROL write only after the synchronized acknowledge
+rises, at least three pclk cycles after T, which is later than T + 16. When a
+write that sets HOLD completes, every group that sampled 0 has therefore made its
+last update, and no update follows until a write clears HOLD.
+
+Mode loads and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+A mode load while HOLD is 1 switches, clears and voids as in release 1.0 (section
+Mode changes and clearing), and HOLD stays 1. The groups of the new mode are
+held from its first group, so its bins stay 0 and its output equals its input
+until HOLD clears. core_rst_n clears HOLD with the rest of the core domain, and
+presetn alone leaves it as it is.
+
+Every engine samples the same level, so the block samples HOLD once for all
+engines at the NCO step and carries the sampled level with the group's samples.
+A disabled engine has no group to hold. The flops that release 1.1 adds are scan
+flops on the core_clk chains, like every other functional flop (section Test).
+
 Pipeline
 --------
 
 Cycle numbers count from the edge that registers the buffer read address
 (cycle 0). The scheduler announces a group at cycle -2 of its first slot, and
-the engines step their NCOs at cycle -1.
+the engines step their NCOs at cycle -1. In release 1.1 the engines also
+sample HOLD at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -690,6 +761,19 @@ request has fallen, and the bus side starts the next access only when it sees
 the acknowledge low. After its own reset each side waits until it sees the
 other side's level low before it takes part again, so a reset on either side
 returns both to idle without creating an edge, and no access is performed twice.
+
+The core takes an access at the second core_clk edge after the edge at which
+the synchronized request rises. At the first of the two edges the core
+registers the held address, write flag and data, and at the second it performs
+the access. This edge is the edge L of a MODE write (section Mode changes and
+clearing) and the edge T of a CONTROL write (section Adaptation hold).
+
+Seen from the pins, the bus side raises the request at the pclk edge that ends
+the setup phase of an access, and the request's two-stage synchronizer makes
+it rise at the second or third core_clk edge after that pclk edge, as the first
+stage captures it. T is therefore the fourth or fifth core_clk edge after the
+pclk edge that ends the setup phase, and a testbench that sees only the pins
+must allow both.
 
 Floorplan
 ---------
