@@ -131,12 +131,16 @@ $(BUILD)/eco/spc.gds: $(BUILD)/eco/eco.odb
 	$(call stream,$(BUILD)/eco/eco.def)
 
 ## Hand-off views of the final layout: abstract, timing models, netlist, parasitics, constraints and GDS
-VIEWS := $(BUILD)/views
+# The layout whose views are written: the block's ECO stage, or with VIEWS_FROM=build/eco1/eco VIEWS_NAME=eco1
+# VIEWS=build/eco1/views, release 1.1's
+VIEWS_FROM ?= $(BUILD)/eco
+VIEWS_NAME ?= eco
+VIEWS ?= $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_RUN = VIEWS_DB=$(BUILD)/eco/eco.odb VIEWS_DIR=$(@D) SDC_FILE=$(SDC) $(LAYOUT) flow/views.tcl
+VIEWS_RUN = VIEWS_DB=$(VIEWS_FROM)/$(VIEWS_NAME).odb VIEWS_DIR=$(@D) SDC_FILE=$(SDC) $(LAYOUT) flow/views.tcl
 
-$(VIEWS)/inputs.sha: $(BUILD)/eco/eco.odb flow/views.tcl flow/settings/design.tcl $(SDC) FORCE
+$(VIEWS)/inputs.sha: $(VIEWS_FROM)/$(VIEWS_NAME).odb flow/views.tcl flow/settings/design.tcl $(SDC) FORCE
 	$(call stamp)
 
 $(VIEWS)/spc.lef $(VIEWS)/spc_func.sdc $(VIEWS)/spc_shift.sdc &: $(VIEWS)/inputs.sha
@@ -155,11 +159,11 @@ $(VIEWS)/spc_$(1)_$(2).lib: $(VIEWS)/spc_$(1).spef flow/model_patch.py
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(eval $(call model_view,$(corner),$(mode)))))
 
-$(VIEWS)/spc.v: $(BUILD)/eco/eco.odb
+$(VIEWS)/spc.v: $(VIEWS_FROM)/$(VIEWS_NAME).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/eco/spc.v $@
+	cp $(VIEWS_FROM)/spc.v $@
 
-$(VIEWS)/spc.gds: $(BUILD)/eco/spc.gds
+$(VIEWS)/spc.gds: $(VIEWS_FROM)/spc.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -169,7 +173,7 @@ VIEWS_FILES := $(VIEWS)/spc.lef $(VIEWS)/spc_func.sdc $(VIEWS)/spc_shift.sdc $(V
 
 # Compare the abstract with the layout's die, pins and routed shapes, and each model's ports and clock-to-output
 $(VIEWS)/checks.txt: $(VIEWS_FILES) flow/check_views.py
-	python3 flow/check_views.py $(VIEWS) $(BUILD)/eco/eco.def $(VIEWS_CORNERS) > $@.new || { cat $@.new; exit 1; }
+	python3 flow/check_views.py $(VIEWS) $(VIEWS_FROM)/$(VIEWS_NAME).def $(VIEWS_CORNERS) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@; cat $@
 
 ## Timing models against flat timing: a chip-level wrapper timed with the block flat and with each model
@@ -205,7 +209,7 @@ views: $(VIEWS)/checks.txt $(VIEWS)/models.txt
 
 # Each views check on a bad copy: a pin moved by a track, a pulse width below flat, an arc 20 ps optimistic
 views-bad: views
-	VIEWS=$(VIEWS) DEF=$(BUILD)/eco/eco.def OUT=build/views-bad LAYOUT='$(LAYOUT)' tests/views/run_bad_views.sh
+	VIEWS=$(VIEWS) DEF=$(VIEWS_FROM)/$(VIEWS_NAME).def OUT=build/views-bad LAYOUT='$(LAYOUT)' tests/views/run_bad_views.sh
 
 ## Pictures
 $(BUILD)/place/picture.sha: $(BUILD)/place/placed.odb flow/picture.tcl flow/settings/design.tcl FORCE
@@ -252,6 +256,68 @@ clean:
 ## Equivalence of the last netlist of the flow with the RTL
 EQUIV_DB ?= $(BUILD)/eco/eco.odb
 include tools/equivalence.mk
+
+## Release 1.1 sources: the released RTL, model and testbench with the ECO's patches applied to a copy
+ECO_SRC := build/eco1/src
+ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch)
+ECO_RELEASED := $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
+
+$(ECO_SRC)/inputs.sha: $(ECO_RELEASED) $(ECO_PATCHES) FORCE
+	$(call stamp)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
+	cp -r rtl model tb tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -e 's|^\(rtl/\)|$(ECO_SRC)/\1|' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
+	@touch $@
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied
+
+## Release 1.1 synthesis: the patched copy with the release's own synthesis script
+ECO_BUILD := build/eco1
+ECO_RTL_WORDS = $(shell sed -e "s@//.*@@" $(ECO_SRC)/files.f)
+
+$(ECO_BUILD)/synth/inputs.sha: $(ECO_SRC)/applied tools/synth.tcl $(SDC) FORCE
+	$(call stamp,ENGINE_COUNT=$(ENGINE_COUNT) $(shell cat $(ECO_SRC)/inputs.sha 2>/dev/null | sha256sum))
+
+$(ECO_BUILD)/synth/spc.v: $(ECO_BUILD)/synth/inputs.sha
+	$(call logged,synth,SYNTH_SOURCES='$(ECO_RTL_WORDS)' ENGINE_COUNT=$(ENGINE_COUNT) SYNTH_SDC=$(SDC) \
+	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) $(SYNTHESIS))
+
+eco-synth: $(ECO_BUILD)/synth/spc.v
+
+## Release 1.1 ECO stage on release 1.0.1's routed layout: the changed cones found by random simulation of both
+## synthesized netlists, copied into the layout, placed, stitched, repaired and routed
+ECO_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*) \
+              $(foreach memory,fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+$(ECO_BUILD)/patch.json: $(BUILD)/synth/spc.v $(ECO_BUILD)/synth/spc.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(BUILD)/synth/spc.v --new $(ECO_BUILD)/synth/spc.v \
+	    --liberty $(ECO_LIBERTY) --out $@ > $(@D)/cones.log || { tail -20 $(@D)/cones.log; exit 1; }
+	@grep -v "^  retyped" $(@D)/cones.log | tail -20
+
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/patch.json scripts/eco_patch_tcl.py
+	python3 scripts/eco_patch_tcl.py $< $@
+
+$(ECO_BUILD)/eco/inputs.sha: $(BUILD)/eco/eco.odb $(ECO_BUILD)/patch.tcl flow/eco1.tcl flow/route_checks.tcl \
+                             flow/settings/route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(ECO_BUILD)/eco/eco1.odb: $(ECO_BUILD)/eco/inputs.sha
+	$(call logged,eco1,START_DB=$(BUILD)/eco/eco.odb PATCH_TCL=$(ECO_BUILD)/patch.tcl SDC_FILE=$(SDC) \
+	    STAGE_DIR=$(@D) $(LAYOUT) flow/eco1.tcl)
+	@cat $(@D)/counts.txt $(@D)/checks.txt
+
+$(ECO_BUILD)/eco/spc.gds: $(ECO_BUILD)/eco/eco1.odb
+	$(call stream,$(ECO_BUILD)/eco/eco1.def)
+
+.PHONY: eco1 eco1-route-gate
+eco1: $(ECO_BUILD)/eco/spc.gds
+
+eco1-route-gate: $(ECO_BUILD)/eco/eco1.odb
+	python3 flow/check_route.py $(ECO_BUILD)/eco/checks.txt signoff/pending
 
 ## Sign-off: every result from the committed files to GDS, the sign-off command and the project's own checks
 # Each step runs even when an earlier one fails, and the target fails if any did, so that one run lists all
