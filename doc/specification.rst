@@ -1124,6 +1124,37 @@ the 600 ps bound like the synchronized bits, although the frame length does not
 change while they run. One of them has the worst setup slack in shift (42.9 ps
 at SS, to the parity bit of lane 3's buffer) and the fifth worst in func.
 
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is built as an ECO on the routed layout of release 1.0.1, which
+stays buildable as it is. The patched RTL is synthesized with the release's own
+script, and the cones of the registers and memory pins whose function changed
+are copied into the layout beside five new flops. Every start cell keeps its
+place and size, the new cells go into free sites near their loads, and only the
+new nets may be buffered. The ECO's own sign-off configuration holds the pins,
+their order, the outline and the placement frozen against release 1.0.1's
+layout, with the swept gates listed.
+
+The goals come from the patch's synthesized size. The patched RTL synthesizes
+to 72 more cells and 5 more registers than the release, and the cones of the
+nine changed endpoints and five new flops hold 110 cells. With room for repair
+buffers and tie cells, the ECO adds at most 160 cells. Each added cell touches
+about three nets, and the router moves some neighbours, so at most 500 nets are
+rerouted. A trial of the ECO stage on the layout ran before these goals were
+written down, and gave 118 cells and 350 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - cells_added (repair buffers included)
+     - at most 160
+   * - nets_rerouted
+     - at most 500
+
 Test
 ----
 
