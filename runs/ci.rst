@@ -63,3 +63,5 @@ commit 35a21ec took 921 s.
 After the release records (commit d096dd8, which adds the mutant proofs and documents), a fresh clone passed
 alone in 685 s.
 
+At release 1.0.1 (commit 35d3874), a fresh clone passed in 1,458 s, while ``make release`` and the ECO's own
+checks ran beside it.

@@ -25,3 +25,6 @@ signoff-full-5,6948bf1,signoff,37,,4,0,0,,77440,release 1.0: make signoff from a
 release,6948bf1,signoff,37,,4,0,0,,77440,release 1.0: make release (signoff --release) on the same layout: SIGNOFF PASS spc: 29 passed with the release bars; 30 min
 mutant-proofs,03636ae,function,,,,,,,,make mutant-proofs: mutants 106 13 100 proved equivalent by induction (sby); the equivalence checker had given no answer on 106 and 13
 ci-final,d096dd8,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME) after the release records: pass in 685 s alone
+signoff-full-6,35d3874,signoff,37,,4,0,0,,77440,release 1.0.1: make signoff from a clean clone: SIGNOFF PASS (29 checks; lock and record applied) and every own check incl. views and models against flat timing; layout a43e6d99f4e8; 48 min
+release-101,35d3874,signoff,37,,4,0,0,,77440,release 1.0.1: make release on the same layout: SIGNOFF PASS spc: 29 passed with the release bars; 36 min
+ci-101,35d3874,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME) at the release 1.0.1 commit: pass in 1458 s beside make release

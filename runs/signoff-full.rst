@@ -203,3 +203,49 @@ The mutant check at the release counts 27 of 30 and 18 of 20, as the design's ow
 survivors are proved equivalent by ``make mutant-proofs`` (``doc/verification.rst``, Mutants), and the two
 others are caught only by the extra bench of pin checks. ``signoff/pending`` stayed empty.
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes the hand-off views and their checks, the workload run's sample accounting and the SLVT
+step; the RTL, the constraints and the layout stay those of release 1.0. ``make signoff`` ran in a fresh clone
+at commit 35d3874 beside the project's folder, with an empty build folder, and took 48 minutes (2,899 s). The
+ECO stage's DEF came out with SHA-256 a43e6d99f4e8..., the layout of release 1.0 byte for byte, and the
+record check found every figure equal to ``runs/signoff.csv``. Every own check passed, the new views checks
+among them:
+
+.. code-block:: text
+
+   views: every check passed
+   models: every figure within bounds
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   XCHECK PASS
+   LATENCY PASS
+   FIGURE slvt_share_synthesized_percent 3.48
+   FIGURE slvt_share_percent 10.64
+   floorplan check: 0 failed
+   gray buses: PASS, 8 buses of 6 bits within 600 ps and 100 ps of skew
+   clock tree: PASS, insertion within 380 ps, skew within 60 ps, 32 bank clock pins within 37 ps of loss and 333 ps of pulse width
+   clock corners: PASS at SS, insertion within 380 ps and skew within 60 ps
+   scan: SCAN SHIFT PASS: 12 chains, 14576 flops, 566 s
+   equivalence: PASS
+   latency spread 0.74 ns
+   signoff: every step passed
+
+``make release`` on the same layout then passed with the release bars in 36 minutes (2,150 s):
+
+.. code-block:: text
+
+   $ make release
+   PASS  bench        20 of 20 items passed, 254 s
+   PASS  mutants      2 of 2 items passed, 1564 s
+   PASS  slack        42 of 42 items passed, 835 s
+   PASS  drc          3 of 3 items passed, 1532 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` from a fresh clone at commit 35d3874, with an empty ``HOME``, passed in 1,458 s while the release
+run and the ECO's own checks shared the machine.
+
