@@ -259,15 +259,15 @@ include tools/equivalence.mk
 
 ## Release 1.1 sources: the released RTL, model and testbench with the ECO's patches applied to a copy
 ECO_SRC := build/eco1/src
-ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch)
-ECO_RELEASED := $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
+ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch eco/tests.patch)
+ECO_RELEASED := $(shell find rtl model tb tests macros -type f -not -name '*.pyc' | sort)
 
 $(ECO_SRC)/inputs.sha: $(ECO_RELEASED) $(ECO_PATCHES) FORCE
 	$(call stamp)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
-	cp -r rtl model tb tests $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/macros
+	cp -r rtl model tb tests macros $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	sed -e 's|^\(rtl/\)|$(ECO_SRC)/\1|' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
 	@touch $@
@@ -314,10 +314,58 @@ $(ECO_BUILD)/eco/spc.gds: $(ECO_BUILD)/eco/eco1.odb
 	$(call stream,$(ECO_BUILD)/eco/eco1.def)
 
 .PHONY: eco1 eco1-route-gate
-eco1: $(ECO_BUILD)/eco/spc.gds
+eco1: $(ECO_BUILD)/eco/spc.gds $(ECO_BUILD)/eco/routed.png
+
+$(ECO_BUILD)/eco/routed.png: $(ECO_BUILD)/eco/eco1.odb flow/picture_eco.tcl
+	$(call logged,picture,PICTURE_DEF=$(ECO_BUILD)/eco/eco1.def PICTURE_CELLS=$(ECO_BUILD)/eco/added.txt \
+	    PICTURE_PNG=$@ $(PICTURE) flow/picture_eco.tcl)
 
 eco1-route-gate: $(ECO_BUILD)/eco/eco1.odb
 	python3 flow/check_route.py $(ECO_BUILD)/eco/checks.txt signoff/pending
+
+## Release 1.1 checks: the ECO's sign-off and the block's own checks on the ECO layout and the patched sources
+ECO_DB := $(ECO_BUILD)/eco/eco1.odb
+ECO_CHECKS := eco1 eco1-views eco1-full-signoff eco1-xcheck eco1-latency eco1-slvt eco1-check-floorplan eco1-gray-buses \
+              eco1-clock-tree eco1-clock-corners eco1-scan-shift eco1-equivalence eco1-bench-latency
+
+.PHONY: $(filter-out eco1,$(ECO_CHECKS)) release-eco1
+eco1-views: eco1
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_BUILD)/eco VIEWS_NAME=eco1 VIEWS=$(ECO_BUILD)/views
+
+eco1-full-signoff: eco1 eco-src
+	signoff run signoff/spc_eco1.toml --out build/signoff-eco1-full
+
+release-eco1: eco1 eco-src
+	signoff run signoff/spc_eco1.toml --release --out build/signoff-eco1-release
+
+eco1-xcheck: eco-src
+	SIMULATOR_4STATE='$(SIMULATOR_4STATE)' CHECKS_BUILD=$(abspath $(ECO_BUILD)/checks) $(ECO_SRC)/tests/xcheck/run_xcheck.sh
+
+eco1-latency: eco-src
+	VERILATOR='$(VERILATOR)' CHECKS_BUILD=$(abspath $(ECO_BUILD)/checks) $(ECO_SRC)/tests/latency/run_latency.sh
+
+eco1-slvt: eco1
+	$(PYTHON3) scripts/slvt_share.py --label synthesized $(ECO_BUILD)/synth/spc.v
+	$(PYTHON3) scripts/slvt_share.py --label final $(ECO_BUILD)/eco/spc.v
+
+eco1-check-floorplan eco1-gray-buses eco1-clock-tree: eco1
+	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) CHECK_DB=$(ECO_DB)
+
+eco1-clock-corners: eco1
+	$(MAKE) --no-print-directory clock-corners CHECK_DB=$(ECO_DB) CLOCK_PARASITICS=build/signoff-eco1-full/parasitics
+
+eco1-scan-shift: eco1
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGES=$(ECO_BUILD) SCAN_NETLIST=build/scan/netlists/eco/eco1.v
+
+eco1-equivalence: eco1 eco-src
+	$(MAKE) --no-print-directory equivalence EQUIV_DB=$(ECO_DB) EQUIV_RTL_LIST=$(ECO_SRC)/files.f EQUIV_SYNTH=$(ECO_BUILD)/synth/spc.v \
+	    EQUIV_DIR=$(shell readlink -f build)/equiv-eco1
+
+eco1-bench-latency: eco-src
+	signoff run signoff/spc_eco1.toml --only bench --out build/signoff-eco1-bench
+	python3 -c "import json, sys; figures = json.load(open('build/signoff-eco1-bench/report.json'))['figures']; \
+	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
+	    sys.exit(0 if spread is not None and spread <= 0.7407 else 1)"
 
 ## Sign-off: every result from the committed files to GDS, the sign-off command and the project's own checks
 # Each step runs even when an earlier one fails, and the target fails if any did, so that one run lists all
@@ -332,6 +380,10 @@ signoff:
 	    echo "signoff: $$step"; \
 	    $(MAKE) --no-print-directory $$step CHECK_DB=$(FINAL_DB) EQUIV_DB=$(FINAL_DB) \
 	        SCAN_NETLIST=build/scan/netlists/eco/eco.v || failed="$$failed $$step"; \
+	done; \
+	for step in $(ECO_CHECKS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 

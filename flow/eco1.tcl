@@ -286,9 +286,14 @@ file delete $reports/drc_check.txt
 detailed_route -check_only -output_drc $reports/drc_check.txt
 
 set added 0
+set file [open $reports/added.txt w]
 foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} { incr added }
+    if {![dict exists $start_cells [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+        incr added
+        puts $file [$inst getName]
+    }
 }
+close $file
 set file [open $reports/counts.txt w]
 puts $file "cells_added $added\ncells_removed [llength $removed]"
 close $file
