@@ -316,9 +316,9 @@ $(ECO_BUILD)/eco/spc.gds: $(ECO_BUILD)/eco/eco1.odb
 .PHONY: eco1 eco1-route-gate
 eco1: $(ECO_BUILD)/eco/spc.gds $(ECO_BUILD)/eco/routed.png
 
-$(ECO_BUILD)/eco/routed.png: $(ECO_BUILD)/eco/eco1.odb flow/picture_eco.tcl
-	$(call logged,picture,PICTURE_DEF=$(ECO_BUILD)/eco/eco1.def PICTURE_CELLS=$(ECO_BUILD)/eco/added.txt \
-	    PICTURE_PNG=$@ $(PICTURE) flow/picture_eco.tcl)
+$(ECO_BUILD)/eco/routed.png: $(ECO_BUILD)/eco/eco1.odb flow/picture_eco.tcl scripts/mark_picture.py
+	$(call logged,picture,PICTURE_DEF=$(ECO_BUILD)/eco/eco1.def PICTURE_PNG=$(@D)/plain.png $(PICTURE) flow/picture_eco.tcl)
+	python3 scripts/mark_picture.py $(ECO_BUILD)/eco/eco1.def $(ECO_BUILD)/eco/added.txt $(@D)/plain.png $@
 
 eco1-route-gate: $(ECO_BUILD)/eco/eco1.odb
 	python3 flow/check_route.py $(ECO_BUILD)/eco/checks.txt signoff/pending
