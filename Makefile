@@ -245,10 +245,11 @@ unit:
 function:
 	signoff run signoff/spc.toml --only $(FUNCTION_CHECKS) --out build/signoff-function
 
-## Continuous integration: function, own checks, and the flow at full size through the routed ECO
+## Continuous integration: function, own checks, the flow at full size through the routed ECO, and the release 1.1
+## ECO through detailed routing with its netlist proved against the patched RTL
 .PHONY: check-floorplan model-check unit function ci
 ci: model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate \
-    equivalence
+    equivalence eco1 eco1-route-gate eco1-equivalence
 
 clean:
 	rm -rf $(BUILD)

@@ -186,3 +186,82 @@ are named by their plusargs (see the verification plan).
        groups, so at most one frame is affected. Carrying the position in the
        entry would widen the buffer.
      - not tested
+
+Release 1.1: adaptation hold
+----------------------------
+
+The hold was reviewed as a change of the plan, by a reader who had no part in it and was given the statement
+of work, the specification change and the released design. The plan's own review of the change found H1 to H3
+first. The reader found no fault of high severity, and reported H4 to H8. Each is fixed in the specification or
+the ECO stage and covered by a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - H1
+     - The ECO stage had no repair step. The HOLD net spans about 170 um from the register column to every
+       engine slice, and the closest unbuffered flop pairs have 6 ps of hold slack at FF.
+     - high
+     - The ECO stage repairs slew, capacitance, setup and hold on the new nets with every start cell and every
+       other net kept (3 buffers in the trial).
+     - make eco1 (repair step), sign-off of spc_eco1 (slack at SS and FF in both modes)
+   * - H2
+     - The nearest clock leaf for a new flop can be a bank's own leaf driver, whose one extra load eats into
+       the 4.8 ps of pulse-width margin at the worst bank.
+     - medium
+     - A new flop takes the leaf of its nearest flop of the same ungated clock, and a leaf that clocks a
+       memory is passed over.
+     - make eco1 (flops.txt names each leaf), make eco1-clock-tree (32 bank pins, 337.9 ps worst)
+   * - H3
+     - The first held group follows the edge rule, not a fixed count of cycles or groups after the write.
+     - medium
+     - The specification states the rule in edges (section Adaptation hold), the model samples HOLD at the
+       NCO step, and the RTL takes HOLD at T + 1.
+     - test=hold_sweep, model self-test (hold follows the edge rule)
+   * - H4
+     - The take edge T depends on an internal synchronizer edge, so a bench that sees only the pins cannot
+       place it, and one group near the write may be held or not (about 1 in 5.5 writes in traffic).
+     - medium
+     - The specification gives T from the pins as the fourth or fifth core_clk edge after the pclk edge that
+       ends the setup phase, and the interface lists the one group between as either.
+     - test=hold_sweep
+   * - H5
+     - "While HOLD is 1, no template and no loop learns" is false for 15 edges: a group stepped at T + 1
+       writes back up to T + 16.
+     - low
+     - The rule is stated per group, with the guarantee that every update of a group sampled before the hold
+       ends before the write completes on the bus.
+     - test=hold_sweep, model self-test (held group keeps templates and loop)
+   * - H6
+     - STATUS bit 12 as "the level the engines sample" allows a sampled copy that differs from HOLD with no
+       traffic.
+     - low
+     - Bit 12 is the HOLD flop itself.
+     - test=hold_reset (register reads)
+   * - H7
+     - The figures of release 1.0 (endpoints under the reset bounds, cells, registers) are presented as current
+       for release 1.1.
+     - low
+     - The ECO's own sign-off run records its figures; the specification's figures stay those of release 1.0.
+     - sign-off of spc_eco1
+   * - H8
+     - The specification does not say whether the ECO's new flops are on a scan chain.
+     - low
+     - They are scan flops stitched into the core_clk chains ahead of their nearest flop (section Adaptation
+       hold).
+     - make eco1-scan-shift (12 chains, 14,581 flops)
+
+The reader also worked these cases through and found that they hold: a write at every phase of a group, the
+boundary at minimum group spacing, a held group reading a bin that an unheld group is about to write (the
+bypass and forwarding serve it as in release 1.0), the first group after the hold clears, the PLL when the hold
+sets and clears, a long hold, writes during a scheduler restart, a MODE write under hold and the groups whose
+cycle 14 falls after the switch, engines enabled under hold, gated engines, a core reset and presetn with HOLD
+set, an access to CONTROL right after either reset, the reads of CONTROL and STATUS, ID and the old reserved
+address, latency and throughput, the timing exceptions, and the new flops' clock load on the banks.
+

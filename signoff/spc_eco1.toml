@@ -88,7 +88,8 @@ modes = ["shift"]
 from = ["core_rst_n", "lane_rst_n*", "presetn"]
 reason = "test mode bypasses the reset synchronizers by the reset inputs during shift"
 
-# the top-level bench with checks bound to the buffer memories and engine clock gates
+# the top-level bench with checks bound to the buffer memories, engine clock gates and bank write enables, and
+# the hold runs, since the design's own bench already has the twelve runs that a bench may have
 [[extra_bench]]
 top = "spc_tb"
 files = ["build/eco1/src/tb/spc_tb_pkg.sv", "build/eco1/src/tb/spc_tb.sv", "build/eco1/src/tb/spc_tb_ports.sv"]
@@ -98,6 +99,10 @@ plusargs = [
   "+test=lane_reset +port_checks",
   "+test=skew_12 +port_checks",
   "+test=reference_change +port_checks",
+  "+test=hold_sweep +port_checks",
+  "+test=hold_restart +port_checks",
+  "+test=hold_mode +port_checks",
+  "+test=hold_reset +port_checks",
 ]
 
 # the ECO's own goals (specification, section Release 1.1 ECO)
