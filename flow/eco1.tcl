@@ -272,6 +272,10 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
+
+# Lift the marks again: the fillers must join the supply nets, which a kept net refuses
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
 save_stage $reports repair
 
 ## Route what changed, fill and check
