@@ -476,3 +476,34 @@ Over seeds 1 to 400 that relation matches the figure to 0.007 MS/s, seed 59 is t
 only one below the limit, and no seed lost a sample. The registered runs keep the
 limit as it stands.
 
+Release 1.1 runs
+----------------
+
+Release 1.1's testbench is the released one with ``eco/tb.patch`` applied in ``build/eco1/src``. Its reference
+model follows the hold rule: a CONTROL write is placed on the fourth or fifth core_clk edge after the pclk edge
+that ends its setup phase, and the one group whose NCO step falls between may be held or not (review H4), so the
+checker keeps both outcomes for that group only. Every release 1.0 run stays as it is and passes. The design's
+bench already has the twelve runs that the sign-off allows, so the hold runs ride in the ECO's extra bench,
+each with the port checks on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - test=hold_sweep
+     - HOLD set and cleared at random points of traffic until every offset from the NCO step has been met for
+       both levels, with a MODE write before every three pairs to time the bus-to-core delay; held groups
+       write no bank (pin check of every bank's write enable) and their outputs follow the reference
+   * - test=hold_restart
+     - HOLD written while the scheduler restarts after a REF_LANE or a RELEASE write
+   * - test=hold_mode
+     - mode loads under hold, one during the clear of the other: each switches, clears and voids as released,
+       HOLD and STATUS bit 12 stay set, and every output equals its input until HOLD clears
+   * - test=hold_reset
+     - presetn alone keeps HOLD, core_rst_n clears it, and CONTROL is read and written in the first bus cycle
+       after each reset; ID reads 0x5350_0244 and CONTROL's bits 31:1 read 0
+
+``eco/tests.patch`` moves the four-state check and the unit benches to the new ID and the engine's new input.
+In the ECO's whole sign-off run the bench (12 runs) and the extra bench (10 runs) passed on the patched RTL.
+
