@@ -65,3 +65,8 @@ alone in 685 s.
 
 At release 1.0.1 (commit 35d3874), a fresh clone passed in 1,458 s, while ``make release`` and the ECO's own
 checks ran beside it.
+
+With the release 1.1 ECO built through detailed routing and its netlist proved equal to the patched RTL (commit
+69abba0), a fresh clone passed in 1,468 s, while ``make signoff`` ran in another clone. The ECO layout it built
+had the same DEF as the working tree's (SHA-256 328d9f258ffe...).
+

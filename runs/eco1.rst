@@ -108,7 +108,9 @@ Whole sign-off run
    SIGNOFF FAIL spc_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 Every check of the design and the layout passed. The record check failed because ``runs/signoff.csv`` had no
-row for the new configuration, and a run with ``--record`` renews it. Mutants on the patched design: 29 of 30
+row for the new configuration. Two runs with ``--record`` on the same layout then wrote its 15 figures
+(``--only bench,size,placement,routing,power,slack,exceptions`` and ``--only constrained``), each equal to this
+run's, so the next whole run of ``spc_eco1`` compares against them. Mutants on the patched design: 29 of 30
 and 18 of 20 (27 of 30 and 18 of 20 by the design's own bench), with the three survivors of release 1.0 (13, 100
 and 106) left. Their proofs (``make mutant-proofs``) ran on the released RTL and were not repeated on the
 patched copy, whose change does not touch their logic but moves mutant 13's line. Coverage stays at 99.1% of

@@ -31,3 +31,5 @@ ci-101,35d3874,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOM
 eco1-trial,7c016e9,eco,,,,0,0,,,release 1.1 ECO stage on the release 1.0.1 layout: 118 cells added (110 cone, 5 flops, 3 repair buffers), 29 removed, 0 router markers
 eco1-full-1,b0ea95d,signoff,,,,0,,,,spc_eco1 whole run on the first ECO layout: grid failed (581762 filler supply pins on no net; keep marks stopped the supply connection); stopped
 eco1-full-2,a2280b1,signoff,35.8,,3.8,0,0,,77529,spc_eco1 whole run: 29 passed; record failed (no row for spc_eco1 yet); frozen 118 added 29 removed 350 nets rerouted
+eco1-record,88bf469,signoff,35.8,,3.8,,,,,spc_eco1 figures recorded with --record (--only bench size placement routing power slack exceptions and --only constrained) on the ECO layout 328d9f258ffe
+ci-eco1,69abba0,ci,,,,0,0,,,make ci from a fresh clone with the ECO through detailed routing and its equivalence: pass in 1468 s beside make signoff in another clone; ECO layout byte-identical to the working tree's (328d9f258ffe)

@@ -14,3 +14,18 @@ spc,setup_slack_ns,0.037215
 spc,synth_cells,68156
 spc,timed_endpoints,61712
 spc,wire_length_um,443256
+spc_eco1,bench_latency_spread_ns,0.74
+spc_eco1,bench_output_msps,983.05
+spc_eco1,cell_area_um2,11626.9
+spc_eco1,core_area_um2,26707.6
+spc_eco1,die_area_um2,27462.3
+spc_eco1,excepted_endpoints,6612
+spc_eco1,exceptions,14
+spc_eco1,hold_slack_ns,0.003824
+spc_eco1,max_delays_ns,0.6
+spc_eco1,period_ns,0.7407
+spc_eco1,power_mw,227.126
+spc_eco1,setup_slack_ns,0.03579
+spc_eco1,synth_cells,68228
+spc_eco1,timed_endpoints,61733
+spc_eco1,wire_length_um,445359
