@@ -158,3 +158,19 @@ restarts the search with that sample. A lane whose head is older than F at a
 group with i = 0 finds its next head only after that group has started, so
 it stays one frame behind until its buffer overflows. The model keeps this
 behaviour as the specification states it.
+
+Release 1.1
+-----------
+
+``eco/model.patch`` adds the adaptation hold to a copy of the model in ``build/eco1/src/model`` (``make
+eco-src``); the released model stays as it is. Two events join the canceller's input: ``control T DATA``, a
+CONTROL write that the core takes at edge T, whose bit 0 becomes HOLD at T + 1, and ``reset EDGE core|bus``. A
+core reset clears HOLD and disables every engine with a clear, and a bus reset changes nothing in the canceller.
+Each group samples HOLD at its NCO step, one edge before its start, and a held group predicts and outputs as
+before with no phase detector value and no write-back, so P = 0 and I and c stay. ``replay`` reads ``TRACE
+control`` and ``TRACE reset`` lines, and ``write_trace`` writes them. The patched self-test adds six cases (the
+edge rule over writes at every edge from 190 to 249, a held group, the first group after the hold, a mode load
+under hold, a core reset and a bus reset with HOLD set), 25 cases in all, and each new case was seen to fail on
+a copy of the model with its rule broken. With these events the patched model has resets; the register bus,
+ID, STATUS and CONTROL reads stay outside it.
+
