@@ -138,6 +138,34 @@ eco1-scan-shift         SCAN SHIFT PASS, 12 chains, 14,581 flops; chain 3 is 2,0
 eco1-equivalence        EQUIVALENT, the ECO's netlist against the patched RTL (36 s of proof)
 ======================  =====================================================================================
 
+make signoff from a clean clone
+-------------------------------
+
+``make signoff`` ran in a fresh clone at commit a2280b1 beside the project's folder, with an empty build folder.
+It rebuilt release 1.0.1 (SIGNOFF PASS spc: 29 passed, layout a43e6d99f4e8... again), then the ECO, whose DEF
+came out byte for byte as the working tree's (SHA-256 328d9f258ffe...), and ran both sign-off configurations and
+the own checks on both layouts. ``spc_eco1`` gave the same verdict as the working tree's run, 29 passed and the
+record failed for want of a row, because the row was written after that commit:
+
+.. code-block:: text
+
+   SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for spc_eco1: run once with --record, and commit it
+   SIGNOFF FAIL spc_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   views: every check passed
+   models: every figure within bounds
+   XCHECK PASS
+   LATENCY PASS
+   FIGURE slvt_share_percent 10.63
+   floorplan check: 0 failed
+   gray buses: PASS, 8 buses of 6 bits within 600 ps and 100 ps of skew
+   clock tree: PASS, insertion within 380 ps, skew within 60 ps, 32 bank clock pins within 37 ps of loss and 333 ps of pulse width
+   clock corners: PASS at SS, insertion within 380 ps and skew within 60 ps
+
+The ECO's scan shift, equivalence and latency checks were still running in that clone when this record was
+written. ``make release-eco1`` has not run.
+
 Not done here
 -------------
 
