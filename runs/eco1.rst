@@ -163,8 +163,9 @@ record failed for want of a row, because the row was written after that commit:
    clock tree: PASS, insertion within 380 ps, skew within 60 ps, 32 bank clock pins within 37 ps of loss and 333 ps of pulse width
    clock corners: PASS at SS, insertion within 380 ps and skew within 60 ps
 
-The ECO's scan shift, equivalence and latency checks were still running in that clone when this record was
-written. ``make release-eco1`` has not run.
+The ECO's scan shift passed there too (12 chains, 14,581 flops) and its netlist was proved equal to the patched
+RTL. ``make signoff`` therefore fails on ``eco1-full-signoff`` alone, by the record. ``make release-eco1`` has
+not run.
 
 Not done here
 -------------
