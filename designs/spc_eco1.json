@@ -111,7 +111,7 @@
       "+test=skew_13",
       "+test=registers",
       "+test=reference_change",
-      "+test=workload +seed=7"
+      "+test=hold_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,8 +88,8 @@ modes = ["shift"]
 from = ["core_rst_n", "lane_rst_n*", "presetn"]
 reason = "test mode bypasses the reset synchronizers by the reset inputs during shift"
 
-# the top-level bench with checks bound to the buffer memories, engine clock gates and bank write enables, and
-# the hold runs, since the design's own bench already has the twelve runs that a bench may have
+# the top-level bench with checks bound to the buffer memories, engine clock gates and bank write enables, the
+# hold runs, and the second workload seed, whose place in the design's twelve runs hold_sweep takes
 [[extra_bench]]
 top = "spc_tb"
 files = ["build/eco1/src/tb/spc_tb_pkg.sv", "build/eco1/src/tb/spc_tb.sv", "build/eco1/src/tb/spc_tb_ports.sv"]
@@ -100,6 +100,7 @@ plusargs = [
   "+test=skew_12 +port_checks",
   "+test=reference_change +port_checks",
   "+test=hold_sweep +port_checks",
+  "+test=workload +seed=7",
   "+test=hold_restart +port_checks",
   "+test=hold_mode +port_checks",
   "+test=hold_reset +port_checks",
@@ -117,7 +118,7 @@ max = 500
 # release 1.0.1's layout, which the ECO changes only where the patch asks
 [frozen]
 start = "build/spc/eco/eco.def"
-keep = ["pins", "pin_order", "outline", "placement"]
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "_079152_",
   "_079153_",
@@ -148,5 +149,10 @@ except = [
   "rebuffer269",
   "rebuffer270",
   "rebuffer271",
+  "u_registers.hold$_DFFE_PP_",
+  "u_scheduler.slot_hold$_DFFE_PP_",
+  "u_scheduler.u_unpack.read_hold$_DFF_P_",
+  "u_scheduler.u_unpack.sample_hold$_DFF_P_",
+  "u_scheduler.u_unpack.word_hold$_DFF_P_",
 ]
-reason = "these gates drove only the old cones of the changed registers and endpoints, and were swept once the new cones drove them"
+reason = "the 29 gates drove only the old cones of the changed registers and endpoints, and were swept once the new cones drove them; the five flops are the new hold registers, each a new sink on an existing leaf of the core clock tree"
