@@ -791,3 +791,41 @@ Three limits apply to every view:
 * The models' setup, hold, pulse width and reset arcs hold the block's own derates, and their clock-to-output
   arcs do not. Derate the model's cell delays by 0.95 early and 1.05 late, as you derate your own cells, and
   the clock-to-output arcs then agree with flat timing. A timer does not derate setup and hold arcs.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the adaptation hold: the CONTROL register at 0x020 and bit 12 of STATUS, and ID reads
+0x5350_0244 (Colesberg-SPC interface, section Registers). It was built as a functional ECO on the routed
+layout of release 1.0.1, so the block you place is the same. The sign-off's frozen check holds the outline, every
+pin's shape, the pin order, the place of every cell that was kept and the clock tree's cells and places
+against release 1.0.1's layout. The ECO added 118 cells and removed 29 near the register column and the
+scheduler, and rerouted 350 nets (Release 1.1 ECO record).
+
+``make views VIEWS_FROM=build/eco1/eco VIEWS_NAME=eco1 VIEWS=build/eco1/views`` writes release 1.1's views,
+with the same files and checks as release 1.0.1's. The abstract's pins are identical to release 1.0.1's, and its
+obstructions differ only over the rerouted area. The models agree with flat timing of the ECO layout within
+1.6 ps over the same 8,856 figures, and core_clk's pulse width at SS in func mode is 352.9 ps high and 354.9 ps
+low, as in release 1.0.1.
+
+The ECO put each new flop into the scan chain of its nearest flop on core_clk, so two chains change:
+
+.. list-table:: Scan chains that differ in release 1.1
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - scan_out[N] gives
+   * - 3
+     - core_clk
+     - 2,020
+     - the bit as shifted in
+   * - 4
+     - core_clk
+     - 2,022
+     - the bit as shifted in
+
+The other ten chains are as in the table of section Test. The final netlist holds 14,581 scan flops, and the
+longest chain sets one load of 2,022 shift cycles, or 20.22 us at 100 MHz. The scan shift simulation of ``make
+signoff`` follows these lengths and inversions on the ECO's netlist.
