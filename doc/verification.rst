@@ -507,3 +507,13 @@ each with the port checks on.
 ``eco/tests.patch`` moves the four-state check and the unit benches to the new ID and the engine's new input.
 In the ECO's whole sign-off run the bench (12 runs) and the extra bench (10 runs) passed on the patched RTL.
 
+The ECO's whole sign-off run left mutants 106, 13 and 100 alive, with the same changes as in release 1.0 at
+their shifted lines (spc_scheduler_unpack.sv line 84 and spc_engine.sv line 219 of the patched copy). You prove
+them on the patched copy with ``make mutant-proofs-eco1``, which runs ``make eco-src`` and then the induction
+proofs of section Proofs with MUTANT_RTL set to ``build/eco1/src/rtl``. Mutant 13 is written as the engines'
+sample_slot port tied to 1, which is the same logic as the register held at 1 because the engines' slot[3] is
+still its only reader. The hold clears only the engine's valid[3], which feeds the residual and the template
+update but no slot, live flag or NCO state, so the harnesses and lemmas are used as they are. The proofs passed in
+58 s (106), 463 s (13) and 2 s (100), and the two copies that must fail (engine 2's index stuck at 0, and the
+right-hand side of mutant 100's assignment set to 1) gave no proof because the induction step failed, after 21 s
+and 6 s.

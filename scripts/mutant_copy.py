@@ -69,9 +69,9 @@ def fail(message):
     sys.exit(1)
 
 
-def sources():
+def sources(rtl):
     words = []
-    for line in (REPOSITORY / "rtl/files.f").read_text().splitlines():
+    for line in (rtl / "files.f").read_text().splitlines():
         line = line.split("//")[0].split("#")[0].strip()
         if line:
             words.append(line)
@@ -117,25 +117,31 @@ def check_one_change(before, after, mutant):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of the RTL with one mutant in it")
+    parser.add_argument("--rtl", type=Path, default=REPOSITORY / "rtl",
+                        help="RTL folder to copy, with its files.f (default: the committed rtl)")
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("folder", type=Path)
     arguments = parser.parse_args()
     mutant = MUTANTS[arguments.mutant]
     folder = arguments.folder.resolve()
+    rtl = arguments.rtl.resolve()
+    if not (rtl / "files.f").is_file():
+        fail(f"{rtl}/files.f is missing")
 
-    # Copy the committed RTL
+    # Copy the RTL
     if folder.exists():
         shutil.rmtree(folder)
-    shutil.copytree(REPOSITORY / "rtl", folder / "rtl")
-    print(f"mutant copy: {arguments.mutant} into {folder}")
+    shutil.copytree(rtl, folder / "rtl")
+    print(f"mutant copy: {arguments.mutant} of {rtl} into {folder}")
 
     # Change one expression of one file
-    original = (REPOSITORY / mutant.file).read_text()
+    source = rtl / Path(mutant.file).relative_to("rtl")
+    original = source.read_text()
     changed, line = mutate(original, mutant)
     check_one_change(original, changed, mutant)
     if mutant.instance:
         # Only one instance takes the change: the changed file goes into a library of its own, and a
-        # configuration binds that instance to it. The other instances keep the committed module.
+        # configuration binds that instance to it. The other instances keep the original module.
         target = folder / LIBRARY / Path(mutant.file).name
         target.parent.mkdir()
         target.write_text(changed)
@@ -146,20 +152,20 @@ def main():
             f"    default liblist work;\n"
             f"    instance {mutant.instance} liblist {LIBRARY} work;\n"
             f"endconfig\n")
-        print(f"mutant copy: {mutant.file}:{line} in {mutant.instance} alone, by configuration {CONFIG}")
+        print(f"mutant copy: {source}:{line} in {mutant.instance} alone, by configuration {CONFIG}")
     else:
         (folder / mutant.file).write_text(changed)
-        print(f"mutant copy: {mutant.file}:{line} in every instance")
+        print(f"mutant copy: {source}:{line} in every instance")
 
-    # Check that the rest of the copy is the committed RTL
-    comparison = filecmp.dircmp(REPOSITORY / "rtl", folder / "rtl")
+    # Check that the rest of the copy is the RTL it was taken from
+    comparison = filecmp.dircmp(rtl, folder / "rtl")
     differing = comparison.diff_files + comparison.left_only + comparison.right_only
     expected = [] if mutant.instance else [Path(mutant.file).name]
     if sorted(differing) != expected:
-        fail(f"files that differ from the committed RTL: {differing}")
+        fail(f"files that differ from {rtl}: {differing}")
 
-    # List the sources of the copy in the order of rtl/files.f
-    words = [str(folder / word) if not word.startswith(("+", "-")) else word for word in sources()]
+    # List the sources of the copy in the order of files.f
+    words = [str(folder / word) if not word.startswith(("+", "-")) else word for word in sources(rtl)]
     (folder / "files.f").write_text("\n".join(words) + "\n")
 
 

@@ -15,6 +15,17 @@ case $work in
     *) work=$PWD/$work ;;
 esac
 
+# RTL to prove against: the committed one, or a patched copy such as build/eco1/src/rtl
+rtl=${MUTANT_RTL:-$repository/rtl}
+case $rtl in
+    /*) ;;
+    *) rtl=$PWD/$rtl ;;
+esac
+if [ ! -f "$rtl/files.f" ]; then
+    echo "mutant $mutant: $rtl/files.f is missing"
+    exit 2
+fi
+
 # The harness that holds the mutant's changed logic and the lemmas of its proof
 defines=
 case $mutant in
@@ -29,7 +40,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # Write the mutated copy
-python3 "$repository/scripts/mutant_copy.py" "$mutant" "$work/copy"
+python3 "$repository/scripts/mutant_copy.py" --rtl "$rtl" "$mutant" "$work/copy"
 
 # Give the mutated NCO a name of its own, so that it stands beside the committed one
 extra=()
@@ -43,11 +54,14 @@ if [ "$harness" = engine_nco.sv ]; then
     extra=("$work/nco_mutant.sv")
 fi
 
-# Read the committed RTL with the harness
-sources=$(sed -e 's@//.*@@' -e 's/#.*//' "$repository/rtl/files.f" | grep -v '^\s*$' | sed "s@^@$repository/@" | tr '\n' ' ')
+# Read the RTL with the harness. files.f names its sources from the folder above the RTL.
+sources=$(sed -e 's@//.*@@' -e 's/#.*//' "$rtl/files.f" | grep -v '^\s*$' | sed "s@^@$(dirname "$rtl")/@" | tr '\n' ' ')
+for source in $sources; do
+    [ -f "$source" ] || { echo "mutant $mutant: $source is missing"; exit 2; }
+done
 cat > "$work/read.ys" <<YOSYS
 read_verilog -lib $harnesses/boxes.v
-read_slang --top spc $defines -j 1 --single-unit --ignore-timing --unroll-limit 100000 -I$repository/rtl $sources ${extra[*]} $harnesses/environment.sv $harnesses/$harness
+read_slang --top spc $defines -j 1 --single-unit --ignore-timing --unroll-limit 100000 -I$rtl $sources ${extra[*]} $harnesses/environment.sv $harnesses/$harness
 hierarchy -top spc
 proc
 flatten
@@ -56,7 +70,7 @@ memory_map
 opt_clean
 write_json $work/read.json
 YOSYS
-echo "mutant $mutant: reading the RTL with $harness"
+echo "mutant $mutant: reading $rtl with $harness"
 yosys -q -l "$work/read.log" "$work/read.ys" > /dev/null || { tail -20 "$work/read.log"; exit 2; }
 
 # Make one core clock: gates as enables, other domains and memories free
