@@ -482,9 +482,11 @@ Release 1.1 runs
 Release 1.1's testbench is the released one with ``eco/tb.patch`` applied in ``build/eco1/src``. Its reference
 model follows the hold rule: a CONTROL write is placed on the fourth or fifth core_clk edge after the pclk edge
 that ends its setup phase, and the one group whose NCO step falls between may be held or not (review H4), so the
-checker keeps both outcomes for that group only. Every release 1.0 run stays as it is and passes. The design's
-bench already has the twelve runs that the sign-off allows, so the hold runs ride in the ECO's extra bench,
-each with the port checks on.
+checker keeps both outcomes for that group only. Every release 1.0 run stays as it is and passes. A bench may
+have twelve runs, and release 1.0's bench has twelve, so in release 1.1's design bench ``+test=hold_sweep``
+takes the place of the second workload seed (``+test=workload +seed=7``), which moves to the ECO's extra
+bench unchanged. The release bars and the gate-level runs on the synthesized and the final netlist then include
+a hold run. The extra bench repeats hold_sweep with the port checks on and holds the other hold runs.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +508,8 @@ each with the port checks on.
 
 ``eco/tests.patch`` moves the four-state check and the unit benches to the new ID and the engine's new input.
 In the ECO's whole sign-off run the bench (12 runs) and the extra bench (10 runs) passed on the patched RTL.
+With hold_sweep in the design bench, a trial of the bench and gate-level checks (``signoff run --only
+bench,gatesim``) passed all 20 and 24 items, hold_sweep from every start on both netlists.
 
 The ECO's whole sign-off run left mutants 106, 13 and 100 alive, with the same changes as in release 1.0 at
 their shifted lines (spc_scheduler_unpack.sv line 84 and spc_engine.sv line 219 of the patched copy). You prove
