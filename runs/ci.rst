@@ -70,3 +70,8 @@ With the release 1.1 ECO built through detailed routing and its netlist proved e
 69abba0), a fresh clone passed in 1,468 s, while ``make signoff`` ran in another clone. The ECO layout it built
 had the same DEF as the working tree's (SHA-256 328d9f258ffe...).
 
+
+At commit 014d219, with hold_sweep among the ECO's design runs and the frozen check keeping the clock tree, a
+fresh clone passed ``.ci/run`` with an empty ``HOME`` in 1,396 s, while ``make signoff`` ran in another clone
+(release 1.0.1's layout and views through its whole sign-off run). The ECO layout it built had the
+same DEF as before (SHA-256 328d9f258ffe...).

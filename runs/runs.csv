@@ -34,3 +34,6 @@ eco1-full-2,a2280b1,signoff,35.8,,3.8,0,0,,77529,spc_eco1 whole run: 29 passed; 
 eco1-record,88bf469,signoff,35.8,,3.8,,,,,spc_eco1 figures recorded with --record (--only bench size placement routing power slack exceptions and --only constrained) on the ECO layout 328d9f258ffe
 ci-eco1,69abba0,ci,,,,0,0,,,make ci from a fresh clone with the ECO through detailed routing and its equivalence: pass in 1468 s beside make signoff in another clone; ECO layout byte-identical to the working tree's (328d9f258ffe)
 signoff-clean-11,a2280b1,signoff,35.8,,3.8,0,0,,77529,make signoff from a clean clone with both releases: spc SIGNOFF PASS 29 (a43e6d99f4e8); ECO layout 328d9f258ffe; spc_eco1 29 passed and record failed (no row at that commit); ECO own checks passed up to clock corners
+signoff-clean-12,014d219,signoff,35.8,,3.8,0,0,,77529,release 1.1: make signoff from a clean clone with both releases: spc SIGNOFF PASS 29 (a43e6d99f4e8); ECO layout 328d9f258ffe; spc_eco1 SIGNOFF PASS 30 with the record; every own check on both layouts passed; 8012 s
+release-11,014d219,signoff,35.8,,3.8,0,0,,77529,release 1.1: signoff run signoff/spc_eco1.toml --release (make release-eco1's command) on the same layout: SIGNOFF PASS 30 with the release bars; 2120 s
+ci-11,014d219,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME) at the release 1.1 commit: pass in 1396 s beside make signoff; ECO layout 328d9f258ffe
