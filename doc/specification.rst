@@ -1134,8 +1134,8 @@ script, and the cones of the registers and memory pins whose function changed
 are copied into the layout beside five new flops. Every start cell keeps its
 place and size, the new cells go into free sites near their loads, and only the
 new nets may be buffered. The ECO's own sign-off configuration holds the pins,
-their order, the outline and the placement frozen against release 1.0.1's
-layout, with the swept gates listed.
+their order, the outline, the placement and the clock tree frozen against
+release 1.0.1's layout, with the swept gates and the five new flops listed.
 
 The goals come from the patch's synthesized size. The patched RTL synthesizes
 to 72 more cells and 5 more registers than the release, and the cones of the

@@ -249,3 +249,27 @@ among them:
 ``.ci/run`` from a fresh clone at commit 35d3874, with an empty ``HOME``, passed in 1,458 s while the release
 run and the ECO's own checks shared the machine.
 
+
+Release 1.1
+-----------
+
+Release 1.1 adds the adaptation hold as a functional ECO on release 1.0.1's layout (``runs/eco1.rst``).
+``make signoff`` ran in a fresh clone at commit 014d219 with an empty build folder and took 2 hours 13 minutes
+(8,012 s). It rebuilt release 1.0.1 to the same layout (a43e6d99f4e8...) with the same verdict and own checks
+as above, then built the ECO on it (DEF 328d9f258ffe...) and ran the ECO's sign-off configuration and own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 516 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   FIGURE slvt_share_percent 10.63
+   scan: SCAN SHIFT PASS: 12 chains, 14581 flops, 926 s
+   equivalence: PASS
+   latency spread 0.74 ns
+   signoff: every step passed
+
+The release run of the ECO configuration (``signoff run signoff/spc_eco1.toml --release``, the command of
+``make release-eco1``) on the same layout gave SIGNOFF PASS with 30 checks in 35 minutes (2,120 s). ``.ci/run``
+from a fresh clone at commit 014d219, with an empty ``HOME``, passed in 1,396 s beside ``make signoff``.
