@@ -75,3 +75,6 @@ At commit 014d219, with hold_sweep among the ECO's design runs and the frozen ch
 fresh clone passed ``.ci/run`` with an empty ``HOME`` in 1,396 s, while ``make signoff`` ran in another clone
 (release 1.0.1's layout and views through its whole sign-off run). The ECO layout it built had the
 same DEF as before (SHA-256 328d9f258ffe...).
+
+After the release 1.1 records and the mutant-proof target (commit b9dddff), a fresh clone passed alone in
+1,126 s.
