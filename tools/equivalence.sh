@@ -3,7 +3,7 @@
 
 set -euo pipefail
 
-top=spc
+top=${EQUIV_TOP:-spc}
 clocks="core_clk, lane_clk0, lane_clk1, lane_clk2, lane_clk3, pclk"
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL:-1800}

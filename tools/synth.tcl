@@ -1,4 +1,4 @@
-# Synthesis of the spc level
+# Synthesis of a level: spc, or the top that SYNTH_TOP names
 
 set threads $::env(SYNTH_THREADS)
 set netlist $::env(SYNTH_NETLIST)
@@ -49,7 +49,8 @@ foreach line [split [string trim $::env(SYNTH_SOURCES)] "\n "] {
         lappend sources $line
     }
 }
-set options [list -top spc]
+set top [expr {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne "" ? $::env(SYNTH_TOP) : "spc"}]
+set options [list -top $top]
 if {$::env(ENGINE_COUNT) ne ""} { lappend options -parameter ENGINE_COUNT=$::env(ENGINE_COUNT) }
 foreach folder $includes { lappend options -include $folder }
 read_rtl {*}$options {*}$sources
