@@ -1,7 +1,7 @@
 # Floorplan and scan targets of a placed design
 
 source flow/load.tcl
-source flow/settings/floorplan.tcl
+source $::settings/floorplan.tcl
 
 load_design $::env(CHECK_DB)
 set block [ord::get_db_block]

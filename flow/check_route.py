@@ -7,7 +7,6 @@ import sys
 from pathlib import Path
 
 CORNERS = {"slow": "SS", "fast": "FF"}
-UNMEASURED_KEY = "spc:route:slack"
 
 
 def pending_keys(path):
@@ -23,7 +22,8 @@ def listed(key, keys):
     return any(fnmatch.fnmatchcase(key, pattern) for pattern in keys)
 
 
-def main(checks_path, pending_path):
+def main(checks_path, pending_path, level="spc"):
+    unmeasured_key = f"{level}:route:slack"
     keys = pending_keys(pending_path) if Path(pending_path).exists() else []
     if not Path(checks_path).exists():
         print(f"check_route: FAIL, {checks_path} is missing, so the stage did not finish")
@@ -48,7 +48,7 @@ def main(checks_path, pending_path):
     if sum(int(count) for _, count in markers) != counts.get("router_violations", 0):
         faults.append(f"{checks_path} lists markers that do not add up to its router_violations count")
     for rule, count in markers:
-        key = "spc:routing:shorts" if rule.startswith("Short/") else f"spc:routing:rules/{rule}"
+        key = f"{level}:routing:shorts" if rule.startswith("Short/") else f"{level}:routing:rules/{rule}"
         state = "pending" if listed(key, keys) else "not pending"
         print(f"check_route: markers {rule}: {count} ({key}, {state})")
         if not listed(key, keys):
@@ -60,19 +60,19 @@ def main(checks_path, pending_path):
         faults.append(f"{checks_path} does not say whether routed slack was measured")
     elif state.group(1) == "unmeasured":
         print(f"check_route: routed slack not measured{state.group(2)}")
-        if not listed(UNMEASURED_KEY, keys):
-            faults.append(f"routed slack was not measured, and {pending_path} has no row {UNMEASURED_KEY}")
+        if not listed(unmeasured_key, keys):
+            faults.append(f"routed slack was not measured, and {pending_path} has no row {unmeasured_key}")
     else:
         slacks = re.findall(r"^(slow|fast) (setup|hold) worst slack (-?[\d.]+)$", text, re.M)
         if len(slacks) != 4:
             faults.append(f"{checks_path} gives {len(slacks)} of the 4 corner slacks")
         for corner, side, value in slacks:
             print(f"check_route: {corner} {side} worst slack {value} ps")
-            key = f"spc:slack:{side}/func/{CORNERS[corner]}"
+            key = f"{level}:slack:{side}/func/{CORNERS[corner]}"
             if float(value) < 0 and not listed(key, keys):
                 faults.append(f"{side} slack {value} ps at {CORNERS[corner]}, and {pending_path} has no row {key}")
-        if listed(UNMEASURED_KEY, keys):
-            print(f"check_route: note, routed slack was measured, so the row {UNMEASURED_KEY} can go")
+        if listed(unmeasured_key, keys):
+            print(f"check_route: note, routed slack was measured, so the row {unmeasured_key} can go")
 
     for fault in faults:
         print(f"check_route: FAIL, {fault}")
@@ -82,6 +82,6 @@ def main(checks_path, pending_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_route.py CHECKS PENDING")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: check_route.py CHECKS PENDING [LEVEL]")
+    sys.exit(main(*sys.argv[1:]))

@@ -2,7 +2,7 @@
 
 set timing_corners {slow fast}
 source flow/load.tcl
-source flow/settings/cts.tcl
+source $::settings/cts.tcl
 
 load_design $::env(PLACE_DB)
 load_constraints

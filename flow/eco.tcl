@@ -2,7 +2,7 @@
 
 set timing_corners {slow fast}
 source flow/load.tcl
-source flow/settings/route.tcl
+source $::settings/route.tcl
 source flow/route_checks.tcl
 
 load_design $::env(ROUTED_DB)
@@ -42,7 +42,7 @@ detailed_route -check_only -output_drc $reports/drc_check.txt
 
 # Save ahead of extraction
 save_stage $reports eco
-write_verilog $reports/spc.v
+write_verilog $reports/$::top.v
 
 # Time the extracted wires, where extraction can run
 write_checks $reports $timing_corners $reports/drc_check.txt

@@ -45,52 +45,7 @@ initialize_floorplan -site $site \
     -core_area [list $x0 $y0 $x1 $y1]
 source $platform/openRoad/make_tracks.tcl
 
-# Find the memories by their instance names
-set lane_buffers {}
-set banks {}
-set mode_table ""
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    if {[regexp {^gen_lane\\?\[(\d+)\\?\]\.u_buffer\.u_ram\.u_macro$} $name -> lane]} {
-        dict set lane_buffers $lane $name
-    } elseif {[regexp {^gen_engine\\?\[(\d+)\\?\]\.u_engine\.gen_bank\\?\[(\d+)\\?\]\.u_bank\.u_macro$} $name -> engine bank]} {
-        dict set banks $engine $bank $name
-    } elseif {[regexp {^u_mode_table\.u_ram\.u_macro$} $name]} {
-        set mode_table $name
-    } else {
-        error "memory $name has no place in the floorplan"
-    }
-}
-set engines [dict size $banks]
-puts "Memories: [dict size $lane_buffers] lane buffers, $engines engines of four banks, mode table $mode_table"
-
-proc on_sites {x} { expr {round($x / $::site_width) * $::site_width} }
-proc macro_size {name} {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]
-}
-# Put a memory's M4 pins on the M4 tracks, and its pin edge at one phase of both the 36 nm tracks (M1 to M3)
-# and the 48 nm M5 tracks. Banks whose edge lay 2 to 8 nm from an M5 track left the router no clean way into
-# their pins, and banks at another phase of the 36 nm tracks kept 22 markers at their pin edges. Mirrored
-# memories move east and others west, away from their neighbours, and north ones down.
-proc on_grid {value pitch phase up} {
-    set value [expr {round($value * 1000)}]
-    set pitch [expr {round($pitch * 1000)}]
-    set above [expr {(($value - round($phase * 1000)) % $pitch + $pitch) % $pitch}]
-    if {$above && $up} { incr value [expr {$pitch - $above}] } else { incr value [expr {-$above}] }
-    expr {$value / 1000.0}
-}
-proc place_memory {name x y orientation} {
-    lassign [macro_size $name] width height
-    if {$orientation in {MY R180}} {
-        set x [expr {[on_grid [expr {$x + $width}] $::pin_edge_pitch $::pin_edge_east 1] - $width}]
-    } else {
-        set x [on_grid $x $::pin_edge_pitch $::pin_edge_west 0]
-    }
-    set y [on_grid $y $::pin_pitch [expr {$orientation in {MX R180} ? $::pin_pitch / 2 : 0}] [expr {$y < $::y0 + $height}]]
-    place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
-}
+source flow/memories.tcl
 
 # Lane buffers: flush with the west edge in their lane's quarter, lane 0 northmost, pins facing the core
 set band [expr {$core_height / 4}]
@@ -124,30 +79,7 @@ puts [format "Engine slices %.2f um wide, channels %.2f um" $slice [expr {$slice
 lassign [macro_size $mode_table] width height
 place_memory $mode_table $slices_x1 [expr {$y1 - $height}] MY
 
-# Pins
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_name $port }
-}
-set die_width [expr {$x1 + $core_margin}]
-set die_height [expr {$y1 + $core_margin}]
-dict for {lane region} $lane_pin_regions {
-    lassign $region bottom top memory_bottom memory_top
-    set_io_pin_constraint -region [format "left:%.2f-%.2f" $bottom $top] \
-        -pin_names [port_names [list lane_clk$lane lane_rst_n$lane lane_data$lane*]]
-    exclude_io_pin_region -region [format "left:%.2f-%.2f" [expr {$memory_bottom - $halo_y}] [expr {$memory_top + $halo_y}]]
-}
-set_io_pin_constraint -region right:* -pin_names [port_names {smp_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$die_width * 2 / 3}] $die_width] \
-    -pin_names [port_names {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {($die_width - $centre_pins_width) / 2}] \
-                                   [expr {($die_width + $centre_pins_width) / 2}]] \
-    -pin_names [port_names {core_clk core_rst_n}]
-set_io_pin_constraint -region bottom:* -pin_names [port_names {scan_* test_mode}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
-
-# Taps, with rows kept off the memories by the halo
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $halo_x -halo_width_y $halo_y
+source flow/pins.tcl
 
 source flow/grid.tcl
 

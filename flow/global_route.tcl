@@ -2,7 +2,7 @@
 
 set timing_corners {slow fast}
 source flow/load.tcl
-source flow/settings/route.tcl
+source $::settings/route.tcl
 
 load_design $::env(CTS_DB)
 set ::clock_tree_built 1

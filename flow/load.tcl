@@ -1,6 +1,8 @@
 # Libraries and design
 
-source flow/settings/design.tcl
+# Settings: the release's, or those of the level in the folder that FLOW_SETTINGS names
+set ::settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings"}]
+source $::settings/design.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 
 read_lef $tech_lef

@@ -1,6 +1,8 @@
 # Chip-level timing of the block, flat or as its model
 
-source flow/settings/design.tcl
+# Settings: the release's, or those of the level in the folder that FLOW_SETTINGS names
+set ::settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings"}]
+source $::settings/design.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 set views $::env(VIEWS_DIR)
 set corner $::env(CHECK_CORNER)

@@ -1,6 +1,8 @@
 # Layout picture
 
-source flow/settings/design.tcl
+# Settings: the release's, or those of the level in the folder that FLOW_SETTINGS names
+set ::settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings"}]
+source $::settings/design.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach memory $memories { read_lef $platform/lef/$memory.lef }

@@ -1,7 +1,7 @@
 # Placement: scan chains, global and detailed placement, repair at the slow corner
 
 source flow/load.tcl
-source flow/settings/place.tcl
+source $::settings/place.tcl
 source flow/scan.tcl
 
 load_design $::env(FLOORPLAN_DB)

@@ -2,7 +2,7 @@
 
 set timing_corners {slow fast}
 source flow/load.tcl
-source flow/settings/route.tcl
+source $::settings/route.tcl
 source flow/route_checks.tcl
 
 load_design $::env(GRT_DB)

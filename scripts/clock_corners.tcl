@@ -45,7 +45,9 @@ set failures {}
 # Read the corner's libraries and the database
 # Each session reads one corner alone, because a pin's arrival properties take the worst over every corner.
 # The layout stages' loader knows SS and FF only, so the libraries are read here.
-source flow/settings/design.tcl
+# Settings: the release's, or those of the level in the folder that FLOW_SETTINGS names
+set ::settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings"}]
+source $::settings/design.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
