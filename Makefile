@@ -56,7 +56,8 @@ $(BUILD)/synth/spc.v: $(BUILD)/synth/inputs.sha
 ## Layout
 FLOW_COMMON := flow/load.tcl flow/scan.tcl flow/settings/design.tcl $(SDC)
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/spc.v flow/floorplan.tcl flow/grid.tcl flow/settings/floorplan.tcl \
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/spc.v flow/floorplan.tcl flow/memories.tcl flow/pins.tcl flow/grid.tcl \
+                               flow/settings/floorplan.tcl \
                                $(FLOW_COMMON) FORCE
 	$(call stamp)
 
@@ -107,6 +108,7 @@ route-gate: $(BUILD)/eco/eco.odb
 	python3 flow/check_route.py $(BUILD)/eco/checks.txt signoff/pending
 
 ## GDS: the routed DEF merged with the cells' layouts. The memories are abstract and have none.
+# $(1) is the DEF and $(2) the top cell's name, spc unless given
 STREAM := klayout -zz
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -117,7 +119,7 @@ STREAM_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)
 define stream
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/stream.lyt
-	$(call logged,gds,GDS_ALLOW_EMPTY='fake.*' $(STREAM) -rd design_name=spc -rd in_def=$(1) \
+	$(call logged,gds,GDS_ALLOW_EMPTY='fake.*' $(STREAM) -rd design_name=$(or $(2),spc) -rd in_def=$(1) \
 	    -rd in_files='$(STREAM_CELLS)' -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/stream.lyt -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py)
 endef
@@ -242,14 +244,41 @@ unit:
 	tests/unit/run_engine_tb.sh
 	tests/unit/run_frontend_tb.sh
 
-function:
-	signoff run signoff/spc.toml --only $(FUNCTION_CHECKS) --out build/signoff-function
+# Cores of the function checks, pinned so that CI's two levels share the machine
+FUNCTION_CORES ?= 8
 
-## Continuous integration: function, own checks, the flow at full size through the routed ECO, and the release 1.1
-## ECO through detailed routing with its netlist proved against the patched RTL
-.PHONY: check-floorplan model-check unit function ci
-ci: model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate \
-    equivalence eco1 eco1-route-gate eco1-equivalence
+function:
+	signoff run signoff/spc.toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-function
+
+## Continuous integration: spc's steps and spc6's side by side at pinned core counts, each into its own log
+# spc: function, own checks, the flow at full size through the routed ECO, release 1.1's ECO through detailed
+# routing with its netlist proved against the patched RTL, and both releases' layouts against their hashes.
+# spc6: function, reset and latency checks, the flow through the routed ECO stage and its netlist proved.
+CI_SPC := model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate \
+          equivalence eco1 eco1-route-gate eco1-equivalence release-layouts
+CI_SPC6 := spc6-function spc6-xcheck spc6-latency spc6-place spc6-check-floorplan spc6-early spc6-route-gate \
+           spc6-equivalence
+
+.PHONY: check-floorplan model-check unit function ci ci-spc ci-spc6 release-layouts
+ci-spc: $(CI_SPC)
+ci-spc6: $(CI_SPC6)
+
+# The patched sources that both levels read are made first, so that the two makes never write them at once
+ci:
+	@mkdir -p build/ci
+	$(MAKE) --no-print-directory eco-src spc6-src
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-spc6 > build/ci/spc6.log 2>&1 & spc6=$$!; \
+	$(MAKE) --no-print-directory ci-spc > build/ci/spc.log 2>&1; spc=$$?; \
+	echo "ci: spc's steps ended with $$spc after $$(( $$(date +%s) - start )) s"; \
+	wait $$spc6; spc6_status=$$?; \
+	echo "ci: spc6's steps ended with $$spc6_status after $$(( $$(date +%s) - start )) s"; \
+	echo "==== spc"; cat build/ci/spc.log; echo "==== spc6"; cat build/ci/spc6.log; \
+	[ $$spc -eq 0 ] && [ $$spc6_status -eq 0 ] && echo "ci: every step passed" || { echo "ci: failed"; exit 1; }
+
+# Releases 1.0.1 and 1.1 rebuild byte for byte
+release-layouts: eco1
+	sha256sum --strict -c flow/release-layouts.sha256
 
 clean:
 	rm -rf $(BUILD)
@@ -368,7 +397,8 @@ eco1-bench-latency: eco-src
 	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
 	    sys.exit(0 if spread is not None and spread <= 0.7407 else 1)"
 
-## Sign-off: every result from the committed files to GDS, the sign-off command and the project's own checks
+## Sign-off: every result from the committed files to GDS, the sign-off command and the project's own checks, for
+## release 1.0.1 (spc), release 1.1 (spc_eco1) and the six-engine derivative spc6
 # Each step runs even when an earlier one fails, and the target fails if any did, so that one run lists all
 # the open work.
 FINAL_DB := $(BUILD)/eco/eco.odb
@@ -382,7 +412,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$step CHECK_DB=$(FINAL_DB) EQUIV_DB=$(FINAL_DB) \
 	        SCAN_NETLIST=build/scan/netlists/eco/eco.v || failed="$$failed $$step"; \
 	done; \
-	for step in $(ECO_CHECKS); do \
+	for step in $(ECO_CHECKS) $(SPC6_CHECKS); do \
 	    echo "signoff: $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -406,3 +436,5 @@ bench-latency:
 	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
 	    sys.exit(0 if spread is not None and spread <= 0.7407 else 1)"
 
+## The six-engine derivative spc6
+include spc6/spc6.mk

@@ -1,0 +1,3 @@
+# Placement settings of spc6: the release's
+
+source flow/settings/place.tcl

@@ -1,0 +1,151 @@
+## Six-engine derivative spc6: release 1.1's patched sources with the derivative's own patches, synthesized with
+## the release's script at ENGINE_COUNT = 6 and laid out flat with its own floorplan and settings
+#
+# The top-level Makefile includes this file after the release 1.1 rules, whose patched copy it starts from.
+
+SPC6 := build/spc6
+SPC6_SRC := $(SPC6)/src
+SPC6_PATCHES := $(wildcard spc6/rtl.patch spc6/tb.patch spc6/tests.patch)
+SPC6_ENGINES := 6
+SPC6_SETTINGS := flow/spc6/settings
+SPC6_LAYOUT = FLOW_SETTINGS=$(SPC6_SETTINGS) LAYOUT_THREADS=$(SPC6_THREADS) $(LAYOUT)
+SPC6_THREADS ?= 6
+# Sign-off of a level this size fits the memory at four cores
+SPC6_SIGNOFF_CORES ?= 4
+
+## Sources: release 1.1's patched copy, then the derivative's patches
+$(SPC6_SRC)/inputs.sha: $(ECO_SRC)/inputs.sha $(ECO_SRC)/applied $(SPC6_PATCHES) FORCE
+	$(call stamp)
+
+$(SPC6_SRC)/applied: $(SPC6_SRC)/inputs.sha
+	rm -rf $(SPC6_SRC)/rtl $(SPC6_SRC)/model $(SPC6_SRC)/tb $(SPC6_SRC)/tests $(SPC6_SRC)/macros
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/macros $(SPC6_SRC)/
+	@for patch in $(SPC6_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(SPC6_SRC) < $$patch || exit 1; done
+	sed -e 's|^\(rtl/\)|$(SPC6_SRC)/\1|' $(SPC6_SRC)/rtl/files.f > $(SPC6_SRC)/files.f
+	@touch $@
+
+.PHONY: spc6-src spc6-synth spc6-floorplan spc6-place spc6-cts spc6-grt spc6-route spc6-eco spc6-gds spc6-picture
+spc6-src: $(SPC6_SRC)/applied
+
+## Synthesis with the release's script, top spc6
+SPC6_RTL_WORDS = $(shell sed -e "s@//.*@@" $(SPC6_SRC)/files.f)
+
+# The stamp holds the RTL's content, so that a change of the benches' patches alone leaves the netlist
+$(SPC6)/synth/inputs.sha: $(SPC6_SRC)/applied tools/synth.tcl $(SDC) FORCE
+	$(call stamp,ENGINE_COUNT=$(SPC6_ENGINES) top spc6 $(shell cat $(filter-out +% -%,$(SPC6_RTL_WORDS)) | sha256sum))
+
+$(SPC6)/synth/spc6.v: $(SPC6)/synth/inputs.sha
+	$(call logged,synth,SYNTH_SOURCES='$(SPC6_RTL_WORDS)' SYNTH_TOP=spc6 ENGINE_COUNT=$(SPC6_ENGINES) SYNTH_SDC=$(SDC) \
+	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) $(SYNTHESIS))
+
+spc6-synth: $(SPC6)/synth/spc6.v
+
+## Layout: the derivative's floorplan script, then the release's stage scripts with the derivative's settings
+SPC6_COMMON := flow/load.tcl flow/scan.tcl flow/settings/design.tcl $(SPC6_SETTINGS)/design.tcl $(SDC)
+
+# A stage: folder, database, script, the variable that names its input, the input, more inputs, the report to show
+define spc6_stage
+$(SPC6)/$(1)/inputs.sha: $(5) $(3) $(6) $(SPC6_COMMON) FORCE
+	$$(call stamp,threads $$(SPC6_THREADS))
+
+$(SPC6)/$(1)/$(2).odb: $(SPC6)/$(1)/inputs.sha
+	$$(call logged,$(1),$(4)=$(5) SDC_FILE=$(SDC) STAGE_DIR=$$(@D) $$(SPC6_LAYOUT) $(3))
+	@cat $$(@D)/$(7)
+endef
+
+$(eval $(call spc6_stage,floorplan,floorplan,flow/spc6/floorplan.tcl,NETLIST,$(SPC6)/synth/spc6.v,\
+    flow/memories.tcl flow/pins.tcl flow/grid.tcl flow/settings/floorplan.tcl $(SPC6_SETTINGS)/floorplan.tcl,report.txt))
+$(eval $(call spc6_stage,place,placed,flow/place.tcl,FLOORPLAN_DB,$(SPC6)/floorplan/floorplan.odb,\
+    flow/settings/place.tcl $(SPC6_SETTINGS)/place.tcl,summary.txt))
+$(eval $(call spc6_stage,cts,cts,flow/cts.tcl,PLACE_DB,$(SPC6)/place/placed.odb,\
+    flow/settings/cts.tcl $(SPC6_SETTINGS)/cts.tcl,summary.txt))
+$(eval $(call spc6_stage,grt,grt,flow/global_route.tcl,CTS_DB,$(SPC6)/cts/cts.odb,\
+    flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl,summary.txt))
+$(eval $(call spc6_stage,route,routed,flow/route.tcl,GRT_DB,$(SPC6)/grt/grt.odb,\
+    flow/route_checks.tcl flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl $(ROUTE_FINISH),checks.txt))
+$(eval $(call spc6_stage,eco,eco,flow/eco.tcl,ROUTED_DB,$(SPC6)/route/routed.odb,\
+    flow/route_checks.tcl flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl,checks.txt))
+
+spc6-floorplan: $(SPC6)/floorplan/floorplan.odb
+spc6-place: $(SPC6)/place/placed.odb
+spc6-cts: $(SPC6)/cts/cts.odb
+spc6-grt: $(SPC6)/grt/grt.odb
+spc6-route: $(SPC6)/route/routed.odb
+spc6-eco: $(SPC6)/eco/eco.odb
+
+$(SPC6)/eco/spc6.gds: $(SPC6)/eco/eco.odb
+	$(call stream,$(SPC6)/eco/eco.def,spc6)
+
+spc6-gds: $(SPC6)/eco/spc6.gds
+
+.PHONY: spc6-route-gate
+spc6-route-gate: $(SPC6)/eco/eco.odb
+	python3 flow/check_route.py $(SPC6)/eco/checks.txt signoff/pending spc6
+
+## Pictures
+$(SPC6)/place/placed.png: $(SPC6)/place/placed.odb flow/picture.tcl $(SPC6_SETTINGS)/design.tcl
+	$(call logged,picture,FLOW_SETTINGS=$(SPC6_SETTINGS) PICTURE_DEF=$(SPC6)/place/placed.def PICTURE_PNG=$@ \
+	    $(PICTURE) flow/picture.tcl)
+
+$(SPC6)/eco/routed.png: $(SPC6)/eco/eco.odb flow/picture.tcl $(SPC6_SETTINGS)/design.tcl
+	$(call logged,picture,FLOW_SETTINGS=$(SPC6_SETTINGS) PICTURE_DEF=$(SPC6)/eco/eco.def PICTURE_PNG=$@ \
+	    $(PICTURE) flow/picture.tcl)
+
+spc6-picture: $(SPC6)/place/placed.png $(SPC6)/eco/routed.png
+
+## The block's own checks on the spc6 layout and sources, beside the sign-off run of signoff/spc6.toml
+SPC6_DB := $(SPC6)/eco/eco.odb
+SPC6_CHECK = FLOW_SETTINGS=$(SPC6_SETTINGS)
+SPC6_CHECKS := spc6-gds spc6-full-signoff spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan spc6-gray-buses \
+               spc6-clock-tree spc6-clock-corners spc6-scan-shift spc6-equivalence spc6-bench-latency
+
+.PHONY: spc6-full-signoff spc6-slvt spc6-check-floorplan spc6-gray-buses spc6-clock-tree spc6-clock-corners \
+        spc6-scan-shift spc6-equivalence spc6-bench-latency spc6-early spc6-function spc6-checks
+
+spc6-full-signoff: spc6-gds spc6-src
+	signoff run signoff/spc6.toml -j $(SPC6_SIGNOFF_CORES) --out build/signoff-spc6-full $(SIGNOFF_FLAGS)
+
+spc6-early: $(SPC6)/place/placed.odb spc6-src
+	signoff run signoff/spc6.toml --early $(SPC6)/place/placed.def --out build/signoff-spc6-early
+
+spc6-function: spc6-src
+	signoff run signoff/spc6.toml -j $(SPC6_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff-spc6-function
+
+spc6-slvt: spc6-eco
+	$(PYTHON3) scripts/slvt_share.py --label synthesized $(SPC6)/synth/spc6.v
+	$(PYTHON3) scripts/slvt_share.py --label final $(SPC6)/eco/spc6.v
+
+# The floorplan check reads the placed design, as for spc
+spc6-check-floorplan: spc6-place
+	$(SPC6_CHECK) CHECK_DB=$(SPC6)/place/placed.odb $(SPC6_LAYOUT) flow/check_floorplan.tcl
+
+spc6-gray-buses spc6-clock-tree: spc6-eco
+	$(MAKE) --no-print-directory $(patsubst spc6-%,%,$@) CHECK_DB=$(SPC6_DB) $(SPC6_CHECK)
+
+spc6-clock-corners: spc6-eco
+	$(MAKE) --no-print-directory clock-corners CHECK_DB=$(SPC6_DB) CLOCK_PARASITICS=build/signoff-spc6-full/parasitics \
+	    $(SPC6_CHECK)
+
+spc6-scan-shift: spc6-eco
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGES=$(SPC6) SCAN_BUILD=build/scan6 \
+	    SCAN_NETLIST=build/scan6/netlists/eco/eco.v $(SPC6_CHECK)
+
+spc6-equivalence: spc6-eco spc6-src
+	$(MAKE) --no-print-directory equivalence EQUIV_DB=$(SPC6_DB) EQUIV_RTL_LIST=$(SPC6_SRC)/files.f \
+	    EQUIV_SYNTH=$(SPC6)/synth/spc6.v EQUIV_DIR=$(shell readlink -f build)/equiv-spc6 EQUIV_TOP=spc6 SYNTH_TOP=spc6 \
+	    ENGINE_COUNT=$(SPC6_ENGINES) $(SPC6_CHECK)
+
+spc6-bench-latency: spc6-src
+	signoff run signoff/spc6.toml --only bench --out build/signoff-spc6-bench
+	python3 -c "import json, sys; figures = json.load(open('build/signoff-spc6-bench/report.json'))['figures']; \
+	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
+	    sys.exit(0 if spread is not None and spread <= 0.7407 else 1)"
+
+# Every check of spc6, each run even when an earlier one fails
+spc6-checks:
+	@failed=""; for step in $(SPC6_CHECKS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spc6: failed:$$failed"; exit 1; fi; echo "spc6: every step passed"
+include spc6/latency.mk
