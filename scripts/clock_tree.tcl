@@ -7,6 +7,12 @@ set insertion_limit [limit CLOCK_INSERTION_LIMIT 380]
 set skew_limit [limit CLOCK_SKEW_LIMIT 60]
 set duty_limit [limit CLOCK_DUTY_LOSS_LIMIT 37]
 set pulse_limit [limit CLOCK_PULSE_WIDTH_LIMIT 333]
+set gate_limits [dict create]
+foreach {name key} {CLOCK_GATE_WIDTH_LIMIT width CLOCK_GATE_LOSS_LIMIT loss} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        dict set gate_limits $key [limit $name 0]
+    }
+}
 set untargeted {pclk}
 set failures {}
 
@@ -93,10 +99,12 @@ close [file tempfile report_path pulse_width.txt]
 report_check_types -min_pulse_width -max_count 1000000 > $report_path
 set report_channel [open $report_path]
 set pulse_widths [dict create]
+set phase_widths [dict create]
 foreach line [split [read $report_channel] "\n"] {
     if {![regexp {^(\S+) \((high|low)\)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> pin phase required actual slack]} {
         continue
     }
+    dict set phase_widths $pin $phase $actual
     if {![dict exists $pulse_widths $pin] || $actual < [lindex [dict get $pulse_widths $pin] 1]} {
         dict set pulse_widths $pin [list $phase $actual]
     }
@@ -153,6 +161,71 @@ foreach name [lsort -dictionary [dict keys $bank_pins]] {
     lappend bank_rows [list $name $rise $fall $loss $phase $width $slack $status]
 }
 
+# Bound the width at each engine gate and the width lost from the gate to its banks, when asked
+# The two bounds split the bank pins' limit at the gate's clock pin, where the timer has a check of its own, so
+# that a fault shows whether it lies before the gate or after it. Each bank pin is held in the phase in which it is
+# worst, and the gate in the phase that becomes it.
+proc engine_gate_pin {pin} {
+    set inverters 0
+    for {set level 0} {$level < 40} {incr level} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            return {}
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_lib_cells -of_objects $cell]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set clock_inputs [lmap input $inputs { expr {[get_property $input clocks] ne "" ? $input : [continue]} }]
+        if {[llength $clock_inputs] != 1} {
+            return {}
+        }
+        set pin [lindex $clock_inputs 0]
+        if {[get_property $master is_clock_gate]} {
+            return [list [get_full_name $pin] $inverters]
+        }
+        if {[get_property $master is_inverter]} {
+            incr inverters
+        }
+    }
+    return {}
+}
+
+set gate_rows {}
+if {[dict size $gate_limits] > 0} {
+    foreach row $bank_rows {
+        lassign $row name rise fall loss phase width
+        if {$width eq "-"} {
+            continue
+        }
+        set gate [engine_gate_pin [get_pins $name]]
+        if {$gate eq ""} {
+            lappend failures "$name has no engine gate on its clock path"
+            continue
+        }
+        lassign $gate gate_pin inverters
+        set gate_phase [expr {$inverters % 2 ? ($phase eq "high" ? "low" : "high") : $phase}]
+        if {![dict exists $phase_widths $gate_pin $gate_phase]} {
+            lappend failures "$gate_pin has no $gate_phase pulse width check"
+            continue
+        }
+        set gate_width [dict get $phase_widths $gate_pin $gate_phase]
+        set gate_loss [expr {$gate_width - $width}]
+        set status "pass"
+        if {[dict exists $gate_limits width] && $gate_width < [dict get $gate_limits width]} {
+            set status "FAIL"
+            set failure "$gate_pin $gate_phase phase [format %.1f $gate_width] ps"
+            if {$failure ni $failures} {
+                lappend failures $failure
+            }
+        }
+        if {[dict exists $gate_limits loss] && $gate_loss > [dict get $gate_limits loss]} {
+            set status "FAIL"
+            lappend failures "$name loses [format %.1f $gate_loss] ps after $gate_pin"
+        }
+        lappend gate_rows [list $name $gate_pin $phase $gate_width $width $gate_loss $status]
+    }
+}
+
 # Report the clocks
 puts ""
 puts "Clock insertion delay at $corner, $parasitics, limits $insertion_limit ps and $skew_limit ps of skew (times in ps)"
@@ -182,11 +255,31 @@ foreach row $bank_rows {
 }
 puts ""
 
+if {[dict size $gate_limits] > 0} {
+    set bounds {}
+    if {[dict exists $gate_limits width]} {
+        lappend bounds "gate width at least [dict get $gate_limits width] ps"
+    }
+    if {[dict exists $gate_limits loss]} {
+        lappend bounds "loss after the gate at most [dict get $gate_limits loss] ps"
+    }
+    puts "Template bank clock pins after their engine gates, [join $bounds {, }] (times in ps)"
+    puts [format "%-52s %-46s %6s %7s %7s %7s  %s" pin gate phase gate bank loss result]
+    foreach row $gate_rows {
+        lassign $row name gate_pin phase gate_width width gate_loss status
+        puts [format "%-52s %-46s %6s %7.1f %7.1f %7.1f  %s" $name $gate_pin $phase $gate_width $width $gate_loss $status]
+    }
+    puts ""
+}
+
 if {[llength $failures] > 0} {
     foreach failure $failures {
         puts "$check_name: $failure"
     }
     check_fail "[llength $failures] faults"
+}
+if {[dict size $gate_limits] > 0} {
+    puts "$check_name: [llength $gate_rows] bank clock pins within the bounds at and after their engine gates"
 }
 puts "$check_name: PASS, insertion within $insertion_limit ps, skew within $skew_limit ps, [llength $bank_rows] bank\
 clock pins within $duty_limit ps of loss and $pulse_limit ps of pulse width"
