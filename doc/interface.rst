@@ -309,6 +309,33 @@ Word 8m + e holds engine e's settings in mode m.
    * - 63:55
      - not used, kept as written
 
+Six-engine derivative spc6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``spc6`` has the same ports and register map with ENGINE_COUNT = 6.
+These fields depend on the engine count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or word
+     - Field
+     - spc6
+   * - ID
+     - [7:4] ENGINE_COUNT
+     - 6, so ID reads 0x5350_0264
+   * - STATUS
+     - [23:16] engine enables in force
+     - bits 21:16 for engines 0 to 5, bits 23:22 read 0
+   * - TABLE
+     - word 8m + e, engine e's settings in mode m
+     - all eight words are read at a mode load, as with four engines, and
+       engines 0 to 5 take words 8m + 0 to 8m + 5. Words 8m + 6 and 8m + 7 are
+       kept as written and set nothing
+   * - Mode table word
+     - [54] engine enable
+     - takes effect for engines 0 to 5
+
 Requests that meet
 ------------------
 

@@ -879,9 +879,19 @@ SS.
 
 The template banks' clock pins need high and low phases of at least 0.333 ns
 (45% of the core cycle). The memories' abstract views carry no pulse-width
-figure, so the constraints set this one. The timer removes the OCV spread from
-the check, so what remains is the sum of rise-minus-fall delays along the clock
-path. The 37 ps between 370 ps and 333 ps is shared out as follows.
+figure, so the constraints set this one. The timer checks a phase as the half
+cycle plus the early arrival of the closing edge, less the late arrival of the
+opening edge, plus its credit for reconvergent pessimism. The credit gives back
+the derates on the shared path and nothing else. A bank pin therefore loses
+more than the rise-minus-fall delay of its path. It also loses the spread
+between early and late arrival that remains without derates, because the timer
+times early arrivals with the low end of each clock pin's capacitance range and
+late ones with the high end, and the part of the derates that the credit leaves
+at the engine clock gate, whose open and closed falling arcs keep up to 2 ps of
+its derate. At release 1.0.1's worst bank the first of these is about 24 ps
+(the budget record of spc6 in runs/). The table below is release 1.0's budget of
+rise-minus-fall delay alone, which its tree meets. The widths lost in the
+timer's check are budgeted for ``spc6`` (section Clock tree of spc6).
 
 .. list-table::
    :header-rows: 1
@@ -1154,6 +1164,144 @@ written down, and gave 118 cells and 350 nets.
      - at most 160
    * - nets_rerouted
      - at most 500
+
+Release 2.0: the six-engine derivative spc6
+-------------------------------------------
+
+A second product of the modem tracks six aggressor clocks, so the block is also
+built with ENGINE_COUNT = 6 as a level of its own, ``spc6``. It has release
+1.1's function, adaptation hold included, and the same ports, clocks, modes,
+register map and targets. It holds 24 template banks and 29 memories in all,
+and ID reads 0x5350_0264. The top and its views are named ``spc6``, so one chip
+library can hold both blocks. Its limits are those of ``spc`` with its own
+cells ceiling and die area goal.
+
+The derivative is built from release 1.1's patched sources. Its own patches
+rename the top, set ENGINE_COUNT to 6 and set the testbenches to six engines.
+No RTL change of function has been needed so far. Releases 1.0.1 and 1.1 are
+built from the same checkout and their layouts do not change.
+
+Sizes at six engines
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels are synthesized with the release's script. The sign-off machine
+takes about 110,000 synthesized cells in one level, and ``spc6`` stays below
+that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - spc, release 1.1, four engines
+     - spc6, six engines
+   * - Cells after synthesis
+     - 68,249
+     - 99,336
+   * - Registers
+     - 14,603
+     - 20,989
+   * - Area after synthesis, memories included
+     - 15,149.4 um2
+     - 21,720.3 um2
+   * - SLVT share after synthesis
+     - 3.91%
+     - 3.39%
+   * - Memories
+     - 21, 5,605 um2
+     - 29, 7,852 um2
+
+Each added engine brings about 15,500 cells. The cells ceiling of the limits is
+twice the synthesized estimate, 198,000. At the floorplan the netlist of
+``spc6`` holds 14,098 um2 of standard cells by their LEF areas.
+
+Outline of spc6
+~~~~~~~~~~~~~~~
+
+The outline is sized as for ``spc``. The cell area grows from the synthesized
+netlist to placement by scan flops, taps, port buffers and repair, and this
+growth was measured again at six engines (1.15, as at four engines; see the
+floorplan record in runs/). The core is then (14,098 x 1.15 + 7,852) / 0.63 =
+38,200 um2 at 2:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 277.56 x 137.70 um
+   * - Die, with a 1.08 um margin
+     - 279.72 x 139.86 um, 39,121.6 um2
+   * - Engine slices
+     - 6 x 35.99 um, from x = 22.68 to 238.64 um
+   * - Channel between the two bank columns of a slice
+     - 19.27 um
+   * - West column (lanes and buffers)
+     - 21.6 um
+   * - East column (mode table, registers, summing stage, output registers)
+     - 40.0 um
+
+The floorplan follows the data flow as for ``spc``. Each slice is
+(277.56 - 21.6 - 40.0) / 6 = 35.99 um wide, with two banks against the north
+edge and two against the south edge, mirrored so that each pair's pin edges
+face the channel. The lane buffers are placed in their lane's quarter of the
+west edge, and the mode table against the north edge at the west side of the
+east column.
+
+The pins keep their sides and order. Each lane's pins lie in its quarter of
+the west edge (34.4 um), off the rows of its buffer. The sample outputs lie on
+the east edge. core_clk and core_rst_n lie in the middle 10 um of the north
+edge, and the register bus with pclk in the north edge's east third. The scan
+and test ports lie on the south edge.
+
+Clock tree of spc6
+~~~~~~~~~~~~~~~~~~
+
+The core tree keeps the release's structure, a CKINVDC root at the pin with
+balanced buffers below it, because CKINVDC cells on every level lost 40 to 60 ps
+of pulse width at the banks in release 1.0. It now reaches 139 um west and east
+of the north-centre pin and 140 um south. The 37.35 ps between the half cycle
+and 333 ps are shared out as widths lost in the timer's check at SS, derived
+stage by stage from the timer's own pulse-width figure on a trial tree of
+``spc6`` (the budget record of spc6 in runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage to a bank clock pin
+     - Trial tree, worst bank
+     - Width lost
+   * - Port driver model (BUFx2), root inverter and the root's net
+     - 13.4 ps
+     - 13.5 ps
+   * - Trunk and branches to the engine gate's clock pin
+     - 9.6 ps
+     - 9.85 ps
+   * - Engine clock gate (ICGx8DC), the levels after it, the leaf driver and
+       the bank's net
+     - 12.9 ps
+     - 14.0 ps
+
+The port driver model alone takes 11.5 ps of this, since the BUFx2 model sees
+the root inverter's 6.4 fF early and 9.2 fF late. The width at each engine
+gate's clock pin must therefore be at least 347 ps, and the width lost from
+there to each of its bank pins at most 14 ps. The rise-minus-fall delay at a
+bank pin is at most 10 ps (6.5 ps on the trial tree). The clock tree check
+takes these three bounds beside the 333 ps at every bank pin. The budget has no
+margin inside it, so the trial tree left 1.4 ps at placement.
+
+Loop cycles at six engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The long paths grow with the die. The summing stage reduces the sample and six
+predictions (seven terms, one carry-save level more than with four engines),
+the residual travels about 220 um to the westmost slice, and every engine
+output travels as far back. Each of these already has a cycle of its own
+(cycles 4, 5 and 7 in section Pipeline), so they are closed by placement and
+logic depth first. A pipeline stage added for six engines must keep the output
+register at cycle 8 at most, the write-back at cycle 12 at most, the correction
+registered by cycle 14, and the same stage count in every slice. The latency
+check reports all three for every bank.
 
 Test
 ----

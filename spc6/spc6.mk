@@ -119,8 +119,14 @@ spc6-slvt: spc6-eco
 spc6-check-floorplan: spc6-place
 	$(SPC6_CHECK) CHECK_DB=$(SPC6)/place/placed.odb $(SPC6_LAYOUT) flow/check_floorplan.tcl
 
-spc6-gray-buses spc6-clock-tree: spc6-eco
-	$(MAKE) --no-print-directory $(patsubst spc6-%,%,$@) CHECK_DB=$(SPC6_DB) $(SPC6_CHECK)
+spc6-gray-buses: spc6-eco
+	$(MAKE) --no-print-directory gray-buses CHECK_DB=$(SPC6_DB) $(SPC6_CHECK)
+
+# The bounds of the tree's pulse-width budget at six engines (specification, section Clock tree of spc6)
+SPC6_TREE_BOUNDS := CLOCK_DUTY_LOSS_LIMIT=10 CLOCK_GATE_WIDTH_LIMIT=347 CLOCK_GATE_LOSS_LIMIT=14
+
+spc6-clock-tree: spc6-eco
+	$(MAKE) --no-print-directory clock-tree CHECK_DB=$(SPC6_DB) $(SPC6_CHECK) $(SPC6_TREE_BOUNDS)
 
 spc6-clock-corners: spc6-eco
 	$(MAKE) --no-print-directory clock-corners CHECK_DB=$(SPC6_DB) CLOCK_PARASITICS=build/signoff-spc6-full/parasitics \
@@ -149,3 +155,4 @@ spc6-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "spc6: failed:$$failed"; exit 1; fi; echo "spc6: every step passed"
 include spc6/latency.mk
+include spc6/clock.mk
