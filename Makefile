@@ -30,10 +30,11 @@ picture: $(BUILD)/place/placed.png $(BUILD)/eco/routed.png
 ## Content stamps
 # A stamp holds the hashes of a step's inputs and settings. It is written only when they change, so a step is
 # redone for new content and never for a new date.
+# The new stamp has a name of its own in each make, so that two makes that share a source never meet there.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $$new; \
+	    if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@ changed"; fi
 endef
 
 # Run a step into its folder's log, show the log's end if it fails, and tell its time
@@ -391,11 +392,12 @@ eco1-equivalence: eco1 eco-src
 	$(MAKE) --no-print-directory equivalence EQUIV_DB=$(ECO_DB) EQUIV_RTL_LIST=$(ECO_SRC)/files.f EQUIV_SYNTH=$(ECO_BUILD)/synth/spc.v \
 	    EQUIV_DIR=$(shell readlink -f build)/equiv-eco1
 
+# The bench gives the spread in whole ps, so a spread of one core cycle reads 0.741 ns
 eco1-bench-latency: eco-src
 	signoff run signoff/spc_eco1.toml --only bench --out build/signoff-eco1-bench
 	python3 -c "import json, sys; figures = json.load(open('build/signoff-eco1-bench/report.json'))['figures']; \
 	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
-	    sys.exit(0 if spread is not None and spread <= 0.7407 else 1)"
+	    sys.exit(0 if spread is not None and spread <= round(0.7407, 3) else 1)"
 
 ## Sign-off: every result from the committed files to GDS, the sign-off command and the project's own checks, for
 ## release 1.0.1 (spc), release 1.1 (spc_eco1) and the six-engine derivative spc6
@@ -430,11 +432,12 @@ release: gds
 	signoff run signoff/spc.toml --release --out build/signoff-release
 
 # Latency repeatability across resets and re-locks, from the bench's latency run
+# The bench gives the spread in whole ps, so a spread of one core cycle reads 0.741 ns
 bench-latency:
 	signoff run signoff/spc.toml --only bench --out build/signoff-bench
 	python3 -c "import json, sys; figures = json.load(open('build/signoff-bench/report.json'))['figures']; \
 	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
-	    sys.exit(0 if spread is not None and spread <= 0.7407 else 1)"
+	    sys.exit(0 if spread is not None and spread <= round(0.7407, 3) else 1)"
 
 ## The six-engine derivative spc6
 include spc6/spc6.mk

@@ -9,6 +9,8 @@ SCAN_STAGES ?= build/spc
 SCAN_NETLIST ?= $(SCAN_BUILD)/netlists/place/placed.v
 SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
+SCAN_TOP ?= spc
+SCAN_BENCH ?= tests/scan/scan_bench.sv
 VERILATOR ?= verilator
 
 .PHONY: scan-shift scan-trace
@@ -22,8 +24,8 @@ $(SCAN_BUILD)/netlists/%.v: $(SCAN_STAGES)/%.odb scripts/write_netlist.tcl
 # Trace the chains and shift a pattern through them
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --work $(SCAN_BUILD)/shift/$(notdir $(basename $(SCAN_NETLIST))) \
-	    --threads $(SCAN_THREADS) --seed $(SCAN_SEED) --verilator '$(VERILATOR)'
+	    --threads $(SCAN_THREADS) --seed $(SCAN_SEED) --verilator '$(VERILATOR)' --top $(SCAN_TOP) --bench $(SCAN_BENCH)
 
 # Trace the chains alone
 scan-trace: $(SCAN_NETLIST)
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) --trace-only
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --trace-only --top $(SCAN_TOP)

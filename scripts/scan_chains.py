@@ -390,7 +390,7 @@ def simulate(args, work, chains, macro_files):
     cell_models = [stdcell / name for name in STDCELL_MODELS]
     write_netlist_copy(args.netlist, work, set(read_model_outputs(macro_files)), cell_models)
     sources = [str(path) for path in cell_models + macro_files]
-    sources += [str(work / "flops.v"), str(work / "netlist.v"), str(ROOT / "tests" / "scan" / "scan_bench.sv")]
+    sources += [str(work / "flops.v"), str(work / "netlist.v"), str(Path(args.bench).resolve())]
 
     # Build without optimization, which cut the compile from 11 minutes to under one, and away from the flags of
     # a calling make, which the generated makefile would take. The bench is built again only when its sources
@@ -447,6 +447,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--work", default="build/scan/run")
     parser.add_argument("--top", default="spc")
+    parser.add_argument("--bench", default=str(ROOT / "tests" / "scan" / "scan_bench.sv"))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--macros", default=str(ROOT / "macros" / "files.f"))
     parser.add_argument("--verilator", default="verilator")

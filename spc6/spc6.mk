@@ -134,18 +134,19 @@ spc6-clock-corners: spc6-eco
 
 spc6-scan-shift: spc6-eco
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGES=$(SPC6) SCAN_BUILD=build/scan6 \
-	    SCAN_NETLIST=build/scan6/netlists/eco/eco.v $(SPC6_CHECK)
+	    SCAN_NETLIST=build/scan6/netlists/eco/eco.v SCAN_TOP=spc6 SCAN_BENCH=$(SPC6_SRC)/tests/scan/scan_bench.sv $(SPC6_CHECK)
 
 spc6-equivalence: spc6-eco spc6-src
 	$(MAKE) --no-print-directory equivalence EQUIV_DB=$(SPC6_DB) EQUIV_RTL_LIST=$(SPC6_SRC)/files.f \
 	    EQUIV_SYNTH=$(SPC6)/synth/spc6.v EQUIV_DIR=$(shell readlink -f build)/equiv-spc6 EQUIV_TOP=spc6 SYNTH_TOP=spc6 \
 	    ENGINE_COUNT=$(SPC6_ENGINES) $(SPC6_CHECK)
 
+# The bench gives the spread in whole ps, so a spread of one core cycle reads 0.741 ns
 spc6-bench-latency: spc6-src
 	signoff run signoff/spc6.toml --only bench --out build/signoff-spc6-bench
 	python3 -c "import json, sys; figures = json.load(open('build/signoff-spc6-bench/report.json'))['figures']; \
 	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
-	    sys.exit(0 if spread is not None and spread <= 0.7407 else 1)"
+	    sys.exit(0 if spread is not None and spread <= round(0.7407, 3) else 1)"
 
 # Every check of spc6, each run even when an earlier one fails
 spc6-checks:
@@ -156,3 +157,4 @@ spc6-checks:
 	if [ -n "$$failed" ]; then echo "spc6: failed:$$failed"; exit 1; fi; echo "spc6: every step passed"
 include spc6/latency.mk
 include spc6/clock.mk
+include spc6/checks.mk
