@@ -265,3 +265,96 @@ cycle 14 falls after the switch, engines enabled under hold, gated engines, a co
 set, an access to CONTROL right after either reset, the reads of CONTROL and STATUS, ID and the old reserved
 address, latency and throughput, the timing exceptions, and the new flops' clock load on the banks.
 
+Release 2.0: the six-engine derivative spc6
+-------------------------------------------
+
+The derivative was reviewed in two readings. The plan's own review found D1 to D5. A reader who had no part in
+the plan or the design, and was given the statement of work, the derivative's specification change and the
+released design, found no fault of high severity and reported D6 to D10. Each finding is fixed in the
+specification, the flow or the checks, or has its reason for no fix, and is covered by a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - D1
+     - Write-back is at cycle 11 and the correction is registered at cycle 14. One stage added in the summing
+       stage or the residual broadcast registers the correction at cycle 15 and misses the NCO step of the
+       group four later, which back-to-back groups can put at cycle 15.
+     - high
+     - No stage was added: the long paths of six engines met timing by placement (section Loop cycles at six
+       engines). Any added stage must keep output at cycle 8, write-back at 12 and the correction at 14.
+     - make spc6-latency (7, 11 and 14 at every bank, fails on a target of 13 and on a copy with one more
+       stage), test=workload (every group against the model, and at least a tenth of the groups back to
+       back)
+   * - D2
+     - The tree plan repeated release 1.0's CKINVDC-only structure, and the pulse-width budget counted
+       rise-minus-fall delay only, while the release's worst bank had lost 25 ps outside that model.
+     - high
+     - The tree keeps the release's structure. The budget was derived from the timer's pulse-width figure on a
+       trial tree, stage by stage, and the clock tree check takes its bounds from it (section Clock tree of
+       spc6). The account of the check is corrected (section Clock trees and power).
+     - make spc6-pulse-budget, make spc6-clock-tree (48 bank pins), sign-off pulse-width slack at the bank pins
+   * - D3
+     - A cells ceiling of twice the placed estimate (228,000) let sign-off allow 342,000 synthesized cells.
+     - medium
+     - The ceiling is 198,000, twice the 99,000 synthesized. The machine's 110,000 is watched by the synthesis
+       record.
+     - sign-off size check of spc6 (98,932 of 198,000), first synthesis record (99,336 cells)
+   * - D4
+     - The die area window of 37,600 to 40,800 um2 did not match its comment and passed a die at 60.3%.
+     - minor
+     - 37,510 to 40,630 um2, to narrow to the frozen outline.
+     - sign-off goals of spc6 (39,121.6 um2), make spc6-check-floorplan (63.0%)
+   * - D5
+     - spc6's steps would add about 20 minutes to CI in series, past the 30-minute aim.
+     - minor
+     - spc6's steps run beside spc's at pinned core counts, and the first landing records the wall time.
+     - CI wall time in the CI record
+   * - D6
+     - The check that gates make signoff reads the timer's width, which leaves the early/late spread in. At
+       release 1.0.1's measured loss, any bank later than about 316 ps would fail although every stated budget
+       held, and spc6's tree is longer.
+     - medium
+     - As D2. The stage table now budgets the widths that the timer loses, and the check bounds the width at
+       each engine gate and the width lost after it.
+     - make spc6-pulse-budget, make spc6-clock-tree
+   * - D7
+     - "Correction registered by cycle 14" is one cycle tighter than needed: four groups span at least 17.28
+       cycles, so the NCO step four groups later is at edge 16 at the earliest, and one added stage would fit.
+     - medium
+     - None taken. No stage was needed, and the plan's bound of 14 keeps a cycle for the synchronizer's spread
+       and for restarts. The latency check reports the distance from the correction to its step, so a later
+       change can use the cycle only with that figure in hand.
+     - make spc6-latency (correction to step at least 2 cycles)
+   * - D8
+     - The integration notes, the chip wrapper's mean clock arrivals and the duty-cycle allowance at the pin are
+       spc's, so a chip team would carry 41 memory clock pins of pulse-width checks instead of spc6's 57.
+     - medium
+     - Not fixed in the first pass. spc6's views and integration notes are part of release 2.0, and take their
+       figures from spc6's own sign-off run. Listed open.
+     - spc6's views check (open)
+   * - D9
+     - The interface said that six table words are read at a mode load. All eight are, so a checker written from
+       it would expect the switch two cycles early.
+     - minor
+     - The interface now says all eight words are read and engines 0 to 5 take words 8m + 0 to 8m + 5.
+     - test=mode_change
+   * - D10
+     - CI with spc6 in series would take about 39 minutes.
+     - minor
+     - As D5.
+     - CI wall time in the CI record
+
+The reader also recomputed these and found that they hold: the synthesized size against the machine, the
+memory area, the outline and its 2:1 ratio against the die area goal, the slice and channel widths and the
+engine logic's share of a slice, the pins of each lane band and of the north, south and east edges, the 22-bit
+range of the seven-term sum and its four carry-save levels, output at cycle 7 and write-back at 11, the hold's
+last write-back before the bus completes, ID and STATUS at six engines, the IR drop (about 1.6%), the scan chain
+lengths, the bench's time, the insertion delay and skew, and the lengths of the residual broadcast and the engine
+outputs (218 um, up from 166 um).

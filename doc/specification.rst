@@ -1219,8 +1219,8 @@ Outline of spc6
 
 The outline is sized as for ``spc``. The cell area grows from the synthesized
 netlist to placement by scan flops, taps, port buffers and repair, and this
-growth was measured again at six engines (1.15, as at four engines; see the
-floorplan record in runs/). The core is then (14,098 x 1.15 + 7,852) / 0.63 =
+growth was measured again at six engines (1.150, as at four engines; see the
+floorplan record of spc6 in runs/). The core is then (14,098 x 1.15 + 7,852) / 0.63 =
 38,200 um2 at 2:1.
 
 .. list-table::
@@ -1240,6 +1240,11 @@ floorplan record in runs/). The core is then (14,098 x 1.15 + 7,852) / 0.63 =
      - 21.6 um
    * - East column (mode table, registers, summing stage, output registers)
      - 40.0 um
+
+The outline is frozen since the first full pass of ``spc6`` routed. Placement
+measured 63.0% utilization in it, with 104,378 cells (16,030 um2), 6,081 taps
+(177 um2) and the memories, so the growth from the synthesized netlist is 1.150
+with taps counted. The die area goal of the limits can narrow to this die.
 
 The floorplan follows the data flow as for ``spc``. Each slice is
 (277.56 - 21.6 - 40.0) / 6 = 35.99 um wide, with two banks against the north
