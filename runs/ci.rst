@@ -78,3 +78,31 @@ same DEF as before (SHA-256 328d9f258ffe...).
 
 After the release 1.1 records and the mutant-proof target (commit b9dddff), a fresh clone passed alone in
 1,126 s.
+
+With spc6
+---------
+
+CI now runs the steps of spc and spc6 side by side in two makes, each into its own log
+(``build/ci/spc.log`` and ``build/ci/spc6.log``), after the patched sources that both read are made once. The
+core counts are pinned: spc's function checks use 8 cores and its layout 8 threads, spc6's function checks and
+layout 6. spc6's steps are its function checks (lock, design, bench, mutants, coverage), the four-state reset
+check, the latency check with the correction cycle, synthesis and the flow through the ECO stage's detailed
+routing, the floorplan check, sign-off's early run on the placed DEF, the route gate and the equivalence of the
+ECO netlist with the spc6 RTL. spc's steps also check both releases' layouts against their hashes
+(``flow/release-layouts.sha256``).
+
+From a fresh clone at commit 6a10a2e, ``.ci/run`` with an empty ``HOME`` passed in 1,998 s of wall time, while
+the second whole sign-off run of spc6 (four cores) ran in the working tree. spc's steps ended after 1,411 s and
+spc6's after 1,998 s, of which its function checks took 1,370 s (the bench's compile 823 s of them). spc6's layout
+in the clone had the same DEF as the working tree's (SHA-256 f6cef67532f8...), and both releases' layouts
+matched their hashes.
+
+.. code-block:: text
+
+   ci: spc's steps ended with 0 after 1411 s
+   ci: spc6's steps ended with 0 after 1998 s
+   ci: every step passed
+   ci: wall time 1998 s
+
+The wall time is 3 minutes over the 30-minute aim with the machine shared. spc6's function checks are the long
+pole, and they run on 6 of the 15 cores.

@@ -37,3 +37,10 @@ signoff-clean-11,a2280b1,signoff,35.8,,3.8,0,0,,77529,make signoff from a clean 
 signoff-clean-12,014d219,signoff,35.8,,3.8,0,0,,77529,release 1.1: make signoff from a clean clone with both releases: spc SIGNOFF PASS 29 (a43e6d99f4e8); ECO layout 328d9f258ffe; spc_eco1 SIGNOFF PASS 30 with the record; every own check on both layouts passed; 8012 s
 release-11,014d219,signoff,35.8,,3.8,0,0,,77529,release 1.1: signoff run signoff/spc_eco1.toml --release (make release-eco1's command) on the same layout: SIGNOFF PASS 30 with the release bars; 2120 s
 ci-11,014d219,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME) at the release 1.1 commit: pass in 1396 s beside make signoff; ECO layout 328d9f258ffe
+spc6-synth,1518511,synth,3.2,,,,,21720.3,99336,first synthesis of spc6 (ENGINE_COUNT 6) with the release's script; slack by the layout estimate; SLVT 3.39%; 20989 registers
+spc6-place,1518511,place,25.1,0,10.6,,,24060,104378,spc6 placement at SS with the placement estimate; growth 1.150 with taps; 63.0% utilization; outline later frozen
+spc6-cts,1518511,cts,18.0,0,5.1,,,24719,,spc6 trial tree: hold 15.2 ps at SS and 5.1 ps at FF; worst bank pulse width 334.4 ps (1.4 ps margin)
+spc6-route,1518511,route,49.5,0,-31.7,0,0,24867,,spc6 detailed routing on extracted wires ahead of the ECO stage; hold -31.7 ps at SS and -22.5 ps at FF
+spc6-eco,1518511,eco,22.1,0,4.6,0,0,24820,,spc6 ECO stage on extracted wires: the layout of the first full pass (DEF f6cef67532f8)
+spc6-signoff-1,1518511,signoff,27.7,,4.3,0,0,39121.6,112182,first whole sign-off run of spc6 (-j 4; 2 h 11 min): 28 passed; failed: record (no spc6 row in runs/signoff.csv); IR 1.25%; every own check passed
+ci-spc6,6a10a2e,ci,,,,0,0,,,make ci from a fresh clone with spc and spc6 side by side: pass in 1998 s beside the second whole sign-off run of spc6; spc6 DEF f6cef67532f8 as in the working tree

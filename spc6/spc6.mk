@@ -143,7 +143,7 @@ spc6-equivalence: spc6-eco spc6-src
 
 # The bench gives the spread in whole ps, so a spread of one core cycle reads 0.741 ns
 spc6-bench-latency: spc6-src
-	signoff run signoff/spc6.toml --only bench --out build/signoff-spc6-bench
+	signoff run signoff/spc6.toml -j $(SPC6_THREADS) --only bench --out build/signoff-spc6-bench
 	python3 -c "import json, sys; figures = json.load(open('build/signoff-spc6-bench/report.json'))['figures']; \
 	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
 	    sys.exit(0 if spread is not None and spread <= round(0.7407, 3) else 1)"

@@ -1,0 +1,137 @@
+First full pass of spc6
+=======================
+
+The first full pass took spc6 from its synthesized netlist through placement, scan, the clock trees, routing, the
+ECO stage, fill and GDS, with a database after each stage (``build/spc6/<stage>``), and then through the whole
+sign-off run of ``signoff/spc6.toml`` in func and shift mode at SS, TT and FF, and every own check of the block on
+its layout. The layout was built at commit 1518511 with 6 layout threads:
+
+.. code-block:: text
+
+   make spc6-gds                 # synthesis to the ECO stage and the GDS, about 5 minutes
+   make spc6-full-signoff        # signoff run signoff/spc6.toml -j 4 --out build/signoff-spc6-full
+
+The sign-off run uses four cores, so that a level of this size fits the machine's memory. It took 2 hours
+11 minutes beside other runs.
+
+.. image:: spc6-routed.png
+   :alt: Routed spc6: lane buffers on the west edge, six slices of four banks against the north and south edges,
+         mode table in the north-east corner
+
+Layout stages
+-------------
+
+=========  ========  ==============  ===========  ===========  ===========================================
+Stage      Time      Setup SS (ps)   Hold SS      Hold FF      Note
+=========  ========  ==============  ===========  ===========  ===========================================
+place      48 s      +25.1           +10.6        -            placement estimate of the wires
+cts        about 1   +18.0           +15.2        +5.1         trees and repair at SS and FF
+           minute
+grt        37 s      +12.2           +20.6        +5.2         repair on global routes
+route      52 s      +49.5           -31.7        -22.5        extracted wires; 0 unrouted, 0 markers
+eco        77 s      +22.1           +20.7        +4.6         repair on extracted wires, incremental route
+=========  ========  ==============  ===========  ===========  ===========================================
+
+The routed layout before the ECO stage missed hold at both corners on scan inputs and engine paths, as release
+1.0.1's did (-26.9 ps there), and the ECO stage repaired them on extracted wires. The route gate
+(``make spc6-route-gate``) passed with no unrouted net, no router marker, no short and no negative slack.
+
+Whole sign-off run
+------------------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed       note: the design has 98932 of the 198000 cells planned
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        20 of 20 items passed
+   PASS  power        8 of 8 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       40 of 40 items passed
+   PASS  sdc          27 of 27 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for spc6: run once with --record, and commit it
+   SIGNOFF FAIL spc6 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+Every check of the design passed on the first pass. The one failure is the record, which compares a run with its
+level's row in ``runs/signoff.csv``, and spc6 had none. The figures of the run:
+
+==================================  ============================================================
+Figure                              First whole run
+==================================  ============================================================
+Setup slack, func                   SS +27.7 ps, TT +199.1 ps, FF +273.6 ps
+Setup slack, shift                  SS +62.1 ps, TT +199.1 ps, FF +273.9 ps
+Hold slack, func                    SS +21.0 ps, TT +11.5 ps, FF +5.5 ps
+Hold slack, shift                   SS +21.0 ps, TT +9.9 ps, FF +4.3 ps
+Worst setup path, func SS           gen_engine[4] switch_done to its NCO phase_register[39]
+Worst hold path, func FF            pwdata[5] to u_registers.hold_data[5]
+Cells                               98,932 logic cells synthesized, 112,182 placed at the end
+Die, core                           279.72 x 139.86 um (39,121.6 um2), core 38,220.0 um2
+Utilization at the end              64.9%
+Router markers, DRC                 0, 0
+Static IR drop                      VDD 0.96% (6.72 mV), VSS 1.25% (8.73 mV), limit 3%
+Power at the workload               328.4 mW, 240.0 mW of it the memories' allowances
+core_clk latency and skew           248.8 ps mean at the registers, 19.4 ps at SS
+Workload output rate                983.05 MS/s
+Mutants (design bench alone)        27 of 30, control 17 of 20
+Coverage (design bench alone)       lines 99.1%, branches 97.6%
+==================================  ============================================================
+
+The drop is an estimate, because the memories are abstract and draw their allowances (2.0 mW a bank, 48 mW for
+the 24 banks). The worst drop lies at a memory clock driver in the south bank row of engine 4.
+
+The sign-off's pulse-width items judge the widths that the cell libraries ask for at register clock pins, and
+leave the memory clock pins out, where the constraints set 333 ps. Its own timer report of pulse widths came out
+empty in every session. The bank pins are therefore judged by the project's clock tree check, which stands in
+(``signoff/pending``, row bank-pulse-width).
+
+Own checks on the spc6 layout
+-----------------------------
+
+Each ran on the ECO stage's database of the first pass, or on the sources of the same commit.
+
+=============================================  ========  ===================================================
+Check                                          Result    Figures
+=============================================  ========  ===================================================
+make spc6-clock-tree                           pass      48 bank pins, worst 336.1 ps high phase (3.1 ps
+                                                         margin) at gen_engine[3] bank 0; engine gates
+                                                         348.7 to 351.9 ps (bound 347), at most 13.5 ps lost
+                                                         after a gate (bound 14), loss at most 5.8 ps
+                                                         (bound 10); core_clk 263.0 to 306.3 ps, skew 43.3 ps
+make clock-corners (spc6, extracted wires)     pass      core_clk late 265.8 to 309.7 ps at SS with the
+                                                         memory pins, skew 43.9 ps; lanes at most 128.5 ps,
+                                                         skew at most 17.6 ps; TT 197.6 to 232.6 ps, FF
+                                                         158.7 to 191.1 ps
+make spc6-gray-buses                           pass      8 buses, worst bit 136.4 ps (write3), skew 24.3 ps
+make spc6-latency                              pass      output 7, write-back 11, correction 14 cycles at
+                                                         every bank
+make spc6-bench-latency                        pass      spread 0.741 ns over ten re-locks (one core cycle)
+make spc6-scan-shift                           pass      12 chains, 20,967 flops, 1,292 s
+make spc6-slvt                                 pass      final netlist 8.81%, synthesized 3.39%
+make spc6-check-floorplan                      pass      0 failed, utilization 63.0% at placement
+make spc6-equivalence                          pass      ECO netlist equal to the spc6 RTL, 52 s
+make spc6-xcheck                               pass      ID 0x5350_0264 after every reset
+=============================================  ========  ===================================================
+
+The clock corners ran on the parasitics of this run (``build/signoff-spc6-first/parasitics``, a copy of the run's
+folder). The equivalence check compared the ECO netlist with scan_en and test_mode at 0 and the scan outputs
+left out, as for spc.
