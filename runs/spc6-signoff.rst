@@ -104,6 +104,33 @@ leave the memory clock pins out, where the constraints set 333 ps. Its own timer
 empty in every session. The bank pins are therefore judged by the project's clock tree check, which stands in
 (``signoff/pending``, row bank-pulse-width).
 
+Long paths of the loop
+----------------------
+
+The plan expected the long paths at six engines to be the engine outputs to the summing stage, the seven-term
+sum and the residual to the westmost slice. ``scripts/path_groups.py`` reads the run's per-endpoint table and
+gives each group's worst setup slack at SS in func mode, with the worst path's start and end:
+
+.. code-block:: text
+
+   python3 scripts/path_groups.py --run build/signoff-spc6-first
+
+   path groups: build/signoff-spc6-first/timing/func/SS/sta.tsv, max side, 44587 endpoints
+   engine outputs to the summing stage (cycle 4)        432 endpoints  worst    233.1 ps  u_mode_table.engine_enable[1]$_DFFE_PP_ -> u_summing.masked_i[29]$_DFF_P_
+   seven-term sum to the carry-save pair (cycle 5)      178 endpoints  worst    121.2 ps  u_summing.masked_q[107]$_DFF_P_ -> u_summing.pair_sum_q[18]$_DFF_P_
+   residual, rounded and saturated (cycle 6)             70 endpoints  worst     75.3 ps  u_summing.pair_carry_i[0]$_DFF_P_ -> u_summing.residual_i[0]$_DFF_P_
+   residual to engine 0's slice (cycle 7)                64 endpoints  worst    416.1 ps  gen_engine[0].u_engine.valid[6]$_DFF_P_ -> gen_engine[0].u_engine.error_i[9]$_DFF_P_
+   residual to engine 1's slice (cycle 7)                64 endpoints  worst    420.4 ps  gen_engine[1].u_engine.valid[6]$_DFF_P_ -> gen_engine[1].u_engine.error_i[12]$_DFF_P_
+   residual to engine 2's slice (cycle 7)                64 endpoints  worst    486.8 ps  u_summing.residual_q[15]$_DFF_P_ -> gen_engine[2].u_engine.error_q[15]$_DFF_P_
+   residual to engine 3's slice (cycle 7)                64 endpoints  worst    403.9 ps  u_summing.residual_i[14]$_DFF_P_ -> gen_engine[3].u_engine.error_i[14]$_DFF_P_
+   residual to engine 4's slice (cycle 7)                64 endpoints  worst    354.2 ps  u_summing.residual_q[5]$_DFF_P_ -> gen_engine[4].u_engine.error_q[5]$_DFF_P_
+   residual to engine 5's slice (cycle 7)                64 endpoints  worst    346.3 ps  u_summing.residual_q[5]$_DFF_P_ -> gen_engine[5].u_engine.error_q[5]$_DFF_P_
+
+None of them binds. The residual's own stage (cycle 6) is the tightest of the summing stage at +75.3 ps, the
+seven-term sum has +121.2 ps, and each slice's residual register has over 340 ps to spare, so no stage needs to be
+added and the loop keeps release 1.1's cycles. The worst paths of the run lie inside the engines (the NCO's phase
+register after a mode switch, +27.7 ps) and at crossings; ``runs/spc6-worst-paths.rst`` ranks them by class.
+
 Own checks on the spc6 layout
 -----------------------------
 
