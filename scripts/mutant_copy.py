@@ -58,6 +58,21 @@ MUTANTS = {
         old="next_index + 2'd1",
         new="2'd0",
         instance="spc.gen_engine[2].u_engine.u_nco"),
+    # spc6's list: the switch term of engine 5's template write enable is held at 1. The extra write comes in the
+    # cycle after a switch edge, while the clear has every bank's write port.
+    "spc6-100": Mutant(
+        file="rtl/spc_engine_update.sv",
+        line="write_enable <= delta_valid && !mode_switch;",
+        old="!mode_switch",
+        new="1'b1",
+        instance="spc6.gen_engine[5].u_engine.u_update"),
+    # Not equivalent: engine 5 writes its banks in every cycle outside the clear
+    "spc6-100-enable": Mutant(
+        file="rtl/spc_engine_update.sv",
+        line="write_enable <= delta_valid && !mode_switch;",
+        old="delta_valid && !mode_switch",
+        new="1'b1",
+        instance="spc6.gen_engine[5].u_engine.u_update"),
 }
 
 CONFIG = "spc_mutant"
@@ -148,7 +163,7 @@ def main():
         (folder / "lib.map").write_text(f"library {LIBRARY} {LIBRARY}/{target.name};\n")
         (folder / "config.sv").write_text(
             f"config {CONFIG};\n"
-            f"    design work.spc;\n"
+            f"    design work.{mutant.instance.split('.')[0]};\n"
             f"    default liblist work;\n"
             f"    instance {mutant.instance} liblist {LIBRARY} work;\n"
             f"endconfig\n")

@@ -26,15 +26,25 @@ if [ ! -f "$rtl/files.f" ]; then
     exit 2
 fi
 
-# The harness that holds the mutant's changed logic and the lemmas of its proof
+# The harness that holds the mutant's changed logic and the lemmas of its proof, and the top it is written for
 defines=
+design=spc
+renamed=
 case $mutant in
     13) harness=sample_slot.sv ;;
-    106 | 106-stuck) harness=engine_nco.sv ;;
+    106 | 106-stuck) harness=engine_nco.sv; renamed=spc_engine_nco ;;
     100) harness=engine_live.sv ;;
     100-live) harness=engine_live.sv; defines=-DLIVE_STUCK ;;
+    spc6-100 | spc6-100-enable) harness=engine_update.sv; design=spc6; renamed=spc_engine_update ;;
     *) echo "mutant $mutant: no harness for it"; exit 2 ;;
 esac
+
+# Top of the RTL: spc, or spc6 for the six-engine copy in build/spc6/src/rtl
+top=${MUTANT_TOP:-$design}
+if [ "$top" != "$design" ]; then
+    echo "mutant $mutant: the harness is written for top $design, not $top"
+    exit 2
+fi
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -42,16 +52,27 @@ mkdir -p "$work"
 # Write the mutated copy
 python3 "$repository/scripts/mutant_copy.py" --rtl "$rtl" "$mutant" "$work/copy"
 
-# Give the mutated NCO a name of its own, so that it stands beside the committed one
+# Give the mutated module a name of its own, so that it stands beside the committed one
 extra=()
-if [ "$harness" = engine_nco.sv ]; then
-    sed 's/^module spc_engine_nco (/module spc_engine_nco_mutant (/' "$work/copy/mutant/spc_engine_nco.sv" \
-        > "$work/nco_mutant.sv"
-    if [ "$(diff "$work/copy/mutant/spc_engine_nco.sv" "$work/nco_mutant.sv" | grep -c '^[<>]')" != 2 ]; then
-        echo "mutant $mutant: renaming the mutated NCO changed more than its module line"
+if [ -n "$renamed" ]; then
+    sed "s/^module $renamed (/module ${renamed}_mutant (/" "$work/copy/mutant/$renamed.sv" \
+        > "$work/${renamed#spc_engine_}_mutant.sv"
+    if [ "$(diff "$work/copy/mutant/$renamed.sv" "$work/${renamed#spc_engine_}_mutant.sv" | grep -c '^[<>]')" != 2 ]; then
+        echo "mutant $mutant: renaming the mutated $renamed changed more than its module line"
         exit 2
     fi
-    extra=("$work/nco_mutant.sv")
+    extra=("$work/${renamed#spc_engine_}_mutant.sv")
+fi
+
+# Bind the functional mode to the top
+environment=$harnesses/environment.sv
+if [ "$top" != spc ]; then
+    environment=$work/environment.sv
+    sed "s/^bind spc /bind $top /" "$harnesses/environment.sv" > "$environment"
+    if [ "$(diff "$harnesses/environment.sv" "$environment" | grep -c '^[<>]')" != 2 ]; then
+        echo "mutant $mutant: binding the environment to $top changed more than its bind line"
+        exit 2
+    fi
 fi
 
 # Read the RTL with the harness. files.f names its sources from the folder above the RTL.
@@ -61,8 +82,8 @@ for source in $sources; do
 done
 cat > "$work/read.ys" <<YOSYS
 read_verilog -lib $harnesses/boxes.v
-read_slang --top spc $defines -j 1 --single-unit --ignore-timing --unroll-limit 100000 -I$rtl $sources ${extra[*]} $harnesses/environment.sv $harnesses/$harness
-hierarchy -top spc
+read_slang --top $top $defines -j 1 --single-unit --ignore-timing --unroll-limit 100000 -I$rtl $sources ${extra[*]} $environment $harnesses/$harness
+hierarchy -top $top
 proc
 flatten
 memory -nomap
@@ -74,14 +95,19 @@ echo "mutant $mutant: reading $rtl with $harness"
 yosys -q -l "$work/read.log" "$work/read.ys" > /dev/null || { tail -20 "$work/read.log"; exit 2; }
 
 # Make one core clock: gates as enables, other domains and memories free
-python3 "$harnesses/prepare.py" "$work/read.json" "$work/prepared.json"
+python3 "$harnesses/prepare.py" --top "$top" "$work/read.json" "$work/prepared.json"
 
-# Free the resets, the residual and the slopes: any value they take is allowed, so a proof holds for theirs
+# Free the resets, the residual and the slopes: any value they take is allowed, so a proof holds for theirs.
+# The update's harness compares engine 5's slopes with the mutant's, so those stay computed.
+slopes="w:*u_interpolator.slope_i w:*u_interpolator.slope_q"
+if [ "$harness" = engine_update.sv ]; then
+    slopes="w:*u_interpolator.slope_? w:gen_engine?5?.u_engine.u_interpolator.slope_? %d"
+fi
 cat > "$work/cut.ys" <<YOSYS
 read_json $work/prepared.json
-hierarchy -top spc
+hierarchy -top $top
 cutpoint w:core_reset w:bus_reset w:core_reset_bus w:lane_reset w:read_reset
-cutpoint w:residual_i w:residual_q w:*u_interpolator.slope_i w:*u_interpolator.slope_q
+cutpoint w:residual_i w:residual_q $slopes
 setundef -undriven -anyseq
 opt_clean
 tee -o $work/checks.txt select -count t:\$check
@@ -96,7 +122,7 @@ fi
 echo "mutant $mutant: $checks assertions and assumptions in the model"
 
 # Prove by induction. Only a pass of both the base case and the step is a proof.
-cp "$harnesses/proof.sby" "$work/proof.sby"
+sed "s/^prep -top spc\$/prep -top $top/" "$harnesses/proof.sby" > "$work/proof.sby"
 echo "mutant $mutant: sby, at most $wall s"
 start=$(date +%s)
 status=0

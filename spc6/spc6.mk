@@ -158,3 +158,4 @@ spc6-checks:
 include spc6/latency.mk
 include spc6/clock.mk
 include spc6/checks.mk
+include spc6/proofs.mk
