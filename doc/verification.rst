@@ -521,3 +521,29 @@ update but no slot, live flag or NCO state, so the harnesses and lemmas are used
 58 s (106), 463 s (13) and 2 s (100), and the two copies that must fail (engine 2's index stuck at 0, and the
 right-hand side of mutant 100's assignment set to 1) gave no proof because the induction step failed, after 21 s
 and 6 s.
+
+Six-engine derivative spc6
+--------------------------
+
+The derivative runs release 1.1's testbench at six engines. ``spc6/tb.patch`` sets the bench's engine count,
+the top and the ID value (0x5350_0264), and adds one check to ``+test=workload``: over its rate window it counts
+the groups that start exactly four cycles after the previous one, and fails with fewer than a tenth. Groups that
+close follow each other before a path's previous sample is written back, so the model's forwarding and
+visibility rules decide the residuals that ``check_group`` compares (review D1). At seed 1, 1,483 of 2,959
+groups came back to back. The reference model takes the engine count from the bench.
+
+The twelve runs of the design bench take 6.5 s at six engines (4.2 s at four). The extra bench binds its pin
+checks to the 4 buffer memories, the 6 engine clock gates and, in the hold runs, the 24 template banks, and
+fails unless it finds that many. Mutants and coverage run at the bars of spc: 27 of 30 and 17 of 20 by the
+design bench alone, 29 of 30 with the extra bench, 99.1% of lines and 97.6% of branches. Mutants 18 and 20 are
+again caught by the extra bench only, and survivors 14, 105 and 107 are release 1.1's 13, 100 and 106 under
+new numbers (section Proofs). The record of these runs is ``runs/spc6-function.rst``.
+
+Mutant 100 of spc6's draw is new. It holds at 1 the term ``!mode_switch`` of engine 5's template write enable,
+so a write-back can pass in the cycle after a switch edge, when the clear has just started and owns every bank's
+write port, and the words it changes belong to void samples. Logging all 24 banks' pins and the outputs in every
+run of both benches showed no difference, so no test was written for it. ``make mutant-proofs-spc6`` runs the
+mutated update, forwarding and interpolator beside engine 5 and compares the four banks' write pins and both
+predictions by four-step induction (46 assertions). Its induction step passes in 4 min 20 s, but the base case
+did not finish step 3 within 3,000 s, so the mutant is not proved and stays open. The control, with the whole
+write enable held at 1, gives a counterexample at step 1 in 6 s.

@@ -171,7 +171,9 @@ Template bank pulse width
 On extracted wires the template banks' worst high phase is 337.8 ps, 4.8 ps above the 333 ps limit, with
 7.4 ps of duty-cycle loss, at ``gen_engine[2].u_engine.gen_bank[2].u_bank.u_macro`` (``make clock-tree``
 after the fix). Without wires the check had given 345.6 ps. The loss stays within its 37 ps budget at every
-bank, and the sign-off's own pulse-width check passes with the pessimism common to both edges removed:
+bank. (An earlier version of this record said that the sign-off's own pulse-width check passes at the banks.
+It does not judge them: its pulse-width items leave memory clock pins out, as spc6's first whole run showed,
+so this check stands in; see the README, Open.)
 
 .. code-block:: text
 
