@@ -544,6 +544,10 @@ so a write-back can pass in the cycle after a switch edge, when the clear has ju
 write port, and the words it changes belong to void samples. Logging all 24 banks' pins and the outputs in every
 run of both benches showed no difference, so no test was written for it. ``make mutant-proofs-spc6`` runs the
 mutated update, forwarding and interpolator beside engine 5 and compares the four banks' write pins and both
-predictions by four-step induction (46 assertions). Its induction step passes in 4 min 20 s, but the base case
-did not finish step 3 within 3,000 s, so the mutant is not proved and stays open. The control, with the whole
-write enable held at 1, gives a counterexample at step 1 in 6 s.
+predictions by induction (46 assertions). At the release's depth of four, the induction step passed in
+4 min 20 s but the base case did not finish step 3 within 3,000 s. The induction step closes after one step, so
+this harness runs at depth two, which keeps that step and shortens the base case to steps 0 and 1; k-induction
+with the same depth for both is sound at any depth. The resets, the residual and the other engines' slopes are
+free in the model, so engines 0 to 4 drop out of it. The proof passed in 403 s (base case 1 min 13 s, step
+6 min 38 s), and the control, with the whole write enable held at 1, gives a counterexample at step 1 in 6 s.
+The release proofs keep depth four, and mutant 100 of release 1.1 still passes in 2 s.

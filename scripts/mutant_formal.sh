@@ -123,6 +123,16 @@ echo "mutant $mutant: $checks assertions and assumptions in the model"
 
 # Prove by induction. Only a pass of both the base case and the step is a proof.
 sed "s/^prep -top spc\$/prep -top $top/" "$harnesses/proof.sby" > "$work/proof.sby"
+
+# Prove the update's harness at depth 2. Its induction step closes after one step, and every further step of
+# the base case takes several times longer than the one before.
+if [ "$harness" = engine_update.sv ]; then
+    sed -i 's/^depth 4$/depth 2/' "$work/proof.sby"
+    if ! grep -q '^depth 2$' "$work/proof.sby"; then
+        echo "mutant $mutant: could not set the depth in proof.sby"
+        exit 2
+    fi
+fi
 echo "mutant $mutant: sby, at most $wall s"
 start=$(date +%s)
 status=0

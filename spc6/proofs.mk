@@ -1,7 +1,7 @@
 ## Proof that spc6's surviving mutant 100 is equivalent, beside a control that must give no proof
 
 SPC6_MUTANT_DIR ?= $(shell readlink -f build)/mutants-spc6
-SPC6_MUTANT_WALL ?= 3600
+SPC6_MUTANT_WALL ?= 1800
 
 .PHONY: mutant-proofs-spc6
 
