@@ -12,7 +12,8 @@ its layout. The layout was built at commit 1518511 with 6 layout threads:
    make spc6-full-signoff        # signoff run signoff/spc6.toml -j 4 --out build/signoff-spc6-full
 
 The sign-off run uses four cores, so that a level of this size fits the machine's memory. It took 2 hours
-11 minutes beside other runs.
+11 minutes beside other runs. A second whole run on the same layout, with ``--record``, wrote spc6's row of
+``runs/signoff.csv`` and gave SIGNOFF PASS (section Second whole run).
 
 .. image:: spc6-routed.png
    :alt: Routed spc6: lane buffers on the west edge, six slices of four banks against the north and south edges,
@@ -103,6 +104,23 @@ The sign-off's pulse-width items judge the widths that the cell libraries ask fo
 leave the memory clock pins out, where the constraints set 333 ps. Its own timer report of pulse widths came out
 empty in every session. The bank pins are therefore judged by the project's clock tree check, which stands in
 (``signoff/pending``, row bank-pulse-width).
+
+Second whole run
+----------------
+
+The second run judged the same layout (DEF f6cef67532f8) with the testbench that counts back-to-back groups
+(commit ba18a2c), and wrote its 15 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   make spc6-full-signoff SIGNOFF_FLAGS=--record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spc6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equalled the first run's (setup +27.7 ps, hold +4.3 ps, 983.05 MS/s, spread 0.741 ns, IR 1.25%,
+mutants 27 of 30 and 17 of 20), so the flow and the sign-off repeat on this level. The run took 1 hour
+55 minutes beside CI from a fresh clone. With the row committed, the record check of a later whole run compares
+against it. This is the first pass's layout, not a release: views, integration notes and release 2.0 follow.
 
 Long paths of the loop
 ----------------------
