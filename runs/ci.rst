@@ -106,3 +106,8 @@ matched their hashes.
 
 The wall time is 3 minutes over the 30-minute aim with the machine shared. spc6's function checks are the long
 pole, and they run on 6 of the 15 cores.
+
+After the records (commit b835e40), a fresh clone passed alone in 1,988 s: spc's steps ended after 1,350 s and
+spc6's after 1,988 s, of which spc6's function checks took 1,366 s. CI with spc6 therefore takes about 33
+minutes even alone, 3 minutes over the aim. The next change to bring it under is to give spc6's function checks
+more of the cores once spc's steps end, or to move its coverage run, which repeats the extra bench, out of CI.

@@ -46,3 +46,4 @@ spc6-signoff-1,1518511,signoff,27.7,,4.3,0,0,39121.6,112182,first whole sign-off
 ci-spc6,6a10a2e,ci,,,,0,0,,,make ci from a fresh clone with spc and spc6 side by side: pass in 1998 s beside the second whole sign-off run of spc6; spc6 DEF f6cef67532f8 as in the working tree
 spc6-signoff-2,ba18a2c,signoff,27.7,,4.3,0,0,39121.6,112182,second whole sign-off run of spc6 with --record on the same layout: SIGNOFF PASS 28 passed; figures equal to the first run's; 15 figures written to runs/signoff.csv
 spc6-proof-100,4dc80de,proof,,,,,,,,spc6 mutant 100 by k-induction at depth 2 (make mutant-proofs-spc6): PASS in 339 s; control counterexample in 5 s
+ci-spc6-alone,b835e40,ci,,,,0,0,,,make ci from a fresh clone alone with spc and spc6 side by side: pass in 1988 s (spc 1350 s; spc6 1988 s, function checks 1366 s)
