@@ -105,8 +105,8 @@ load_ff = 4.0
 figure = "bench_output_msps"
 min = 983.0
 
-# outline: 63% utilization in a 2:1 die, about 278.5 x 140.3 um (39,070 um2) at six engines, within 4% until it is frozen
+# outline frozen at 63% utilization in a 2:1 die, 279.72 x 139.86 um
 [[goal]]
 figure = "die_area_um2"
-min = 37510.0
-max = 40630.0
+min = 39060.0
+max = 39122.0
