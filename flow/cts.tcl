@@ -48,6 +48,24 @@ foreach port {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 pclk} {
     puts "$port: root [$root getName] moved to the pin"
 }
 
+# Put the buffers that the settings ask for between a port and its root, at the pin
+if {[info exists clock_port_buffers]} {
+    dict for {port cell} $clock_port_buffers {
+        set port_net [[$block findBTerm $port] getNet]
+        set root_input [lindex [$port_net getITerms] 0]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_port_buffer_$port]
+        set buffer_net [odb::dbNet_create $block clock_port_$port]
+        $buffer_net setSigType CLOCK
+        $root_input disconnect
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $buffer_net
+        $root_input connect $buffer_net
+        $buffer setLocation {*}[[$root_input getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "$port: $cell ahead of the root"
+    }
+}
+
 # Leaf drivers of a tree: the clock cells under a net whose output nets reach register clock pins
 proc leaf_drivers {net} {
     set leaves {}

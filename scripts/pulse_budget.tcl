@@ -10,7 +10,7 @@ set budget_limits [dict create \
     gate [limit PULSE_BUDGET_GATE 3] \
     leaf [limit PULSE_BUDGET_LEAF 10]]
 set row_names {
-    root  "port driver model and root inverter"
+    root  "port driver model to the root inverter"
     trunk "trunk and branches to the engine gate"
     gate  "engine gate"
     leaf  "levels after the gate and the leaf"
@@ -119,11 +119,13 @@ foreach sink $bank_pins {
     if {$stages eq ""} {
         continue
     }
+    # The root row runs from the port to the root inverter, through a buffer at the pin where there is one
+    set kinds [lmap stage $stages { lindex $stage 0 }]
+    set root_end [lsearch -exact $kinds inverter]
     set rows {}
     set gates 0
-    foreach stage $stages {
-        set kind [lindex $stage 0]
-        if {[llength $rows] <= 1} {
+    foreach kind $kinds {
+        if {[llength $rows] <= $root_end} {
             lappend rows root
         } elseif {$kind eq "gate"} {
             lappend rows gate
@@ -132,8 +134,8 @@ foreach sink $bank_pins {
             lappend rows [expr {$gates ? "leaf" : "trunk"}]
         }
     }
-    if {$gates != 1 || [lindex $stages 1 0] ne "inverter"} {
-        lappend failures "$sink: $gates engine gates, and a [lindex $stages 1 0] at the root"
+    if {$gates != 1 || $root_end < 1 || $root_end > 2 || [lsearch -exact [lrange $kinds 1 $root_end-1] gate] >= 0} {
+        lappend failures "$sink: $gates engine gates, and [lrange $kinds 1 2] at the root"
         continue
     }
     dict set paths $sink [list $stages $rows]
