@@ -1264,36 +1264,42 @@ Clock tree of spc6
 
 The core tree keeps the release's structure, a CKINVDC root at the pin with
 balanced buffers below it, because CKINVDC cells on every level lost 40 to 60 ps
-of pulse width at the banks in release 1.0. It now reaches 139 um west and east
-of the north-centre pin and 140 um south. The 37.35 ps between the half cycle
-and 333 ps are shared out as widths lost in the timer's check at SS, derived
-stage by stage from the timer's own pulse-width figure on a trial tree of
-``spc6`` (the budget record of spc6 in runs/).
+of pulse width at the banks in release 1.0. A BUFx12f sits between the core_clk
+pin and the root inverter, so that the port's driver sees 1.7 to 2.3 fF and not
+the inverter's 6.4 to 9.2 fF. The tree reaches 139 um west and east of the
+north-centre pin and 140 um south. The 37.35 ps between the half cycle and 333
+ps are shared out as widths lost in the timer's check at SS, derived stage by
+stage from the timer's own pulse-width figure (the budget record of spc6 in
+runs/).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage to a bank clock pin
-     - Trial tree, worst bank
+     - Worst bank, first trial tree
+     - Worst bank, with the pin buffer
      - Width lost
-   * - Port driver model (BUFx2), root inverter and the root's net
+   * - Port driver model (BUFx2), pin buffer, root inverter and their nets
      - 13.4 ps
+     - 6.0 ps
      - 13.5 ps
    * - Trunk and branches to the engine gate's clock pin
      - 9.6 ps
+     - 8.4 ps
      - 9.85 ps
    * - Engine clock gate (ICGx8DC), the levels after it, the leaf driver and
        the bank's net
      - 12.9 ps
+     - 12.9 ps
      - 14.0 ps
 
-The port driver model alone takes 11.5 ps of this, since the BUFx2 model sees
-the root inverter's 6.4 fF early and 9.2 fF late. The width at each engine
-gate's clock pin must therefore be at least 347 ps, and the width lost from
-there to each of its bank pins at most 14 ps. The rise-minus-fall delay at a
-bank pin is at most 10 ps (6.5 ps on the trial tree). The clock tree check
-takes these three bounds beside the 333 ps at every bank pin. The budget has no
-margin inside it, so the trial tree left 1.4 ps at placement.
+Without the pin buffer the port driver model alone took 11.5 ps, since the
+BUFx2 model saw the root inverter's capacitance range. The width at each engine
+gate's clock pin must be at least 347 ps, and the width lost from there to each
+of its bank pins at most 14 ps. The rise-minus-fall delay at a bank pin is at
+most 10 ps. The clock tree check takes these three bounds beside the 333 ps at
+every bank pin. With the pin buffer the worst bank keeps 343.1 ps at placement
+and 344.4 ps on the routed layout.
 
 Loop cycles at six engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

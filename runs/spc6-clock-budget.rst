@@ -228,6 +228,76 @@ The budget script also stops with a FAIL line when a measured pin has no pulse-w
 credit differs from the timer's own by more than 0.1 ps at a gate or bank pin, when the bank pins' widths move
 after the probes are taken out, and on a database with routed wires. These were not provoked.
 
+Buffer at the core_clk pin
+--------------------------
+
+The first whole sign-off run left the worst of the 48 bank pins at 336.1 ps, 3.1 ps above 333 ps, against 4.8
+ps in release 1.1. The largest single loss on every path was the port stage: the constraints' BUFx2 driver model
+sees the root inverter's input, 6.4 fF early and 9.2 fF late, so its early and late slews at the root differ by
+17 ps, and the stage loses 11.5 ps of the 13.4 ps in the root row. The capacitance spread of a pin grows with its
+capacitance, and a CKINVDCx16 has the largest input of the clock cells (BUFx12f 1.69 to 2.26 fF).
+
+The change puts a BUFx12f between the pin and the root inverter, at the pin, once the tree is built and before
+the repairs (``clock_port_buffers`` in spc6's clock tree settings, ``flow/cts.tcl``). The rest of the tree is
+built as before. Releases 1.0.1 and 1.1 do not set it and rebuild byte for byte. The buffer was first put into the
+trial tree's database by hand (no repair after it): the worst bank rose from 334.4 ps to 343.1 ps with a
+BUFx12f, 341.6 ps with a BUFx12 and 341.4 ps with a BUFx8, whose weaker output stages drive the inverter's
+capacitance range with more spread.
+
+The tree rebuilt with the buffer, at SS with the placement estimate (``make spc6-pulse-budget``), commit
+85c4a7e. Loss per row at the worst bank pin of each engine, in ps, as loss = r-f + cap + ocv:
+
+==========  ===================  ===================  ===================  ===================  =====  ======
+Engine      root                 trunk                gate                 leaf                 Total  Width
+==========  ===================  ===================  ===================  ===================  =====  ======
+0           6.0 = -0.9+6.4+0.4   6.7 = 1.0+5.5+0.2    5.1 = 2.0+2.2+0.9    6.0 = -1.5+7.1+0.4   23.8   346.5
+1 (low)     7.8 = 0.9+6.6+0.3    7.9 = 1.2+6.4+0.3    2.6 = 0.0+1.7+0.9    8.3 = 0.3+7.7+0.3    26.6   343.7
+2           6.0 = -0.9+6.4+0.4   6.6 = 0.1+6.1+0.3    7.4 = 3.4+2.8+1.2    5.6 = -1.8+7.0+0.4   25.6   344.9
+3           6.0 = -0.9+6.4+0.4   7.9 = 1.3+6.4+0.2    7.8 = 3.1+2.9+1.8    5.0 = -1.9+6.6+0.3   26.7   343.7
+4           6.0 = -0.9+6.4+0.4   8.4 = 1.4+6.8+0.3    6.8 = 1.8+3.0+2.0    6.1 = -1.9+7.6+0.4   27.3   343.1
+5           6.0 = -0.9+6.4+0.4   7.2 = 0.7+6.2+0.3    5.2 = 1.9+2.2+1.1    6.3 = -1.1+7.0+0.4   24.8   345.7
+==========  ===================  ===================  ===================  ===================  =====  ======
+
+The worst bank is the same pin as before, and its root row falls from 13.4 to 6.0 ps (high phase). The port
+stage now loses 2.8 ps, the buffer 1.5 ps and the root inverter 1.7 ps:
+
+.. code-block:: text
+
+   gen_engine[4].u_engine.gen_bank[0].u_bank.u_macro/wclk, high phase 343.1 ps (widths in the bank pin's phases, times in ps)
+   row   cell                     reference    measured at                        rise   fall    high     low   loss    r-f    cap    ocv credit
+   root  core_clk                 port         clock_port_buffer_core_clk/A       11.2    9.7   367.6   370.2    2.8    1.5    1.3   -0.0    0.9
+   root  ock_port_buffer_core_clk BUFx12f      clkbuf_0_core_clk/A                37.1   36.5   366.1   366.9    1.5   -0.9    2.2    0.2    3.1
+   root  clkbuf_0_core_clk        CKINVDCx16   clkbuf_1_0_0_core_clk/A            56.6   55.7   364.4   362.5    1.7   -1.5    2.9    0.2    4.6
+   trunk clkbuf_1_0_0_core_clk    CKINVDCx16   clkbuf_2_1__f_core_clk/A           85.2   82.5   358.7   363.2    5.7    3.5    2.1   -0.0    7.0
+   trunk clkbuf_2_1__f_core_clk   BUFx12f      clkbuf_leaf_3_core_clk/A          120.4  119.5   358.9   360.2   -0.1   -1.7    1.5    0.1   10.4
+   trunk clkbuf_leaf_3_core_clk   BUFx12f      u_engine.u_clock_gate.u_cell/CLK  155.4  154.9   356.0   356.2    2.9   -0.5    3.2    0.2   13.4
+   gate  gine.u_clock_gate.u_cell ICGx8DC      clkbuf_2_3_0__022778_/A           195.4  193.1   349.2   353.2    6.8    1.8    3.0    2.0   14.9
+   leaf  clkbuf_2_3_0__022778_    BUFx12f      clkbuf_4_18__f__022778_/A         234.0  232.0   347.5   351.0    1.8   -0.3    2.0    0.1   18.4
+   leaf  clkbuf_4_18__f__022778_  BUFx12f      memory_clock_driver_16/A          282.8  280.0   342.5   347.6    5.0    0.9    3.9    0.2   22.6
+   leaf  memory_clock_driver_16   BUFx24       .gen_bank[0].u_bank.u_macro/wclk  338.6  338.2   343.1   343.7   -0.6   -2.4    1.7    0.1   28.0
+
+On the routed layout, with extracted wires, the clock tree check (``make spc6-clock-tree``) gives:
+
+=====================================  ======================  ======================
+Figure at SS, extracted wires          Before (first pass)     After (buffer)
+=====================================  ======================  ======================
+Worst bank pin, width                  336.1 ps (high)         344.4 ps (low)
+Margin above 333 ps                    3.1 ps                  11.4 ps
+Worst bank pin                         engine 3, bank 0        engine 4, bank 3
+Narrowest engine gate clock pin        349.0 ps                356.4 ps
+Most width lost after a gate           12.9 ps                 12.0 ps
+Most rise-minus-fall at a bank pin     5.8 ps                  1.3 ps
+core_clk insertion, minimum-maximum    263.0-306.3 ps          259.6-302.8 ps
+core_clk skew                          43.3 ps                 43.2 ps
+=====================================  ======================  ======================
+
+The before column was measured again on a copy of the first pass's layout (DEF f6cef67532f8), the after column
+on the layout of commit 85c4a7e (DEF 3cee417ec771). The insertion delay fell by 3.4 ps although a stage was
+added, because the driver model now drives 2.3 fF in place of 9.2 fF. Setup at SS after the ECO stage rose from
++22.1 to +33.9 ps and hold at FF stayed at +4.5 ps (+4.6 ps before). The margin of 11.4 ps is more than
+release 1.1's 4.8 ps, and the spec's stage bounds (347 ps at each gate, 14 ps after it) hold with 9.4 and
+2.0 ps to spare.
+
 Left open
 ---------
 
@@ -236,4 +306,3 @@ Left open
   and runs on any layout, but it was not run on release 1.0.1's ECO layout, which this build does not hold.
 * The probes' nets take the clock wires' values (M5) for signal nets too, because the wire estimate takes a
   clock net that gains a pin for a signal net. The bank pins' widths moved by 0.02 ps at most.
-* The proposed budget and bounds are not yet in the specification or in the check's defaults.
