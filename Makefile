@@ -135,65 +135,74 @@ $(BUILD)/eco/spc.gds: $(BUILD)/eco/eco.odb
 
 ## Hand-off views of the final layout: abstract, timing models, netlist, parasitics, constraints and GDS
 # The layout whose views are written: the block's ECO stage, or with VIEWS_FROM=build/eco1/eco VIEWS_NAME=eco1
-# VIEWS=build/eco1/views, release 1.1's
+# VIEWS=build/eco1/views, release 1.1's. VIEWS_TOP names the files, the abstract's macro and the models' cell,
+# and must be the layout's top and that of the settings in FLOW_SETTINGS.
 VIEWS_FROM ?= $(BUILD)/eco
 VIEWS_NAME ?= eco
 VIEWS ?= $(BUILD)/views
+VIEWS_TOP ?= spc
+VIEWS_CHIP_SDC ?= constraints/spc_chip.sdc
+VIEWS_BAD ?= build/views-bad
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_RUN = VIEWS_DB=$(VIEWS_FROM)/$(VIEWS_NAME).odb VIEWS_DIR=$(@D) SDC_FILE=$(SDC) $(LAYOUT) flow/views.tcl
+VIEWS_RUN = VIEWS_DB=$(VIEWS_FROM)/$(VIEWS_NAME).odb VIEWS_DIR=$(@D) VIEWS_TOP=$(VIEWS_TOP) SDC_FILE=$(SDC) \
+            $(LAYOUT) flow/views.tcl
+VIEWS_PREFIX = $(VIEWS)/$(VIEWS_TOP)
 
-$(VIEWS)/inputs.sha: $(VIEWS_FROM)/$(VIEWS_NAME).odb flow/views.tcl flow/settings/design.tcl $(SDC) FORCE
+$(VIEWS)/inputs.sha: $(VIEWS_FROM)/$(VIEWS_NAME).odb flow/views.tcl flow/settings/design.tcl \
+                   $(if $(FLOW_SETTINGS),$(FLOW_SETTINGS)/design.tcl) $(SDC) FORCE
 	$(call stamp)
 
-$(VIEWS)/spc.lef $(VIEWS)/spc_func.sdc $(VIEWS)/spc_shift.sdc &: $(VIEWS)/inputs.sha
+$(VIEWS_PREFIX).lef $(VIEWS_PREFIX)_func.sdc $(VIEWS_PREFIX)_shift.sdc &: $(VIEWS)/inputs.sha
 	$(call logged,abstract,VIEWS_STEP=abstract $(VIEWS_RUN))
 
-$(VIEWS)/spc_%.spef: $(VIEWS)/inputs.sha
+$(VIEWS_PREFIX)_%.spef: $(VIEWS)/inputs.sha
 	$(call logged,spef_$*,VIEWS_STEP=spef VIEWS_CORNER=$* $(VIEWS_RUN))
 
 # One session for each corner and mode, because a model written with several corners loaded takes the slow
 # one's delays. The model's pulse widths and reset bounds are then replaced by the flat timing's.
 define model_view
-$(VIEWS)/spc_$(1)_$(2).lib: $(VIEWS)/spc_$(1).spef flow/model_patch.py
+$(VIEWS_PREFIX)_$(1)_$(2).lib: $(VIEWS_PREFIX)_$(1).spef flow/model_patch.py
 	$$(call logged,$(1)_$(2),VIEWS_STEP=model VIEWS_CORNER=$(1) VIEWS_MODE=$(2) $$(VIEWS_RUN))
-	python3 flow/model_patch.py $$(@D)/spc_$(1)_$(2).raw.lib $$(@D)/spc_$(1)_$(2).pulse.txt \
-	    $$(@D)/spc_$(1)_$(2).bounds.txt $$@ "the model of $(1) in $(2) mode as written" > $$(@D)/$(1)_$(2).patch.log
+	python3 flow/model_patch.py $(VIEWS_PREFIX)_$(1)_$(2).raw.lib $(VIEWS_PREFIX)_$(1)_$(2).pulse.txt \
+	    $(VIEWS_PREFIX)_$(1)_$(2).bounds.txt $$@ "the model of $(1) in $(2) mode as written" > $$(@D)/$(1)_$(2).patch.log
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(eval $(call model_view,$(corner),$(mode)))))
 
-$(VIEWS)/spc.v: $(VIEWS_FROM)/$(VIEWS_NAME).odb
+$(VIEWS_PREFIX).v: $(VIEWS_FROM)/$(VIEWS_NAME).odb
 	@mkdir -p $(@D)
-	cp $(VIEWS_FROM)/spc.v $@
+	cp $(VIEWS_FROM)/$(VIEWS_TOP).v $@
 
-$(VIEWS)/spc.gds: $(VIEWS_FROM)/spc.gds
+$(VIEWS_PREFIX).gds: $(VIEWS_FROM)/$(VIEWS_TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/spc_$(corner)_$(mode).lib))
-VIEWS_FILES := $(VIEWS)/spc.lef $(VIEWS)/spc_func.sdc $(VIEWS)/spc_shift.sdc $(VIEWS)/spc.v $(VIEWS)/spc.gds \
-               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/spc_$(corner).spef) $(VIEWS_MODELS)
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS_PREFIX)_$(corner)_$(mode).lib))
+VIEWS_FILES := $(VIEWS_PREFIX).lef $(VIEWS_PREFIX)_func.sdc $(VIEWS_PREFIX)_shift.sdc $(VIEWS_PREFIX).v \
+               $(VIEWS_PREFIX).gds $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PREFIX)_$(corner).spef) $(VIEWS_MODELS)
 
 # Compare the abstract with the layout's die, pins and routed shapes, and each model's ports and clock-to-output
 $(VIEWS)/checks.txt: $(VIEWS_FILES) flow/check_views.py
-	python3 flow/check_views.py $(VIEWS) $(VIEWS_FROM)/$(VIEWS_NAME).def $(VIEWS_CORNERS) > $@.new || { cat $@.new; exit 1; }
+	python3 flow/check_views.py $(VIEWS) $(VIEWS_FROM)/$(VIEWS_NAME).def $(VIEWS_TOP) $(VIEWS_CORNERS) > $@.new \
+	    || { cat $@.new; exit 1; }
 	@mv $@.new $@; cat $@
 
 ## Timing models against flat timing: a chip-level wrapper timed with the block flat and with each model
 MODEL_CHECK := $(VIEWS)/model-check
-MODEL_CHECK_INPUTS := flow/model_check.tcl constraints/spc_chip.sdc $(MODEL_CHECK)/spc_chip.v
-MODEL_CHECK_RUN = VIEWS_DIR=$(VIEWS) CHECK_WRAPPER=$(MODEL_CHECK)/spc_chip.v CHECK_SDC=constraints/spc_chip.sdc \
+CHIP_WRAPPER := $(MODEL_CHECK)/$(VIEWS_TOP)_chip.v
+MODEL_CHECK_INPUTS := flow/model_check.tcl $(VIEWS_CHIP_SDC) $(CHIP_WRAPPER)
+MODEL_CHECK_RUN = VIEWS_DIR=$(VIEWS) VIEWS_TOP=$(VIEWS_TOP) CHECK_WRAPPER=$(CHIP_WRAPPER) CHECK_SDC=$(VIEWS_CHIP_SDC) \
                   CHECK_OUT=$@ $(LAYOUT) flow/model_check.tcl
 
-$(MODEL_CHECK)/spc_chip.v: $(VIEWS)/spc.v flow/chip_wrapper.py
+$(CHIP_WRAPPER): $(VIEWS_PREFIX).v flow/chip_wrapper.py
 	@mkdir -p $(@D)
-	python3 flow/chip_wrapper.py $< $@
+	python3 flow/chip_wrapper.py $< $@ $(VIEWS_TOP)
 
 define model_check
-$(MODEL_CHECK)/$(1)_$(2)_flat.txt: $(VIEWS)/spc.v $(VIEWS)/spc_$(1).spef $(MODEL_CHECK_INPUTS)
+$(MODEL_CHECK)/$(1)_$(2)_flat.txt: $(VIEWS_PREFIX).v $(VIEWS_PREFIX)_$(1).spef $(MODEL_CHECK_INPUTS)
 	$$(call logged,$(1)_$(2)_flat,CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_VIEW=flat $$(MODEL_CHECK_RUN))
 
-$(MODEL_CHECK)/$(1)_$(2)_model.txt: $(VIEWS)/spc.lef $(VIEWS)/spc_$(1)_$(2).lib $(MODEL_CHECK_INPUTS)
+$(MODEL_CHECK)/$(1)_$(2)_model.txt: $(VIEWS_PREFIX).lef $(VIEWS_PREFIX)_$(1)_$(2).lib $(MODEL_CHECK_INPUTS)
 	$$(call logged,$(1)_$(2)_model,CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_VIEW=model $$(MODEL_CHECK_RUN))
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(eval $(call model_check,$(corner),$(mode)))))
@@ -212,7 +221,8 @@ views: $(VIEWS)/checks.txt $(VIEWS)/models.txt
 
 # Each views check on a bad copy: a pin moved by a track, a pulse width below flat, an arc 20 ps optimistic
 views-bad: views
-	VIEWS=$(VIEWS) DEF=$(VIEWS_FROM)/$(VIEWS_NAME).def OUT=build/views-bad LAYOUT='$(LAYOUT)' tests/views/run_bad_views.sh
+	VIEWS=$(VIEWS) VIEWS_TOP=$(VIEWS_TOP) DEF=$(VIEWS_FROM)/$(VIEWS_NAME).def CHECK_SDC=$(VIEWS_CHIP_SDC) \
+	    OUT=$(VIEWS_BAD) LAYOUT='$(LAYOUT)' tests/views/run_bad_views.sh
 
 ## Pictures
 $(BUILD)/place/picture.sha: $(BUILD)/place/placed.odb flow/picture.tcl flow/settings/design.tcl FORCE

@@ -49,11 +49,14 @@ if {[llength $memory_cells]} {
     set_min_pulse_width -low 333 $memory_clock_pins
 }
 # Mean clock arrival at the block's port registers, in ps, from the integration notes (section Mean arrival at
-# the port registers). The chip's registers that talk to the block are balanced to it.
-set mean_arrival {
-    SS {core_clk 224.7 lane_clk0 80.6 lane_clk1 75.7 lane_clk2 81.5 lane_clk3 88.8 pclk 85.8}
-    TT {core_clk 168.0 lane_clk0 59.6 lane_clk1 55.8 lane_clk2 60.5 lane_clk3 66.6 pclk 63.8}
-    FF {core_clk 136.7 lane_clk0 48.0 lane_clk1 44.8 lane_clk2 49.1 lane_clk3 54.6 pclk 51.5}
+# the port registers). The chip's registers that talk to the block are balanced to it. The constraints of
+# spc6's wrapper set their own table before they source this file.
+if {![info exists mean_arrival]} {
+    set mean_arrival {
+        SS {core_clk 224.7 lane_clk0 80.6 lane_clk1 75.7 lane_clk2 81.5 lane_clk3 88.8 pclk 85.8}
+        TT {core_clk 168.0 lane_clk0 59.6 lane_clk1 55.8 lane_clk2 60.5 lane_clk3 66.6 pclk 63.8}
+        FF {core_clk 136.7 lane_clk0 48.0 lane_clk1 44.8 lane_clk2 49.1 lane_clk3 54.6 pclk 51.5}
+    }
 }
 proc chip_delay {clock late ports} {
     set arrival [dict get $::mean_arrival $::corner $clock]

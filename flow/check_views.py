@@ -340,15 +340,17 @@ def read_layout(path, tech_layers, tech_vias):
 
 
 def read_lef(path, units):
-    """The abstract's size, origin, pins and obstructions, in DEF units"""
-    size, origin, pins, obstructions = None, (0, 0), {}, {}
+    """The abstract's macro name, size, origin, pins and obstructions, in DEF units"""
+    macro, size, origin, pins, obstructions = None, None, (0, 0), {}, {}
     pin, block, layer = None, None, None
     with open(path) as text:
         for line in text:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "SIZE":
+            if words[0] == "MACRO" and len(words) == 2:
+                macro = words[1]
+            elif words[0] == "SIZE":
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "ORIGIN":
                 origin = (round(float(words[1]) * units), round(float(words[2]) * units))
@@ -382,7 +384,7 @@ def read_lef(path, units):
                 raise Unparsed(f"abstract: {line.strip()}")
             elif pin and words[0] == "DIRECTION":
                 pins[pin]["direction"] = words[1]
-    return size, pins, obstructions
+    return macro, size, pins, obstructions
 
 
 def cover(rects, across):
@@ -442,10 +444,15 @@ def outside(shapes, edges, slabs, across):
 
 
 def read_liberty(path):
-    """Each pin's direction and the smallest late clock-to-output of its edge arcs, in ps"""
-    pins, pin, arc = {}, None, None
+    """The library's and cell's names, and each pin's direction and the smallest late clock-to-output of its
+    edge arcs, in ps"""
+    names, pins, pin, arc = {}, {}, None, None
     with open(path) as text:
         for line in text:
+            found = re.match(r'\s*(library|cell)\s*\("?([^")]+)"?\)', line)
+            if found and found.group(1) not in names:
+                names[found.group(1)] = found.group(2)
+                continue
             found = re.match(r'\s*pin\("?([^")]+)"?\)', line)
             if found:
                 pin = found.group(1)
@@ -473,7 +480,7 @@ def read_liberty(path):
                         first = float(re.search(r'"([-\d.]+)', line).group(1))
                         known = pins[pin]["clock_to_output"]
                         pins[pin]["clock_to_output"] = first if known is None else min(known, first)
-    return pins
+    return names, pins
 
 
 def compare_shapes(name, layout_shapes, lef_shapes, units, failures):
@@ -488,7 +495,7 @@ def compare_shapes(name, layout_shapes, lef_shapes, units, failures):
     return True
 
 
-def main(views, def_path, corners):
+def main(views, def_path, top, corners):
     failures = []
     started = time.time()
 
@@ -501,8 +508,10 @@ def main(views, def_path, corners):
     tech_layers, tech_vias = read_tech(TECH_LEF, units)
     print(f"technology: {len(tech_layers)} layers, {len(tech_vias)} vias from {TECH_LEF}", flush=True)
     layout = read_layout(def_path, tech_layers, tech_vias)
-    size, lef_pins, obstructions = read_lef(f"{views}/spc.lef", units)
+    macro, size, lef_pins, obstructions = read_lef(f"{views}/{top}.lef", units)
     print(f"read the layout and the LEF in {time.time() - started:.1f} s", flush=True)
+    if macro != top:
+        failures.append(f"the LEF's macro is {macro}, not {top}")
 
     # Compare the die and the pins
     die = ((layout.die[2] - layout.die[0]) / units, (layout.die[3] - layout.die[1]) / units)
@@ -570,7 +579,9 @@ def main(views, def_path, corners):
     for mode in MODES:
         delays = {}
         for corner in corners:
-            pins = read_liberty(f"{views}/spc_{corner}_{mode}.lib")
+            names, pins = read_liberty(f"{views}/{top}_{corner}_{mode}.lib")
+            if names != {"library": f"{top}_{corner}_{mode}", "cell": top}:
+                failures.append(f"{corner} {mode}: the Liberty's names are {names}")
             missing = sorted(set(signals) - set(pins))
             if missing:
                 failures.append(f"{corner} {mode}: ports missing from the Liberty: {missing[:10]}")
@@ -600,7 +611,7 @@ def main(views, def_path, corners):
 
 if __name__ == "__main__":
     try:
-        sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3:]))
+        sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]))
     except Exception as error:
         print(f"FAIL cannot read the views or the layout: {type(error).__name__} {error}")
         print("views: failed")

@@ -5,6 +5,7 @@ set ::settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS)
 source $::settings/design.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 set views $::env(VIEWS_DIR)
+if {$::env(VIEWS_TOP) ne $top} { error "model check of $::env(VIEWS_TOP) with the settings of $top in $::settings" }
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set view $::env(CHECK_VIEW)
@@ -19,20 +20,20 @@ if {$view eq "flat"} {
         read_lef $platform/lef/$memory.lef
         read_liberty $platform/lib/NLDM/$memory.lib
     }
-    read_verilog $views/spc.v
+    read_verilog $views/$top.v
 } else {
-    read_lef $views/spc.lef
-    read_liberty $views/spc_${corner}_$mode.lib
+    read_lef $views/$top.lef
+    read_liberty $views/${top}_${corner}_$mode.lib
 }
 # The wrapper only joins each chip port to the block pin of the same name. Flat, the block's netlist therefore
 # stands as the chip, because the timer does not join the parasitics of a port net across the wrapper's
 # boundary.
 if {$view eq "flat"} {
-    link_design spc
-    read_spef $views/spc_$corner.spef
+    link_design $top
+    read_spef $views/${top}_$corner.spef
 } else {
     read_verilog $::env(CHECK_WRAPPER)
-    link_design spc_chip
+    link_design ${top}_chip
 }
 
 set ::CHIP_CORNER $corner
@@ -72,7 +73,7 @@ foreach clock $clock_names {
     if {$view eq "flat"} {
         set pins [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]
     } else {
-        set pins [get_pins u_spc/$clock]
+        set pins [get_pins u_$top/$clock]
     }
     foreach edge {rise fall} {
         set late [lmap pin $pins { get_property $pin arrival_max_$edge }]

@@ -6,6 +6,7 @@ source $::settings/design.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 set views $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
+if {$::env(VIEWS_TOP) ne $top} { error "views of $::env(VIEWS_TOP) asked with the settings of $top in $::settings" }
 
 # Load the libraries of one corner only. With several loaded, a corner's model takes the slow corner's
 # clock-to-output, which hides hold misses at the top.
@@ -16,20 +17,21 @@ foreach memory $memories { read_lef $platform/lef/$memory.lef }
 foreach lib [corner_libraries $corner] { read_liberty $lib }
 foreach memory $memories { read_liberty $platform/lib/NLDM/$memory.lib }
 read_db $::env(VIEWS_DB)
+if {[[ord::get_db_block] getName] ne $top} { error "the layout's top is [[ord::get_db_block] getName], not $top" }
 set ::clock_tree_built 1
 
 # Abstract: pins on their layers, obstructions, and the M7 straps as supply pins
 if {$step eq "abstract"} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    write_abstract_lef $views/spc.lef
+    write_abstract_lef $views/$top.lef
 
     # Cover the cut layers over the whole outline, since the abstract writer gives them no obstruction and a
     # via of the top's over the block would land on the block's own vias
-    set source [open $views/spc.lef]
+    set source [open $views/$top.lef]
     set lef [read $source]
     close $source
     if {![regexp {SIZE ([\d.]+) BY ([\d.]+) ;} $lef -> width height] || [string first "\n  OBS\n" $lef] < 0} {
-        error "no size or obstruction section in $views/spc.lef"
+        error "no size or obstruction section in $views/$top.lef"
     }
     set cover ""
     foreach layer {V1 V2 V3 V4 V5 V6} {
@@ -37,17 +39,17 @@ if {$step eq "abstract"} {
     }
     set at [expr {[string first "\n  OBS\n" $lef] + 7}]
     set lef "[string range $lef 0 $at-1]$cover[string range $lef $at end]"
-    set target [open $views/spc.lef w]
+    set target [open $views/$top.lef w]
     puts -nonewline $target $lef
     close $target
-    puts "Wrote $views/spc.lef"
+    puts "Wrote $views/$top.lef"
 
     # Write each mode's constraints as read, with the slow corner's mean clock arrival
     foreach mode {func shift} {
         set ::SIGNOFF_MODE $mode
         read_sdc -mode $mode $::env(SDC_FILE)
-        write_sdc -mode $mode $views/spc_$mode.sdc
-        puts "Wrote $views/spc_$mode.sdc"
+        write_sdc -mode $mode $views/${top}_$mode.sdc
+        puts "Wrote $views/${top}_$mode.sdc"
     }
     exit
 }
@@ -55,15 +57,15 @@ if {$step eq "abstract"} {
 # Parasitics of the corner, extracted with the platform's rules
 if {$step eq "spef"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/spc_$corner.spef
-    puts "Wrote $views/spc_$corner.spef"
+    write_spef $views/${top}_$corner.spef
+    puts "Wrote $views/${top}_$corner.spef"
     exit
 }
 
 # Timing model of one corner and mode
 set mode $::env(VIEWS_MODE)
-set name spc_${corner}_$mode
-read_spef $views/spc_$corner.spef
+set name ${top}_${corner}_$mode
+read_spef $views/${top}_$corner.spef
 
 # Drop the input drivers from the constraints. The model would count the clock port's driver into every arc
 # (25 ps), and the top adds its own.
@@ -78,7 +80,7 @@ set ::SIGNOFF_MODE $mode
 read_sdc $sdc
 file delete $sdc
 
-write_timing_model -library_name $name -cell_name spc $views/$name.raw.lib
+write_timing_model -library_name $name -cell_name $top $views/$name.raw.lib
 puts "Wrote $views/$name.raw.lib"
 
 # Pulse width at each clock pin, taken from the flat timing of this session. The model writer counts the

@@ -96,8 +96,8 @@ spc6-picture: $(SPC6)/place/placed.png $(SPC6)/eco/routed.png
 ## The block's own checks on the spc6 layout and sources, beside the sign-off run of signoff/spc6.toml
 SPC6_DB := $(SPC6)/eco/eco.odb
 SPC6_CHECK = FLOW_SETTINGS=$(SPC6_SETTINGS)
-SPC6_CHECKS := spc6-gds spc6-full-signoff spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan spc6-gray-buses \
-               spc6-clock-tree spc6-clock-corners spc6-scan-shift spc6-equivalence spc6-bench-latency
+SPC6_CHECKS := spc6-gds spc6-views spc6-full-signoff spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan \
+               spc6-gray-buses spc6-clock-tree spc6-clock-corners spc6-scan-shift spc6-equivalence spc6-bench-latency
 
 .PHONY: spc6-full-signoff spc6-slvt spc6-check-floorplan spc6-gray-buses spc6-clock-tree spc6-clock-corners \
         spc6-scan-shift spc6-equivalence spc6-bench-latency spc6-early spc6-function spc6-checks
@@ -147,6 +147,23 @@ spc6-bench-latency: spc6-src
 	python3 -c "import json, sys; figures = json.load(open('build/signoff-spc6-bench/report.json'))['figures']; \
 	    spread = figures.get('bench_latency_spread_ns'); print('latency spread', spread, 'ns'); \
 	    sys.exit(0 if spread is not None and spread <= round(0.7407, 3) else 1)"
+
+## Hand-off views, named spc6 so that one library holds spc and spc6
+# The release's views rules with spc6's top, settings and wrapper constraints, written from the ECO stage or
+# from the layout in SPC6_VIEWS_FROM
+SPC6_VIEWS_FROM ?= $(SPC6)/eco
+SPC6_VIEWS ?= $(SPC6)/views
+SPC6_VIEWS_THREADS ?= 4
+SPC6_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_FROM=$(SPC6_VIEWS_FROM) VIEWS_NAME=eco VIEWS=$(SPC6_VIEWS) \
+                  VIEWS_TOP=spc6 VIEWS_CHIP_SDC=constraints/spc6_chip.sdc VIEWS_BAD=$(SPC6_VIEWS)-bad \
+                  LAYOUT_THREADS=$(SPC6_VIEWS_THREADS) $(SPC6_CHECK)
+
+.PHONY: spc6-views spc6-views-bad
+spc6-views: $(SPC6_VIEWS_FROM)/spc6.gds
+	$(SPC6_VIEWS_MAKE) views
+
+spc6-views-bad: spc6-views
+	$(SPC6_VIEWS_MAKE) views-bad
 
 # Every check of spc6, each run even when an earlier one fails
 spc6-checks:

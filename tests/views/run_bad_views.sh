@@ -5,7 +5,9 @@
 
 set -u
 VIEWS=${VIEWS:?}
+TOP=${VIEWS_TOP:?}
 DEF=${DEF:?}
+CHECK_SDC=${CHECK_SDC:?}
 OUT=${OUT:?}
 rm -rf "$OUT"
 mkdir -p "$OUT"
@@ -26,16 +28,18 @@ expect_failure() {
 
 # Copy the views that a check reads
 mkdir -p "$OUT/views"
-for file in spc.lef spc.v spc_SS.spef; do ln -sf "$(realpath "$VIEWS/$file")" "$OUT/views/$file"; done
+for file in $TOP.lef $TOP.v ${TOP}_SS.spef; do ln -sf "$(realpath "$VIEWS/$file")" "$OUT/views/$file"; done
 for corner in SS TT FF; do
-    for mode in func shift; do ln -sf "$(realpath "$VIEWS/spc_${corner}_$mode.lib")" "$OUT/views/spc_${corner}_$mode.lib"; done
+    for mode in func shift; do
+        ln -sf "$(realpath "$VIEWS/${TOP}_${corner}_$mode.lib")" "$OUT/views/${TOP}_${corner}_$mode.lib"
+    done
 done
 
 # A pin moved by one M4 track (48 nm) in the abstract
 mkdir -p "$OUT/moved_pin"
 cp "$OUT"/views/* "$OUT/moved_pin/" 2>/dev/null
-rm -f "$OUT/moved_pin/spc.lef"
-python3 - "$VIEWS/spc.lef" "$OUT/moved_pin/spc.lef" <<'PYTHON'
+rm -f "$OUT/moved_pin/$TOP.lef"
+python3 - "$VIEWS/$TOP.lef" "$OUT/moved_pin/$TOP.lef" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 start = text.index("PIN lane_clk0")
@@ -45,11 +49,11 @@ moved = f"RECT  {x1:g} {y1 + 0.048:g} {x2:g} {y2 + 0.048:g} ;"
 open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])
 print(f"lane_clk0 moved from y {y1:g} to {y1 + 0.048:g}")
 PYTHON
-expect_failure moved_pin python3 flow/check_views.py "$OUT/moved_pin" "$DEF" SS TT FF
+expect_failure moved_pin python3 flow/check_views.py "$OUT/moved_pin" "$DEF" "$TOP" SS TT FF
 
 # A model whose high phase at core_clk asks 3 ps less than the flat timing
 mkdir -p "$OUT/low_pulse"
-python3 - "$VIEWS/spc_SS_func.lib" "$OUT/low_pulse/spc_SS_func.lib" <<'PYTHON'
+python3 - "$VIEWS/${TOP}_SS_func.lib" "$OUT/low_pulse/${TOP}_SS_func.lib" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 start = text.index('pin("core_clk")')
@@ -59,11 +63,11 @@ values = ",".join(f"{float(value) - 3.0:.2f}" for value in match.group(1).split(
 open(sys.argv[2], "w").write(text[:match.start(1)] + values + text[match.end(1):])
 print(f"core_clk high pulse width {match.group(1).split(',')[0]} -> {values.split(',')[0]} ps")
 PYTHON
-ln -sf "$(realpath "$VIEWS/spc.lef")" "$OUT/low_pulse/spc.lef"
+ln -sf "$(realpath "$VIEWS/$TOP.lef")" "$OUT/low_pulse/$TOP.lef"
 
 # A clock-to-output arc of smp_data[0] made 20 ps faster
 mkdir -p "$OUT/fast_arc"
-python3 - "$VIEWS/spc_SS_func.lib" "$OUT/fast_arc/spc_SS_func.lib" <<'PYTHON'
+python3 - "$VIEWS/${TOP}_SS_func.lib" "$OUT/fast_arc/${TOP}_SS_func.lib" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 start = text.index('pin("smp_data[0]")')
@@ -76,13 +80,13 @@ block = re.sub(r"values\(([^;]*)\);", faster, block)
 open(sys.argv[2], "w").write(text[:start] + block + text[end:])
 print("every table of smp_data[0] lowered by 20 ps")
 PYTHON
-ln -sf "$(realpath "$VIEWS/spc.lef")" "$OUT/fast_arc/spc.lef"
+ln -sf "$(realpath "$VIEWS/$TOP.lef")" "$OUT/fast_arc/$TOP.lef"
 
 # Time both bad models at SS in func mode and compare them with the flat timing
 for name in low_pulse fast_arc; do
     echo "bad views: timing the $name model"
-    VIEWS_DIR="$OUT/$name" CHECK_CORNER=SS CHECK_MODE=func CHECK_VIEW=model CHECK_OUT="$OUT/$name/SS_func_model.txt" \
-        CHECK_WRAPPER="$VIEWS/model-check/spc_chip.v" CHECK_SDC=constraints/spc_chip.sdc \
+    VIEWS_DIR="$OUT/$name" VIEWS_TOP=$TOP CHECK_CORNER=SS CHECK_MODE=func CHECK_VIEW=model \
+        CHECK_OUT="$OUT/$name/SS_func_model.txt" CHECK_WRAPPER="$VIEWS/model-check/${TOP}_chip.v" CHECK_SDC=$CHECK_SDC \
         $LAYOUT flow/model_check.tcl > "$OUT/$name/model_check.log" 2>&1 || { echo "bad views: $name model not timed"; failed=1; }
     expect_failure "$name" python3 flow/compare_models.py --causes flow/settings/model_causes.txt \
         "SS:func:$VIEWS/model-check/SS_func_flat.txt:$OUT/$name/SS_func_model.txt"
