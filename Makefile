@@ -261,31 +261,84 @@ FUNCTION_CORES ?= 8
 function:
 	signoff run signoff/spc.toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-function
 
-## Continuous integration: spc's steps and spc6's side by side at pinned core counts, each into its own log
+## Continuous integration: the steps of spc and spc6 in lanes side by side, at pinned core counts
 # spc: function, own checks, the flow at full size through the routed ECO, release 1.1's ECO through detailed
 # routing with its netlist proved against the patched RTL, and both releases' layouts against their hashes.
-# spc6: function, reset and latency checks, the flow through the routed ECO stage and its netlist proved.
+# spc6: function (in three runs), reset and latency checks, the flow through the routed ECO stage and its netlist
+# proved.
 CI_SPC := model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate \
           equivalence eco1 eco1-route-gate eco1-equivalence release-layouts
-CI_SPC6 := spc6-function spc6-xcheck spc6-latency spc6-place spc6-check-floorplan spc6-early spc6-route-gate \
-           spc6-equivalence
+CI_SPC6 := spc6-function-bench spc6-function-coverage spc6-function-mutants spc6-xcheck spc6-latency spc6-place \
+           spc6-check-floorplan spc6-early spc6-route-gate spc6-equivalence
 
-.PHONY: check-floorplan model-check unit function ci ci-spc ci-spc6 release-layouts
+.PHONY: check-floorplan model-check unit function ci ci-spc ci-spc6 ci-steps release-layouts
 ci-spc: $(CI_SPC)
 ci-spc6: $(CI_SPC6)
 
-# The patched sources that both levels read are made first, so that the two makes never write them at once
+# The steps of a lane run one after another, and the lanes side by side. spc6's mutant run is the longest step,
+# so it starts at once in a lane of its own. Each early run starts when its placement is done, because its two
+# last timing runs hold a core each for minutes and would otherwise be left alone at the end.
+CI_LANES := mutants coverage bench function spc spc6 early spc6-early
+CI_LANE_mutants := spc6-function-mutants
+CI_LANE_coverage := spc6-function-coverage
+CI_LANE_bench := spc6-function-bench
+CI_LANE_function := function
+CI_LANE_spc := model-check unit xcheck latency place picture slvt check-floorplan gray-buses route route-gate equivalence \
+               eco1 eco1-route-gate eco1-equivalence release-layouts
+CI_LANE_spc6 := spc6-xcheck spc6-latency spc6-place spc6-check-floorplan spc6-route-gate spc6-equivalence
+CI_LANE_early := early
+CI_LANE_spc6-early := spc6-early
+CI_LANE_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+# Stop on a step in no lane, a lane's step of neither level, or a step in two lanes
+ifneq ($(filter-out $(CI_LANE_STEPS),$(CI_SPC) $(CI_SPC6)),)
+$(error steps of CI in no lane: $(filter-out $(CI_LANE_STEPS),$(CI_SPC) $(CI_SPC6)))
+endif
+ifneq ($(filter-out $(CI_SPC) $(CI_SPC6),$(CI_LANE_STEPS)),)
+$(error steps in CI's lanes that neither level lists: $(filter-out $(CI_SPC) $(CI_SPC6),$(CI_LANE_STEPS)))
+endif
+ifneq ($(words $(CI_LANE_STEPS)),$(words $(sort $(CI_LANE_STEPS))))
+$(error a step of CI stands in two lanes)
+endif
+
+# Order each lane, and each early run after its placement
+ci_order = $(if $(word 2,$(1)),$(eval ci/$(word 2,$(1)): ci/$(word 1,$(1)))$(call ci_order,$(wordlist 2,$(words $(1)),$(1))))
+$(foreach lane,$(CI_LANES),$(call ci_order,$(CI_LANE_$(lane))))
+ci/early: ci/place
+ci/spc6-early: ci/spc6-place
+
+# Run a step in a make of its own, one job at a time, into its log under build/ci/LEVEL, and tell its time and
+# when it ended after CI began
+CI_STEPS := $(addprefix ci/,$(CI_LANE_STEPS))
+.PHONY: $(CI_STEPS)
+ci-steps: $(CI_STEPS)
+
+$(CI_STEPS): ci/%:
+	@level=$(if $(filter $*,$(CI_SPC6)),spc6,spc); log=build/ci/$$level/$*.log; begin=$$(date +%s); \
+	$(MAKE) -j1 --no-print-directory $* > $$log 2>&1; status=$$?; end=$$(date +%s); \
+	[ $$status -eq 0 ] && result=passed || result=FAILED; \
+	echo "ci: $$level: $* $$result in $$(( end - begin )) s, ended at $$(( end - $${CI_START:-$$begin} )) s" | tee -a $$log; \
+	exit $$status
+
+# The patched sources that both levels read are made first, so that no two steps write them at once. Each
+# level's log holds its steps' logs in the order of CI_SPC and CI_SPC6.
 ci:
-	@mkdir -p build/ci
+	@rm -rf build/ci; mkdir -p build/ci/spc build/ci/spc6
 	$(MAKE) --no-print-directory eco-src spc6-src
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory ci-spc6 > build/ci/spc6.log 2>&1 & spc6=$$!; \
-	$(MAKE) --no-print-directory ci-spc > build/ci/spc.log 2>&1; spc=$$?; \
-	echo "ci: spc's steps ended with $$spc after $$(( $$(date +%s) - start )) s"; \
-	wait $$spc6; spc6_status=$$?; \
-	echo "ci: spc6's steps ended with $$spc6_status after $$(( $$(date +%s) - start )) s"; \
+	@echo "ci: load $$(cut -d ' ' -f 1-3 /proc/loadavg) at the start"; \
+	CI_START=$$(date +%s); export CI_START; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) ci-steps; status=$$?; \
+	echo "ci: load $$(cut -d ' ' -f 1-3 /proc/loadavg) at the end, after $$(( $$(date +%s) - CI_START )) s"; \
+	for level in spc spc6; do \
+	    if [ $$level = spc ]; then steps="$(CI_SPC)"; else steps="$(CI_SPC6)"; fi; \
+	    for step in $$steps; do \
+	        cat build/ci/$$level/$$step.log 2>/dev/null || echo "ci: $$level: $$step not run"; \
+	    done > build/ci/$$level.log; \
+	    last=$$(sed -n "s/^ci: $$level: .* ended at \([0-9]*\) s$$/\1/p" build/ci/$$level.log | sort -n | tail -1); \
+	    echo "ci: $$level's steps ended after $$last s"; \
+	done; \
 	echo "==== spc"; cat build/ci/spc.log; echo "==== spc6"; cat build/ci/spc6.log; \
-	[ $$spc -eq 0 ] && [ $$spc6_status -eq 0 ] && echo "ci: every step passed" || { echo "ci: failed"; exit 1; }
+	[ $$status -eq 0 ] && echo "ci: every step passed" || { echo "ci: failed"; exit 1; }
 
 # Releases 1.0.1 and 1.1 rebuild byte for byte
 release-layouts: eco1

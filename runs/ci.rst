@@ -111,3 +111,95 @@ After the records (commit b835e40), a fresh clone passed alone in 1,988 s: spc's
 spc6's after 1,988 s, of which spc6's function checks took 1,366 s. CI with spc6 therefore takes about 33
 minutes even alone, 3 minutes over the aim. The next change to bring it under is to give spc6's function checks
 more of the cores once spc's steps end, or to move its coverage run, which repeats the extra bench, out of CI.
+
+Lanes
+-----
+
+Most of the 1,988 s went to spc6's function run. It builds five benches with the simulator's compiler (the
+bench, two for coverage and two for mutants), and at six cores it builds two at a time. A build holds one core
+for most of its time, because the C++ of the bench's top is a single 7 MB file: compiled alone, that file took
+318 s of one core and 1.3 GB. The five builds therefore ran in three rounds, the last of them ended 1,065 s into
+the run, and spc6's layout steps only started when the run ended at 1,366 s.
+
+CI now runs each step as a target of its own (``ci/STEP``) in one ``make -j 8``, in eight lanes. The steps of a
+lane run one after another, and the lanes side by side. spc6's function checks are three sign-off runs, each
+with its own output folder, so that all five builds start at once. Each early run starts when its placement is
+done. The core counts stay pinned, and the layouts of spc and release 1.1 keep 8 threads, so both releases'
+DEFs still match their hashes.
+
+==========  =======================================================================================  ==================
+Lane        Steps                                                                                    Cores
+==========  =======================================================================================  ==================
+mutants     spc6's mutant run                                                                        10
+coverage    spc6's coverage run                                                                      6
+bench       spc6's lock, design and bench run                                                        4
+function    spc's function run (lock, design, bench, mutants, coverage)                              8
+spc         model self-test, unit benches, X and latency checks, flow through the ECO stage with     8 (layout),
+            pictures, SLVT share, floorplan and Gray bus checks, route gate, equivalence, release     4 (equivalence)
+            1.1's ECO with its route gate and equivalence, both releases' hashes
+spc6        X and latency checks, flow through the ECO stage, floorplan check, route gate,           6 (layout),
+            equivalence                                                                              4 (equivalence)
+early       spc's early run, after spc's placement                                                   sign-off's own
+spc6-early  spc6's early run, after spc6's placement                                                 sign-off's own
+==========  =======================================================================================  ==================
+
+Each step writes ``build/ci/LEVEL/STEP.log`` and prints its time and when it ended. At the end the steps' logs
+are joined in each level's order into ``build/ci/spc.log`` and ``build/ci/spc6.log``, and CI prints the load
+average at its start and end.
+
+Two fresh clones of commit 3745122 with this change on top ran ``.ci/run`` with an empty ``HOME``, and both
+passed. A whole sign-off run of spc6 ran in another folder throughout both. In the first clone, the early runs
+came at the end of the bench and spc6 lanes. They started at 785 s and 762 s, and from 1,313 s only spc6's early
+run was left, on its last two timing runs. The second clone had the eight lanes above.
+
+==========================  ==========  =================  ==================  =============  ===============
+Run                         Wall time   spc's steps ended  spc6's steps ended  Load at start  Load at end
+==========================  ==========  =================  ==================  =============  ===============
+b835e40, two makes          1,988 s     1,350 s            1,988 s             alone          alone
+First clone, six lanes      1,413 s     1,313 s            1,413 s             7.2            5.2 (16.7)
+Second clone, eight lanes   979 s       877 s              979 s               5.8            7.1 (17.1)
+==========================  ==========  =================  ==================  =============  ===============
+
+The loads are one-minute averages, with the five-minute average at the end in parentheses. The memory in use
+on the machine peaked at 34.1 GB in the first clone and 29.3 GB in the second, including the 13 to 14 GB that
+were in use before each started.
+
+.. code-block:: text
+
+   ci: spc: release-layouts passed in 1 s, ended at 877 s
+   ci: spc6: spc6-function-mutants passed in 979 s, ended at 979 s
+   ci: spc's steps ended after 877 s
+   ci: spc6's steps ended after 979 s
+   ci: every step passed
+   ci: wall time 979 s
+
+The steps of the second clone:
+
+====================  ==========  ========    ======================  ==========  ========
+spc                   Wall time   Ended at    spc6                    Wall time   Ended at
+====================  ==========  ========    ======================  ==========  ========
+model-check           1 s         1 s         spc6-function-bench     753 s       753 s
+unit                  26 s        27 s        spc6-function-coverage  611 s       611 s
+xcheck                1 s         28 s        spc6-function-mutants   979 s       979 s
+latency               30 s        58 s        spc6-xcheck             1 s         1 s
+place                 123 s       181 s       spc6-latency            24 s        25 s
+picture               298 s       479 s       spc6-place              180 s       205 s
+slvt                  5 s         484 s       spc6-check-floorplan    4 s         209 s
+check-floorplan       2 s         486 s       spc6-route-gate         405 s       614 s
+gray-buses            3 s         489 s       spc6-equivalence        124 s       738 s
+route                 0 s         489 s       spc6-early              582 s       787 s
+route-gate            2 s         491 s
+equivalence           100 s       591 s
+early                 444 s       625 s
+eco1                  215 s       806 s
+eco1-route-gate       2 s         808 s
+function              831 s       831 s
+eco1-equivalence      68 s        876 s
+release-layouts       1 s         877 s
+====================  ==========  ========    ======================  ==========  ========
+
+spc6's three function runs gave the figures of the single run before: output 983.05 MS/s, latency spread
+0.741 ns, lines 99.1% and branches 97.6%, mutants 96.7% (control 85.0%) with the same four survivors. Under the
+load, the five builds took 530 to 690 s each, up to twice their time alone, and spc6's mutant run is still the
+last step. No clone ran on an idle machine, so 979 s is what CI took beside a whole sign-off run. The aim of 30
+minutes holds with 13 minutes to spare.

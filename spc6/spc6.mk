@@ -108,8 +108,21 @@ spc6-full-signoff: spc6-gds spc6-src
 spc6-early: $(SPC6)/place/placed.odb spc6-src
 	signoff run signoff/spc6.toml --early $(SPC6)/place/placed.def --out build/signoff-spc6-early
 
-spc6-function: spc6-src
-	signoff run signoff/spc6.toml -j $(SPC6_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff-spc6-function
+# The function checks in three runs with cores of their own, so that the five bench builds start at once. One run
+# builds its benches two at a time at 6 or 8 cores and one at a time at 4, and each build holds a single core for
+# most of its time. make -j 3 spc6-function runs them side by side, as CI does.
+SPC6_FUNCTION_RUNS := spc6-function-bench spc6-function-coverage spc6-function-mutants
+.PHONY: $(SPC6_FUNCTION_RUNS)
+spc6-function: $(SPC6_FUNCTION_RUNS)
+
+spc6-function-bench: spc6-src
+	signoff run signoff/spc6.toml -j 4 --only lock,design,bench --out build/signoff-spc6-function-bench
+
+spc6-function-coverage: spc6-src
+	signoff run signoff/spc6.toml -j 6 --only coverage --out build/signoff-spc6-function-coverage
+
+spc6-function-mutants: spc6-src
+	signoff run signoff/spc6.toml -j 10 --only mutants --out build/signoff-spc6-function-mutants
 
 spc6-slvt: spc6-eco
 	$(PYTHON3) scripts/slvt_share.py --label synthesized $(SPC6)/synth/spc6.v
