@@ -471,17 +471,54 @@ SIGNOFF_STEPS := gds views full-signoff xcheck latency slvt check-floorplan gray
                  equivalence bench-latency
 
 .PHONY: signoff full-signoff bench-latency
+
+# The three layouts are built first in one make. The levels' checks then run in three lanes side by side, the
+# steps of a lane one after another. The whole sign-off runs share one lane, because two of them at once do not
+# fit the memory, and spc6's, the longest, goes first; each level's clock corners follow its whole run, whose
+# parasitics they read. spc's and release 1.1's own checks share a lane, since their scan shift runs share a
+# folder.
+SIGNOFF_LAYOUTS := gds eco1 spc6-gds
+SIGNOFF_LANES := whole spc spc6
+SIGNOFF_LANE_whole := spc6-full-signoff spc6-clock-corners full-signoff clock-corners eco1-full-signoff eco1-clock-corners
+SIGNOFF_LANE_spc := views xcheck latency slvt check-floorplan gray-buses clock-tree scan-shift equivalence bench-latency \
+                    eco1-views eco1-xcheck eco1-latency eco1-slvt eco1-check-floorplan eco1-gray-buses eco1-clock-tree \
+                    eco1-scan-shift eco1-equivalence eco1-bench-latency
+SIGNOFF_LANE_spc6 := spc6-views spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan spc6-gray-buses spc6-clock-tree \
+                     spc6-scan-shift spc6-equivalence spc6-bench-latency
+SIGNOFF_LANE_STEPS := $(SIGNOFF_LAYOUTS) $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
+
+# Each step runs even when an earlier one fails, into build/signoff-log/STEP.log, and the target fails if any
+# did, so that one run lists all the open work. spc's own checks read its final layout.
+SIGNOFF_SPC_ARGS := CHECK_DB=$(FINAL_DB) EQUIV_DB=$(FINAL_DB) SCAN_NETLIST=build/scan/netlists/eco/eco.v
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step CHECK_DB=$(FINAL_DB) EQUIV_DB=$(FINAL_DB) \
-	        SCAN_NETLIST=build/scan/netlists/eco/eco.v || failed="$$failed $$step"; \
+	@rm -rf build/signoff-log; mkdir -p build/signoff-log; start=$$(date +%s); \
+	run_step() { \
+	    case " $(SIGNOFF_STEPS) " in *" $$1 "*) args="$(SIGNOFF_SPC_ARGS)";; *) args="";; esac; \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$1 $$args > build/signoff-log/$$1.log 2>&1 && result=passed || result=FAILED; \
+	    echo "signoff: $$1 $$result in $$(( $$(date +%s) - begin )) s, ended at $$(( $$(date +%s) - start )) s" \
+	        | tee -a build/signoff-log/$$1.log; \
+	}; \
+	run_lane() { for step in "$$@"; do run_step $$step; done > build/signoff-log/lane-$$lane.txt; }; \
+	echo "signoff: layouts $(SIGNOFF_LAYOUTS)"; \
+	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_LAYOUTS) > build/signoff-log/layouts.log 2>&1 \
+	    && layouts=passed || layouts=FAILED; \
+	echo "signoff: layouts $$layouts after $$(( $$(date +%s) - start )) s" | tee -a build/signoff-log/layouts.log; \
+	$(foreach lane,$(SIGNOFF_LANES),lane=$(lane); echo "signoff: lane $(lane): $(SIGNOFF_LANE_$(lane))"; \
+	    run_lane $(SIGNOFF_LANE_$(lane)) & ) \
+	wait; \
+	echo "==== layouts"; cat build/signoff-log/layouts.log; \
+	for step in $(filter-out $(SIGNOFF_LAYOUTS),$(SIGNOFF_LANE_STEPS)); do \
+	    echo "==== $$step"; cat build/signoff-log/$$step.log 2>/dev/null || echo "signoff: $$step not run"; \
 	done; \
-	for step in $(ECO_CHECKS) $(SPC6_CHECKS); do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	cat build/signoff-log/lane-*.txt; \
+	failed=$$(sed -n 's/^signoff: \([^ ]*\) FAILED in .*/\1/p' build/signoff-log/lane-*.txt | tr '\n' ' '); \
+	[ $$layouts = passed ] || failed="layouts $$failed"; \
+	for step in $(filter-out $(SIGNOFF_LAYOUTS),$(SIGNOFF_LANE_STEPS)); do \
+	    grep -q "^signoff: $$step \(passed\|FAILED\) in" build/signoff-log/lane-*.txt || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+	echo "signoff: wall time $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
@@ -504,3 +541,14 @@ bench-latency:
 
 ## The six-engine derivative spc6
 include spc6/spc6.mk
+
+# The sign-off lanes against the levels' steps, once spc6's are known
+ifneq ($(filter-out $(SIGNOFF_LANE_STEPS),$(SIGNOFF_STEPS) $(ECO_CHECKS) $(SPC6_CHECKS)),)
+$(error sign-off steps in no lane: $(filter-out $(SIGNOFF_LANE_STEPS),$(SIGNOFF_STEPS) $(ECO_CHECKS) $(SPC6_CHECKS)))
+endif
+ifneq ($(filter-out $(SIGNOFF_STEPS) $(ECO_CHECKS) $(SPC6_CHECKS),$(SIGNOFF_LANE_STEPS)),)
+$(error steps in the sign-off lanes that no level lists: $(filter-out $(SIGNOFF_STEPS) $(ECO_CHECKS) $(SPC6_CHECKS),$(SIGNOFF_LANE_STEPS)))
+endif
+ifneq ($(words $(SIGNOFF_LANE_STEPS)),$(words $(sort $(SIGNOFF_LANE_STEPS))))
+$(error a sign-off step stands in two lanes)
+endif
