@@ -244,3 +244,170 @@ Not checked
   and path exceptions with ``-through`` or ``-to``, which the writer leaves out.
 * The SPEF files against the database, and the GDS copy against the abstract.
 * The memories are abstract, with one typical timing view at every corner, so every figure above rests on it.
+
+The six-engine derivative spc6
+------------------------------
+
+spc6's views are written from its own ECO stage (``build/spc6/eco/eco.odb``) by ``make spc6-views`` into
+``build/spc6/views/``, with the same rules, sessions and checks as spc's and 4 threads a session. Every file, the
+abstract's macro, the models' cell and libraries (``spc6_SS_func`` and so on), the constraints' design and the
+GDS's top cell are named ``spc6``, so that one chip library can hold spc and spc6 side by side. The views
+sessions and the model check read spc6's settings (``flow/spc6/settings``) and fail when the top that you name,
+the settings' top and the layout's top differ. ``make signoff`` runs ``spc6-views`` among spc6's checks, and
+``make spc6-views-bad`` runs the bad copies below into ``build/spc6/views-bad/``.
+
+The figures below are from spc6's final layout, built at commit 85c4a7e with the buffer at the core_clk pin
+(DEF SHA-256 3cee417ec771), and were written by ``make spc6-views``. A first pass on a copy of the earlier
+layout (DEF f6cef67532f8) passed every check with differences of the same size.
+
+Views
+~~~~~
+
+================================  =====================================================================
+File                              Content
+================================  =====================================================================
+``spc6.lef``                      abstract, 279.72 x 139.86 um, 282 signal pins (171 on M4, 111 on M5),
+                                  obstructions on M1 to M7, V1 to V6 and the implant layers, VDD and VSS
+                                  on 26 M7 straps each
+``spc6_func.sdc``, shift          sign-off's modes as read, mean arrivals as reference pins
+``spc6_SS.spef``, TT, FF          parasitics of 119,541 nets
+``spc6_SS_func.lib``, five more   timing model of each corner and mode, with the pulse widths and reset
+                                  bounds of flat timing, beside the ``.raw.lib`` as written
+``spc6.v``, ``spc6.gds``          netlist and layout of the ECO stage, memories named but not defined
+``checks.txt``, ``models.txt``    abstract and model checks, models against flat timing
+================================  =====================================================================
+
+With ``make`` alone, each session at 4 threads, the whole target took 5.2 minutes on the first copy (4.4
+minutes on the final layout, beside a whole sign-off run):
+
+==================================  ==============
+Step                                Time
+==================================  ==============
+abstract and constraints            17 s
+SPEF, each corner                   8 to 9 s
+model, each corner and mode         29 to 41 s
+abstract check                      40 s
+model check, each flat run          4 to 6 s
+model check, each model run         1 s or less
+==================================  ==============
+
+Pulse width and reset bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer overstates spc6's pulse widths for the cause found on spc (section Pulse width in the models),
+and the flat figures replace them. Requirement at zero input slew, as written and in the models, in ps:
+
+=========  ======  =================  =================  =================
+Clock      Phase   SS func            TT func            FF func
+=========  ======  =================  =================  =================
+core_clk   high    378.26 -> 355.07   366.69 -> 349.31   360.09 -> 345.63
+core_clk   low     382.68 -> 360.52   370.62 -> 353.25   365.09 -> 350.64
+lane_clk0  high    339.65 -> 335.16   339.96 -> 336.46   339.74 -> 336.80
+lane_clk0  low     345.25 -> 340.76   341.10 -> 337.61   339.23 -> 336.29
+lane_clk1  high    340.24 -> 335.55   340.44 -> 336.78   340.14 -> 337.08
+lane_clk1  low     345.21 -> 340.52   341.15 -> 337.48   339.32 -> 336.26
+lane_clk2  high    344.00 -> 338.58   341.73 -> 337.55   340.31 -> 336.79
+lane_clk2  low     345.90 -> 340.48   342.67 -> 338.49   341.13 -> 337.60
+lane_clk3  high    344.07 -> 336.79   343.27 -> 337.67   342.25 -> 337.57
+lane_clk3  low     350.32 -> 343.05   344.84 -> 339.24   342.26 -> 337.58
+pclk       high    52.17 -> 48.26     37.00 -> 34.04     29.17 -> 26.72
+pclk       low     51.16 -> 47.18     34.16 -> 31.14     25.56 -> 23.09
+=========  ======  =================  =================  =================
+
+At SS in func mode core_clk asks for 355.07 + 360.52 = 715.59 ps, which leaves 25.1 ps of the 740.7 ps
+period for the duty cycle of your clock, against 32.9 ps on spc. The binding pins are a template bank's write
+clock (gen_engine[3].u_engine.gen_bank[0], high) and the mode table's memory clock (low). On the earlier layout
+the figures were 354.63 + 357.36 ps (28.7 ps left): the buffer at the pin gave the banks' high phase 8 ps and
+cost the mode table's low phase 3.2 ps, which is still 10.3 ps above 333 ps at that pin.
+
+The reset bounds are replaced as on spc (section Reset bounds in the models). At SS in func mode core_rst_n's
+rising arc against core_clk went from -4.38 ps to 206.14 ps at zero slew and presetn's against pclk from
+-40.20 ps to 23.66 ps. The writer gave the falling edges no arc, and the models now carry the flat bound for
+them too (68.18 ps for core_rst_n).
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wrapper (``spc6_chip``) instantiates ``spc6`` as ``u_spc6``. spc6 has spc's 31 ports, clocks and port
+budgets, so ``constraints/spc6_chip.sdc`` sources spc's chip constraints with spc6's own mean clock arrival at
+its registers. Those are the ``clock_arrival`` figures of spc6's whole sign-off run on the same layout (core_clk
+247.5, 186.5 and 152.2 ps at SS, TT and FF), and they must be renewed with the layout. They place the port
+budgets only, and the flat and the model timing read the same ones.
+
+Each of the six runs compares 1,476 figures, 8,856 in all. 8,616 of them are judged: the clock slews are
+reported only, and 28 figures a run have no value in either timing (the resets' hold slack, scan_en and
+test_mode, which case analysis holds, and paddr[0] and paddr[1], which reach no register). Largest differences
+over the six runs on the final layout, in ps:
+
+====================================  =======  ==========  ===========  ====================================
+Class                                 Figures  Optimistic  Pessimistic  Where
+====================================  =======  ==========  ===========  ====================================
+Inputs on core_clk (scan_in 0 to 6)   168      0.9         1.1          scan_in[5] at FF
+Inputs on lane_clk0 to lane_clk3      3,168    0.4         0.6          scan_in[7] at SS and TT
+Inputs on pclk                        1,104    0.4         0.7          pwdata at FF
+Resets (bounded from the pin)         72       -0.1        0.3          presetn, lane_rst_n3
+Outputs on core_clk                   1,008    0.2         0.8          smp_data[16] at FF, smp_valid at SS
+Outputs on the lane clocks            96       0.2         0.6          scan_out[7]
+Outputs on pclk                       840      0.4         1.0          prdata[19] at FF, scan_out[11] at TT
+Clock-to-output, every output         1,944    0.4         1.0          the same arcs as the outputs' slack
+Pulse width, six clocks               72       -0.3        2.1          core_clk high at SS shift
+Clock pins, arrival                   144      1.1         0.8          pclk at FF
+====================================  =======  ==========  ===========  ====================================
+
+Every judged figure is within 2.1 ps of flat timing and none is more than 0.9 ps optimistic (the clock pins'
+arrival, 1.1 ps, is reported). The pulse widths are never optimistic, and no cause of pessimism was needed.
+``models.txt`` ends with ``models: every figure within bounds``. On the copy of the earlier layout the largest
+differences were 0.5 ps optimistic and 1.5 ps pessimistic.
+
+Abstract check
+~~~~~~~~~~~~~~
+
+``flow/check_views.py`` read the final DEF and the abstract in 29.6 s and had checked them after 38.9 s. It also
+fails when the abstract's macro or a model's cell or library is not named after the top.
+
+.. code-block:: text
+
+   die 279.720 x 139.860 um, LEF 279.720 x 139.860 um
+   pin shapes: 284 of 284 pins, supplies included, have the layout's layers, rectangles and places in the LEF, to 1 nm
+   VDD: 26 M7 stripes in the layout's special nets, 26 of them are VDD pin shapes in the LEF
+   VSS: 26 M7 stripes in the layout's special nets, 26 of them are VSS pin shapes in the LEF
+     M1: 381009 shapes, 0 outside
+     V1: 3345610 shapes, 0 outside
+     M2: 1288031 shapes, 0 outside
+     ...
+     M7: 23891 shapes, 0 outside
+   SS func: 282 ports, clock-to-output 144.5 to 442.5 ps over 81 outputs
+   views: every check passed
+
+Bad inputs
+~~~~~~~~~~
+
+``make spc6-views-bad`` failed each check on its copy, as it does for spc: the abstract with lane_clk0 moved
+up one M4 track (48 nm), the SS func model with core_clk's high pulse width 3 ps lower, and the SS func model
+with every table of smp_data[0] 20 ps lower.
+
+=================================  ========================================================================
+Bad copy                           Check's result on the final layout's views
+=================================  ========================================================================
+lane_clk0 48 nm up                 ``FAIL lane_clk0: 1 layout shapes not in the LEF ['M4 (0.000 111.552
+                                   0.084 111.576)'], 1 LEF shapes not in the layout [...]``
+core_clk high 3 ps lower           ``FAIL SS func pulse_width core_clk high_slack: model 0.9 ps optimistic
+                                   (flat 11.8, model 12.7)``
+smp_data[0] 20 ps lower            ``FAIL SS func clock_to_output smp_data[0] late_rise: model 20.4 ps
+                                   optimistic (flat 378.3, model 357.8)``
+=================================  ========================================================================
+
+The name check was tried once by hand on a copy whose abstract names the macro ``spc`` and whose SS func model
+names its library ``spc_SS_func`` and its cell ``spc``. It failed with ``FAIL the LEF's macro is spc, not spc6``
+and ``FAIL SS func: the Liberty's names are {'library': 'spc_SS_func', 'cell': 'spc'}``. A views session asked
+for spc6 without spc6's settings stopped with ``views of spc6 asked with the settings of spc in flow/settings``,
+and one given spc's layout with ``the layout's top is spc, not spc6``.
+
+Not checked
+~~~~~~~~~~~
+
+Each view of spc6 leaves out what spc's does (section Not checked): the clock drivers outside the pairing of
+edge slews, the models' clock tree arcs, minimum period (721.3 ps at SS for core_clk), power and path exceptions
+with ``-through`` or ``-to``, the SPEF files against the database, the GDS against the abstract, and the
+memories, which are abstract with one typical timing view. The mean arrivals of the wrapper's constraints are
+not measured by the target itself.
