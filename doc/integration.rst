@@ -829,3 +829,349 @@ The ECO put each new flop into the scan chain of its nearest flop on core_clk, s
 The other ten chains are as in the table of section Test. The final netlist holds 14,581 scan flops, and the
 longest chain sets one load of 2,022 shift cycles, or 20.22 us at 100 MHz. The scan shift simulation of ``make
 signoff`` follows these lengths and inversions on the ECO's netlist.
+
+Six-engine derivative spc6
+--------------------------
+
+``spc6`` is release 1.1's block with six canceller engines (ENGINE_COUNT = 6), 24 template banks and 29
+memories. It has the same function, ports, clocks, modes, resets, register map and port budgets as spc, and
+ID reads 0x5350_0264 (Colesberg-SPC interface, section Six-engine derivative spc6). Everything else in these
+notes holds for spc6 except what this section gives. Its views carry the name ``spc6`` in every file, macro,
+cell and library, so that one chip library holds spc and spc6 side by side. ``make spc6-views`` writes them into
+``build/spc6/views/`` from spc6's final layout (Hand-off views of the final layout, section The six-engine
+derivative spc6). The figures of this section come from the layout built at commit 85c4a7e (DEF SHA-256
+3cee417ec771), its whole sign-off run and the own checks on it (spc6 sign-off record).
+
+.. list-table:: Where spc6 differs from spc
+   :header-rows: 1
+
+   * - Item
+     - spc (release 1.1)
+     - spc6
+   * - Engines, template banks, memories
+     - 4, 16, 21
+     - 6, 24, 29
+   * - ID
+     - 0x5350_0244
+     - 0x5350_0264
+   * - Outline
+     - 234.36 x 117.18 um (27,462 um2)
+     - 279.72 x 139.86 um (39,122 um2)
+   * - Supply straps on M7
+     - 22 VDD and 22 VSS
+     - 26 VDD and 26 VSS
+   * - core_clk pin load (TT model)
+     - 10.1 to 10.7 fF (a CKINVDCx16)
+     - 3.1 fF (a BUFx12f ahead of the CKINVDCx16 root)
+   * - Scan flops, longest chain
+     - 14,581, 2,022 flops
+     - 20,967, 2,932 flops
+   * - Power of the workload at TT
+     - 227.1 mW (release 1.0.1)
+     - 328.8 mW
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 279.72 x 139.86 um (39,121.6 um2), class BLOCK, origin at the lower left corner, with the core
+1.08 um inside it on each side. The pins keep spc's edges, layers, shapes and track grid (section Abstract), and
+only their places differ. ``scripts/pin_table.py`` printed the table below from the final layout's DEF, and the
+abstract check found every pin of the abstract at the layout's place to 1 nm.
+
+.. list-table:: Signal pins of spc6 by edge (y for the west and east edges, x for the north and south edges)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Clock and reset (um)
+   * - West, lane 0
+     - M4
+     - lane_data0[31:0], lane_clk0, lane_rst_n0
+     - 110.412 to 132.492
+     - lane_clk0 111.564, lane_rst_n0 110.412
+   * - West, lane 1
+     - M4
+     - lane_data1[31:0], lane_clk1, lane_rst_n1
+     - 76.044 to 104.268
+     - lane_clk1 98.124, lane_rst_n1 104.268
+   * - West, lane 2
+     - M4
+     - lane_data2[31:0], lane_clk2, lane_rst_n2
+     - 41.676 to 69.900
+     - lane_clk2 69.804, lane_rst_n2 69.900
+   * - West, lane 3
+     - M4
+     - lane_data3[31:0], lane_clk3, lane_rst_n3
+     - 7.404 to 35.436
+     - lane_clk3 35.340, lane_rst_n3 35.436
+   * - North, centre
+     - M5
+     - core_clk, core_rst_n
+     - 134.892 to 143.628
+     - core_clk 134.892, core_rst_n 143.628
+   * - North, east third
+     - M5
+     - prdata, presetn, paddr[11:2], pwdata[13:0] and pwdata's other bits, penable, psel, pready, pwrite,
+       pslverr, pclk
+     - 186.540 to 258.348
+     - pclk 199.692, presetn 186.540
+   * - North, east corner
+     - M5
+     - paddr[1:0] (not read)
+     - 277.356 to 277.452
+     -
+   * - East
+     - M4
+     - smp_data[31:0], smp_valid, smp_tag[1:0]
+     - 80.268 to 93.804
+     - smp_valid 80.844
+   * - South, west corner
+     - M5
+     - scan_in[0] to scan_in[5], scan_in[10], scan_in[11]
+     - 2.028 to 2.700
+     -
+   * - South, middle
+     - M5
+     - scan_out[11:0], test_mode, scan_en
+     - 154.092 to 164.172
+     - test_mode 160.620, scan_en 164.172
+   * - South, east corner
+     - M5
+     - scan_in[6] to scan_in[9]
+     - 276.204 to 276.492
+     -
+
+pwdata lies in two groups, 14 bits from 187.692 to 194.796 um among the other bus pins and 18 bits from
+227.628 to 258.348 um. Take each bit's place from the abstract.
+
+VDD and VSS are each 26 straps on M7, 0.544 um wide and the full height of the block, at a pitch of 10.8 um:
+VSS centred at x = 2.080 + 10.8 k um and VDD at x = 3.168 + 10.8 k um (k = 0 to 25), 78 pin shapes a net.
+Connect them as spc's (section Supply pins). The routing over the block, the abstract's obstructions and the
+placement rules are spc's (sections Routing over the block and Placement and keep-outs). spc6's height,
+139.86 um, is not a whole number of 48 nm tracks either, so place it at R0 or MY only.
+
+Clocks at the pins
+~~~~~~~~~~~~~~~~~~
+
+The clocks, their periods and uncertainties and the port budgets are spc's. The mean arrivals at the port
+registers, which the budgets count from, are spc6's own. Balance your registers that talk to spc6 against these
+figures, not against spc's.
+
+.. list-table:: spc6's mean clock arrival at the port registers in ps, whole sign-off run
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 247.5
+     - 186.5
+     - 152.2
+   * - lane_clk0
+     - 76.0
+     - 56.6
+     - 46.0
+   * - lane_clk1
+     - 83.9
+     - 62.7
+     - 50.8
+   * - lane_clk2
+     - 81.1
+     - 60.1
+     - 48.9
+   * - lane_clk3
+     - 99.9
+     - 74.8
+     - 60.7
+   * - pclk
+     - 80.4
+     - 59.0
+     - 47.2
+
+.. list-table:: spc6's clock insertion and skew on extracted wires, in ps (``make spc6-clock-corners``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Minimum insertion
+     - Maximum insertion
+     - Skew
+   * - core_clk
+     - SS
+     - 263.0
+     - 306.3
+     - 43.4
+   * - core_clk
+     - TT
+     - 197.1
+     - 231.4
+     - 34.3
+   * - core_clk
+     - FF
+     - 159.0
+     - 190.9
+     - 31.9
+   * - lane_clk0
+     - SS
+     - 86.5
+     - 95.8
+     - 9.4
+   * - lane_clk1
+     - SS
+     - 94.9
+     - 99.2
+     - 4.2
+   * - lane_clk2
+     - SS
+     - 92.0
+     - 108.1
+     - 16.1
+   * - lane_clk3
+     - SS
+     - 111.0
+     - 128.5
+     - 17.5
+   * - lane_clk3
+     - TT
+     - 82.4
+     - 96.5
+     - 14.2
+   * - lane_clk3
+     - FF
+     - 66.0
+     - 78.3
+     - 12.3
+   * - pclk
+     - SS
+     - 90.7
+     - 92.0
+     - 1.3
+   * - pclk
+     - FF
+     - 52.2
+     - 54.1
+     - 1.8
+
+The insertion delay at core_clk is about 30 ps longer than spc's, because the tree reaches 140 um from the
+pin. The core_clk pin now meets a BUFx12f, which presents 3.0 fF at SS, and not the root inverter's 10 fF. The
+buffer was added because the driver model's early and late slews into the inverter's capacitance range cost
+the banks 11.5 ps of their high phase (Clock tree of spc6 in the Colesberg-SPC specification). Drive core_clk
+as for spc, from a clock cell close to the pin.
+
+The timing models carry the pulse width at core_clk referred to the pin. At zero slew the SS func model asks
+for 355.1 ps high and 360.5 ps low, together 715.6 ps of the 740.7 ps period, so your clock may
+lose up to 25.1 ps of duty cycle at the pin, against 32.9 ps on spc. The high phase is bound by a template
+bank's clock pin and the low phase by the mode table's memory. The 48 bank pins keep at least 344.4 ps of
+either phase at SS on the final layout, 11.4 ps above the 333 ps they need (``make spc6-clock-tree``).
+
+Port timing and loads
+~~~~~~~~~~~~~~~~~~~~~
+
+The port delays of the constraints are spc's (section Port timing), counted from spc6's mean arrivals. The
+models' clock-to-output arcs run from 144.5 to 442.5 ps at SS and from 81.0 to 254.3 ps at FF over the 81
+outputs, at 4 fF and zero clock slew. Other inputs load as on spc. ``constraints/spc6_chip.sdc`` applies spc's
+chip-level budgets with spc6's mean arrivals, and the models agree with flat timing under it (see Views of
+spc6).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The whole sign-off run measured the workload's power at TT in func mode and solved the static drop of each
+rail at 0.70 V with each supply held ideal on its 78 M7 pin shapes, as for spc. All of it rests on abstract
+memories and is an estimate.
+
+.. list-table:: Power and static IR drop of spc6, whole sign-off run
+   :header-rows: 1
+
+   * - Figure
+     - spc6
+   * - Workload power at TT, func mode
+     - 328.8 mW
+   * - Clock network
+     - 17.6 mW
+   * - Registers
+     - 45.8 mW
+   * - Combinational cells
+     - 25.3 mW
+   * - Memories, from their abstract models and the allowances (2.0 mW per bank)
+     - 240.0 mW
+   * - Leakage, within the total
+     - 4.0 mW
+   * - Static drop, VDD
+     - 6.74 mV (0.96%) at memory_clock_driver_15, (156.2, 3.0) um
+   * - Static drop, VSS
+     - 8.88 mV (1.27%) at clkbuf_6_5__f_core_clk, (104.8, 116.6) um
+
+The specification's limit is 3% per rail. Against a chip budget of 5% static from bump to cell, shared by the
+VDD drop and the VSS rise, spc6's own drop takes 15.6 mV, or 45% of it.
+
+Scan
+~~~~
+
+spc6 has 12 chains of 20,967 scan flops in all, on the same clocks and ports as spc's. The 22 flops with an
+asynchronous clear stay outside them. The scan shift simulation shifted a pattern through every chain of the
+final netlist and read every bit as the table says (``make spc6-scan-shift``).
+
+.. list-table:: Scan chains of spc6's final netlist
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - scan_out[N] gives
+   * - 0, 1, 2, 4, 5
+     - core_clk
+     - 2,931 each
+     - the inverted bit
+   * - 3, 6
+     - core_clk
+     - 2,932 each
+     - the bit as shifted in
+   * - 7 to 10
+     - lane_clk0 to lane_clk3
+     - 91 each
+     - the inverted bit
+   * - 11
+     - pclk
+     - 84
+     - the bit as shifted in
+
+The longest chain sets one load of 2,932 shift cycles, or 29.32 us at 100 MHz.
+
+Views of spc6
+~~~~~~~~~~~~~
+
+The views are spc's set with the name spc6: ``spc6.lef``, ``spc6_SS_func.lib`` to ``spc6_FF_shift.lib``,
+``spc6_SS.spef`` to ``spc6_FF.spef`` (parasitics of 119,541 nets), ``spc6.v``, ``spc6_func.sdc``,
+``spc6_shift.sdc`` and ``spc6.gds``, with what each leaves out as in section Views. The abstract check found all
+284 pins, supplies included, at the layout's layers, shapes and places to 1 nm, and every routed shape on M1
+to M7 and V1 to V6 inside the abstract's obstructions and pins. Over 8,856 figures in func and shift at SS, TT
+and FF the models agree with flat timing within 2.1 ps, and none of the judged figures is more than
+0.9 ps optimistic. No pulse width is optimistic.
+
+Results handed over with the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These own checks ran on spc6's final layout (spc6 sign-off record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - spc6
+   * - Gray pointer buses, delay per bit (``make spc6-gray-buses``)
+     - at most 600 ps
+     - 137.1 ps worst (write3)
+   * - Gray pointer buses, skew per bus
+     - at most 100 ps
+     - 23.0 ps worst (write3)
+   * - Pin-to-output latency over 10 resets and re-locks (``make spc6-bench-latency``)
+     - repeats to one core cycle
+     - spread 0.741 ns
+   * - Buffer read to output, read to write-back, correction (``make spc6-latency``)
+     - 8, 12 and 14 cycles at most
+     - 7, 11 and 14 cycles at every lane and bank

@@ -122,6 +122,91 @@ mutants 27 of 30 and 17 of 20), so the flow and the sign-off repeat on this leve
 55 minutes beside CI from a fresh clone. With the row committed, the record check of a later whole run compares
 against it. This is the first pass's layout, not a release: views, integration notes and release 2.0 follow.
 
+Release layout: the buffer at the core_clk pin
+----------------------------------------------
+
+The first pass left the worst bank clock pin 3.1 ps above its 333 ps. The cause and the change, a BUFx12f
+between the core_clk pin and the root inverter, are in the budget record of spc6 (section Buffer at the core_clk
+pin). The layout was rebuilt from the clock tree stage at commit 85c4a7e with 6 layout threads (DEF SHA-256
+3cee417ec771), and this is the layout that release 2.0 builds.
+
+=========  ========  ==============  ===========  ===========  ===========================================
+Stage      Time      Setup SS (ps)   Hold SS      Hold FF      Note
+=========  ========  ==============  ===========  ===========  ===========================================
+cts        81 s      +14.3 (+18.0)   +16.5        +5.1         trees, pin buffer and repair at SS and FF
+grt        48 s      +33.8 (+12.2)   +20.4        +5.2         repair on global routes
+route      54 s      +67.4 (+49.5)   -27.1        -23.7        extracted wires; 0 unrouted, 0 shorts
+eco        60 s      +33.9 (+22.1)   +21.3        +4.5         repair on extracted wires, incremental route
+=========  ========  ==============  ===========  ===========  ===========================================
+
+The first pass's setup figures are in parentheses. The stages ran beside other work, so their times are not
+comparable with the first pass's. The route gate passed with no unrouted net, no marker, no short and no
+negative slack.
+
+The whole sign-off run on this layout, with ``--record`` because the layout's figures change, took 2 hours
+0 minutes on four cores, with a peak of 23.7 GB over the run's processes:
+
+.. code-block:: text
+
+   make spc6-full-signoff SIGNOFF_FLAGS=--record
+   PASS  slack        42 of 42 items passed, 3522 s
+   PASS  ir           2 of 2 items passed, 5822 s
+   PASS  drc          3 of 3 items passed, 6924 s
+   PASS  mutants      2 of 2 items passed, 7188 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spc6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================================  ===============================  ===============================
+Figure                              First pass (DEF f6cef67532f8)    Release layout (3cee417ec771)
+==================================  ===============================  ===============================
+Setup slack, func                   SS +27.7, TT +199.1, FF +273.6   SS +45.6, TT +202.6, FF +270.2
+Setup slack, shift                  SS +62.1, FF +273.9              SS +65.8, FF +276.1
+Hold slack, func                    SS +21.0, TT +11.5, FF +5.5      SS +20.2, TT +10.7, FF +5.5
+Hold slack, shift                   SS +21.0, TT +9.9, FF +4.3       SS +20.2, TT +10.2, FF +4.5
+Cells at the end                    112,182                          112,503
+Utilization at the end              64.9%                            65.1%
+Static IR drop                      1.25% (8.73 mV)                  1.27% (8.88 mV)
+Power at the workload               328.4 mW                         328.8 mW
+core_clk mean at the registers, SS  248.8 ps                         247.5 ps
+Worst bank pin, clock tree check    336.1 ps (3.1 ps margin)         344.4 ps (11.4 ps margin)
+Workload rate, latency spread       983.05 MS/s, 0.741 ns            983.05 MS/s, 0.741 ns
+Mutants, coverage                   96.7% and 85.0%, 99.1%/97.6%     the same
+==================================  ===============================  ===============================
+
+Setup slack in ps. The sign-off's pulse-width items were read again on this run: its timer report of pulse
+widths is empty in every session and its width table holds register clock pins only, so row bank-pulse-width
+of ``signoff/pending`` stays, with the clock tree check standing in.
+
+Own checks on the release layout, on the same database or the sources of the same commit:
+
+=============================================  ========  ===================================================
+Check                                          Result    Figures
+=============================================  ========  ===================================================
+make spc6-clock-tree                           pass      48 bank pins, worst 344.4 ps low phase (11.4 ps
+                                                         margin) at gen_engine[4] bank 3; engine gates
+                                                         356.4 ps at least (bound 347), at most 12.0 ps lost
+                                                         after a gate (bound 14), rise-minus-fall at most
+                                                         1.3 ps (bound 10); core_clk 259.6 to 302.8 ps, skew
+                                                         43.2 ps, on extracted wires
+make spc6-clock-corners                        pass      core_clk late 263.0 to 306.3 ps at SS with the
+                                                         memory pins, skew 43.4 ps; lanes at most 128.5 ps,
+                                                         skew at most 17.5 ps; TT 197.1 to 231.4 ps, FF
+                                                         159.0 to 190.9 ps
+make spc6-views                                pass      abstract 284 pins to 1 nm, every routed shape
+                                                         inside; models within 2.1 ps of flat timing, at
+                                                         most 0.9 ps optimistic (runs/views.rst)
+make spc6-gray-buses                           pass      8 buses, worst bit 137.1 ps (write3), skew 23.0 ps
+make spc6-latency                              pass      output 7, write-back 11, correction 14 cycles at
+                                                         every bank
+make spc6-bench-latency                        pass      spread 0.741 ns over ten re-locks (one core cycle)
+make spc6-scan-shift                           pass      12 chains, 20,967 flops, 1,549 s
+make spc6-slvt                                 pass      final netlist 9.42%, synthesized 3.39%
+make spc6-equivalence                          pass      ECO netlist equal to the spc6 RTL, 52 s
+=============================================  ========  ===================================================
+
+The floorplan check and the four-state check read the placed database and the RTL, which the change left as
+they were, and passed in CI from a fresh clone at commit edac5a1.
+
 Long paths of the loop
 ----------------------
 
