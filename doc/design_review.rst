@@ -336,9 +336,11 @@ specification, the flow or the checks, or has its reason for no fix, and is cove
      - The integration notes, the chip wrapper's mean clock arrivals and the duty-cycle allowance at the pin are
        spc's, so a chip team would carry 41 memory clock pins of pulse-width checks instead of spc6's 57.
      - medium
-     - Not fixed in the first pass. spc6's views and integration notes are part of release 2.0, and take their
-       figures from spc6's own sign-off run. Listed open.
-     - spc6's views check (open)
+     - Fixed for release 2.0. spc6's views, its wrapper's constraints (``constraints/spc6_chip.sdc``) and the
+       integration notes' section on spc6 take their mean arrivals, insertion, duty-cycle allowance and the 57
+       memory clock pins from spc6's own sign-off run and views.
+     - ``make spc6-views`` (models against flat timing under spc6's arrivals); integration notes, section
+       Six-engine derivative spc6
    * - D9
      - The interface said that six table words are read at a mode load. All eight are, so a checker written from
        it would expect the switch two cycles early.

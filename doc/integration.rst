@@ -1074,7 +1074,8 @@ The port delays of the constraints are spc's (section Port timing), counted from
 models' clock-to-output arcs run from 144.5 to 442.5 ps at SS and from 81.0 to 254.3 ps at FF over the 81
 outputs, at 4 fF and zero clock slew. Other inputs load as on spc. ``constraints/spc6_chip.sdc`` applies spc's
 chip-level budgets with spc6's mean arrivals, and the models agree with flat timing under it (see Views of
-spc6).
+spc6). To time the chip flat with ``spc6.v``, carry the block's exceptions as section Using the constraints and
+the mode files says, with the 333 ps pulse width at spc6's 57 memory clock pins in place of spc's 41.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
