@@ -203,3 +203,20 @@ spc6's three function runs gave the figures of the single run before: output 983
 load, the five builds took 530 to 690 s each, up to twice their time alone, and spc6's mutant run is still the
 last step. No clone ran on an idle machine, so 979 s is what CI took beside a whole sign-off run. The aim of 30
 minutes holds with 13 minutes to spare.
+
+Alone, at the release layout of spc6
+------------------------------------
+
+A fresh clone of commit edac5a1, with spc6's pin buffer and views, ran ``.ci/run`` with an empty ``HOME`` alone
+on the machine (load 0.9 at the start) and passed in 848 s of wall time (14 min 8 s by ``time``). spc's steps
+ended after 799 s and spc6's after 847 s. The longest steps were spc6's mutant run (847 s), spc's function run
+(739 s), spc6's bench run (564 s) and spc6's early run (543 s). spc6's layout in the clone had the same DEF as
+the working tree's (SHA-256 3cee417ec771...), and both releases' layouts matched their hashes.
+
+.. code-block:: text
+
+   ci: load 0.93 1.51 2.93 at the start
+   ci: spc's steps ended after 799 s
+   ci: spc6's steps ended after 847 s
+   ci: every step passed
+   ci: wall time 848 s

@@ -47,3 +47,8 @@ ci-spc6,6a10a2e,ci,,,,0,0,,,make ci from a fresh clone with spc and spc6 side by
 spc6-signoff-2,ba18a2c,signoff,27.7,,4.3,0,0,39121.6,112182,second whole sign-off run of spc6 with --record on the same layout: SIGNOFF PASS 28 passed; figures equal to the first run's; 15 figures written to runs/signoff.csv
 spc6-proof-100,4dc80de,proof,,,,,,,,spc6 mutant 100 by k-induction at depth 2 (make mutant-proofs-spc6): PASS in 339 s; control counterexample in 5 s
 ci-spc6-alone,b835e40,ci,,,,0,0,,,make ci from a fresh clone alone with spc and spc6 side by side: pass in 1988 s (spc 1350 s; spc6 1988 s, function checks 1366 s)
+spc6-cts-pinbuf,85c4a7e,cts,14.3,0,5.1,,,24707,,spc6 tree with a BUFx12f between core_clk's pin and the root inverter: worst bank pulse width 343.1 ps at placement (334.5 before); root row 6.0 ps (13.4 before)
+spc6-eco-pinbuf,85c4a7e,eco,33.9,0,4.5,0,0,24884,,spc6 release layout (DEF 3cee417ec771): route gate passed; worst bank 344.4 ps on extracted wires (11.4 ps margin; 336.1 ps before)
+spc6-signoff-3,85c4a7e,signoff,45.6,,4.5,0,0,39121.6,112503,whole sign-off run of spc6's release layout with --record (-j 4; 2 h 0 min; peak 23.7 GB): SIGNOFF PASS 28 passed; IR 1.27%; every own check passed
+spc6-views,edac5a1,views,,,,,,,,make spc6-views on the release layout: abstract 284 pins to 1 nm and every routed shape inside; models within 2.1 ps of flat timing over 8856 figures (at most 0.9 ps optimistic)
+ci-alone-20,edac5a1,ci,,,,0,0,,,make ci from a fresh clone alone (.ci/run with an empty HOME) in eight lanes: pass in 848 s (spc 799 s; spc6 847 s); spc6 DEF 3cee417ec771 reproduced; both release hashes matched
