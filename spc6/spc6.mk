@@ -105,6 +105,11 @@ SPC6_CHECKS := spc6-gds spc6-views spc6-full-signoff spc6-xcheck spc6-latency sp
 spc6-full-signoff: spc6-gds spc6-src
 	signoff run signoff/spc6.toml -j $(SPC6_SIGNOFF_CORES) --out build/signoff-spc6-full $(SIGNOFF_FLAGS)
 
+# The release bars on spc6's final layout, which allow nothing open
+.PHONY: release-spc6
+release-spc6: spc6-gds spc6-src
+	signoff run signoff/spc6.toml --release -j $(SPC6_SIGNOFF_CORES) --out build/signoff-spc6-release
+
 spc6-early: $(SPC6)/place/placed.odb spc6-src
 	signoff run signoff/spc6.toml --early $(SPC6)/place/placed.def --out build/signoff-spc6-early
 
