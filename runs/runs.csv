@@ -52,3 +52,5 @@ spc6-eco-pinbuf,85c4a7e,eco,33.9,0,4.5,0,0,24884,,spc6 release layout (DEF 3cee4
 spc6-signoff-3,85c4a7e,signoff,45.6,,4.5,0,0,39121.6,112503,whole sign-off run of spc6's release layout with --record (-j 4; 2 h 0 min; peak 23.7 GB): SIGNOFF PASS 28 passed; IR 1.27%; every own check passed
 spc6-views,edac5a1,views,,,,,,,,make spc6-views on the release layout: abstract 284 pins to 1 nm and every routed shape inside; models within 2.1 ps of flat timing over 8856 figures (at most 0.9 ps optimistic)
 ci-alone-20,edac5a1,ci,,,,0,0,,,make ci from a fresh clone alone (.ci/run with an empty HOME) in eight lanes: pass in 848 s (spc 799 s; spc6 847 s); spc6 DEF 3cee417ec771 reproduced; both release hashes matched
+signoff-clean-20,f77edc4,signoff,45.6,,4.5,0,0,39121.6,112503,release 2.0: make signoff from a clean clone in three lanes: spc6 SIGNOFF PASS 29 and spc SIGNOFF PASS 29 and spc_eco1 SIGNOFF PASS 30 (records compared); layouts a43e6d99f4e8 328d9f258ffe 3cee417ec771; every own check passed; 3 h 1 min
+ci-20,f77edc4,ci,,,,0,0,,,make ci from a fresh clone at the release 2.0 commit (.ci/run with an empty HOME): pass in 832 s beside make signoff; spc6 DEF 3cee417ec771

@@ -273,3 +273,65 @@ as above, then built the ECO on it (DEF 328d9f258ffe...) and ran the ECO's sign-
 The release run of the ECO configuration (``signoff run signoff/spc_eco1.toml --release``, the command of
 ``make release-eco1``) on the same layout gave SIGNOFF PASS with 30 checks in 35 minutes (2,120 s). ``.ci/run``
 from a fresh clone at commit 014d219, with an empty ``HOME``, passed in 1,396 s beside ``make signoff``.
+
+
+Release 2.0
+-----------
+
+Release 2.0 adds the six-engine derivative spc6 beside releases 1.0.1 and 1.1. ``make signoff`` ran in a fresh
+clone at commit f77edc4 with an empty build folder and ended with every step passed after 3 hours 1 minute
+(10,868 s). It now builds the three layouts first in one make (310 s)
+and then runs three lanes side by side: the whole sign-off runs one at a time, spc6's first, each followed by its
+level's clock corners; spc's and release 1.1's own checks; and spc6's own checks. The layouts came out byte for
+byte as released and as in the working tree:
+
+.. code-block:: text
+
+   a43e6d99f4e8...  build/spc/eco/eco.def     release 1.0.1
+   328d9f258ffe...  build/eco1/eco/eco1.def   release 1.1
+   3cee417ec771...  build/spc6/eco/eco.def    spc6, release 2.0
+
+.. code-block:: text
+
+   signoff: layouts passed after 310 s
+   signoff: spc6-full-signoff passed in 6414 s, ended at 6724 s
+   signoff: spc6-clock-corners passed in 29 s, ended at 6753 s
+   signoff: full-signoff passed in 1847 s, ended at 8600 s
+   signoff: clock-corners passed in 23 s, ended at 8623 s
+   signoff: eco1-full-signoff passed in 2224 s, ended at 10847 s
+   signoff: eco1-clock-corners passed in 21 s, ended at 10868 s
+   signoff: wall time 10868 s
+   signoff: every step passed
+
+Verdicts of the three whole runs, each with its record compared against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on every level, with the figures of the README. The lanes of own checks ended long
+before the whole runs (spc and release 1.1 after 2,753 s, spc6 after 2,439 s):
+
+=====================  ==============================  ==============================  ==============================
+Check                  spc (release 1.0.1)             spc_eco1 (release 1.1)          spc6 (release 2.0)
+=====================  ==============================  ==============================  ==============================
+Views and models       every check passed              every check passed              every check passed
+Clock corners, SS      core_clk 231.3-273.9 ps, 42.7   core_clk 231.3-274.2 ps, 42.9   core_clk 263.0-306.3 ps, 43.4
+Clock tree             pass                            pass                            pass, worst bank 344.4 ps
+Scan shift             12 chains, 14,576 flops         12 chains, 14,581 flops         12 chains, 20,967 flops
+SLVT, final netlist    10.64%                          10.63%                          9.42%
+Latency spread         0.74 ns                         0.74 ns                         0.741 ns
+X check, latency,      pass                            pass                            pass
+floorplan, Gray
+buses, equivalence
+=====================  ==============================  ==============================  ==============================
+
+``.ci/run`` from a fresh clone at commit f77edc4, with an empty ``HOME``, passed in 832 s beside ``make
+signoff`` (spc6's layout 3cee417ec771 again). The release bars on spc6 (``make release-spc6``, which runs
+``signoff run signoff/spc6.toml --release``) were not run: the whole run takes two hours, and it was left for
+the next run on the machine rather than run beside release 1.1's whole run.
