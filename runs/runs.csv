@@ -3,7 +3,7 @@ synth-first,8c2b3e0,synth,3,,,,,21628.6,97975,first synthesis of the real RTL at
 place-e6,8c2b3e0,place,-3,-3,10,,,24079,104869,trial placement at ENGINE_COUNT 6 (figures from the place stage summary); decided ENGINE_COUNT 4
 place-e4,db2ef8b,place,0,0,8,,,16801,71684,ENGINE_COUNT 4 at SS func; worst setup slack +47 ps on core_clk with ideal clocks; utilization 62.9%; no hold repair yet
 cts-cki,829661e,cts,32,0,5,,,17215,,CKINVDC on every tree level: insertion 364.5 ps and skew 48.6 ps pass but bank high phase 299.6 ps fails; replaced by a CKINVDCx16 root and buffers (307.5 and 44.0 ps; phase 334.0 ps)
-route-exact,829661e,route,,,,0,,,,memories placed off the M4 tracks: detailed route stops at once (DRT-0073, 2348 pins without access)
+route-exact,829661e,route,,,,0,,,,"memories placed off the M4 tracks: detailed route stops at once (DRT-0073, 2348 pins without access)"
 route-snap,829661e,route,,,,0,1945,,,memories snapped by the placer: 1945 router markers on M4 at the pin edges of 6 banks; north banks 12 nm outside the core
 route-phase8,829661e,route,18,0,5,0,24,17316,,pin edges on a chosen M5 phase (west 21 nm and east 8 nm): 24 markers at engine 0's west banks; 4 faults stop extraction
 route-phase32,829661e,route,18,0,6,0,894,17333,,east pin edge phase 32 nm: 894 markers at engine 1's west banks; back to 8 nm
@@ -28,7 +28,7 @@ ci-final,d096dd8,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty H
 signoff-full-6,35d3874,signoff,37,,4,0,0,,77440,release 1.0.1: make signoff from a clean clone: SIGNOFF PASS (29 checks; lock and record applied) and every own check incl. views and models against flat timing; layout a43e6d99f4e8; 48 min
 release-101,35d3874,signoff,37,,4,0,0,,77440,release 1.0.1: make release on the same layout: SIGNOFF PASS spc: 29 passed with the release bars; 36 min
 ci-101,35d3874,ci,,,,0,0,,,make ci from a fresh clone (.ci/run with an empty HOME) at the release 1.0.1 commit: pass in 1458 s beside make release
-eco1-trial,7c016e9,eco,,,,0,0,,,release 1.1 ECO stage on the release 1.0.1 layout: 118 cells added (110 cone, 5 flops, 3 repair buffers), 29 removed, 0 router markers
+eco1-trial,7c016e9,eco,,,,0,0,,,"release 1.1 ECO stage on the release 1.0.1 layout: 118 cells added (110 cone, 5 flops, 3 repair buffers), 29 removed, 0 router markers"
 eco1-full-1,b0ea95d,signoff,,,,0,,,,spc_eco1 whole run on the first ECO layout: grid failed (581762 filler supply pins on no net; keep marks stopped the supply connection); stopped
 eco1-full-2,a2280b1,signoff,35.8,,3.8,0,0,,77529,spc_eco1 whole run: 29 passed; record failed (no row for spc_eco1 yet); frozen 118 added 29 removed 350 nets rerouted
 eco1-record,88bf469,signoff,35.8,,3.8,,,,,spc_eco1 figures recorded with --record (--only bench size placement routing power slack exceptions and --only constrained) on the ECO layout 328d9f258ffe
@@ -46,7 +46,7 @@ spc6-signoff-1,1518511,signoff,27.7,,4.3,0,0,39121.6,112182,first whole sign-off
 ci-spc6,6a10a2e,ci,,,,0,0,,,make ci from a fresh clone with spc and spc6 side by side: pass in 1998 s beside the second whole sign-off run of spc6; spc6 DEF f6cef67532f8 as in the working tree
 spc6-signoff-2,ba18a2c,signoff,27.7,,4.3,0,0,39121.6,112182,second whole sign-off run of spc6 with --record on the same layout: SIGNOFF PASS 28 passed; figures equal to the first run's; 15 figures written to runs/signoff.csv
 spc6-proof-100,4dc80de,proof,,,,,,,,spc6 mutant 100 by k-induction at depth 2 (make mutant-proofs-spc6): PASS in 339 s; control counterexample in 5 s
-ci-spc6-alone,b835e40,ci,,,,0,0,,,make ci from a fresh clone alone with spc and spc6 side by side: pass in 1988 s (spc 1350 s; spc6 1988 s, function checks 1366 s)
+ci-spc6-alone,b835e40,ci,,,,0,0,,,"make ci from a fresh clone alone with spc and spc6 side by side: pass in 1988 s (spc 1350 s; spc6 1988 s, function checks 1366 s)"
 spc6-cts-pinbuf,85c4a7e,cts,14.3,0,5.1,,,24707,,spc6 tree with a BUFx12f between core_clk's pin and the root inverter: worst bank pulse width 343.1 ps at placement (334.5 before); root row 6.0 ps (13.4 before)
 spc6-eco-pinbuf,85c4a7e,eco,33.9,0,4.5,0,0,24884,,spc6 release layout (DEF 3cee417ec771): route gate passed; worst bank 344.4 ps on extracted wires (11.4 ps margin; 336.1 ps before)
 spc6-signoff-3,85c4a7e,signoff,45.6,,4.5,0,0,39121.6,112503,whole sign-off run of spc6's release layout with --record (-j 4; 2 h 0 min; peak 23.7 GB): SIGNOFF PASS 28 passed; IR 1.27%; every own check passed
@@ -54,3 +54,4 @@ spc6-views,edac5a1,views,,,,,,,,make spc6-views on the release layout: abstract 
 ci-alone-20,edac5a1,ci,,,,0,0,,,make ci from a fresh clone alone (.ci/run with an empty HOME) in eight lanes: pass in 848 s (spc 799 s; spc6 847 s); spc6 DEF 3cee417ec771 reproduced; both release hashes matched
 signoff-clean-20,f77edc4,signoff,45.6,,4.5,0,0,39121.6,112503,release 2.0: make signoff from a clean clone in three lanes: spc6 SIGNOFF PASS 29 and spc SIGNOFF PASS 29 and spc_eco1 SIGNOFF PASS 30 (records compared); layouts a43e6d99f4e8 328d9f258ffe 3cee417ec771; every own check passed; 3 h 1 min
 ci-20,f77edc4,ci,,,,0,0,,,make ci from a fresh clone at the release 2.0 commit (.ci/run with an empty HOME): pass in 832 s beside make signoff; spc6 DEF 3cee417ec771
+spc6-release-20,1344a9e,signoff,45.6,,4.5,0,0,39121.6,112503,"release 2.0: make release-spc6 (signoff run signoff/spc6.toml --release -j 4) alone on the release layout 3cee417ec771 (spc6 inputs as at f77edc4): SIGNOFF PASS 29 passed, record compared; mutants 27 of 30 and 17 of 20 by the design bench alone; 1 h 45 min"

@@ -332,6 +332,45 @@ buses, equivalence
 =====================  ==============================  ==============================  ==============================
 
 ``.ci/run`` from a fresh clone at commit f77edc4, with an empty ``HOME``, passed in 832 s beside ``make
-signoff`` (spc6's layout 3cee417ec771 again). The release bars on spc6 (``make release-spc6``, which runs
-``signoff run signoff/spc6.toml --release``) were not run: the whole run takes two hours, and it was left for
-the next run on the machine rather than run beside release 1.1's whole run.
+signoff`` (spc6's layout 3cee417ec771 again).
+
+The release bars on spc6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-spc6`` (``signoff run signoff/spc6.toml --release -j 4``) then ran alone on the machine, in the
+working tree at commit 1344a9e, whose sources, flow and sign-off configuration of spc6 are those of f77edc4, on
+the same release layout (DEF 3cee417ec771..., rebuilt by neither run). Nothing may be open at the release, and
+the design's own bench alone counts for the mutant and coverage checks. It passed in 1 hour 45 minutes
+(6,284 s of wall time, 6,258 s of checks), its record compared against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   $ make release-spc6
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        20 of 20 items passed, 2504 s
+   PASS  slack        42 of 42 items passed, 3148 s
+   PASS  coverage     3 of 3 items passed, 3238 s
+   PASS  rtl          7 of 7 items passed, 4876 s
+           note: not a full proof: 216 of 67045 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 6019 s
+           note: the deck ran on 79 of the die's 392 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 6258 s
+           note: survivor 14 (all): ...spc_scheduler_unpack.sv:84: u_scheduler.u_unpack.sample_slot stuck at 1
+           note: survivor 18 (all): ...spc_regfile_32x46.sv:14: gen_lane[1].u_buffer.u_ram.read_enable stuck at 1
+           note: survivor 20 (all): ...spc_clock_gate.sv:10: gen_engine[3].u_engine.u_clock_gate.enable stuck at 1
+           note: survivor 100 (control): ...spc_engine_update.sv:110: '!mode_switch' stuck at 1
+           note: survivor 105 (control): ...spc_engine.sv:219: 'live[k] <= live[k - 1] && !mode_switch' stuck at 1
+           note: survivor 107 (control): ...spc_engine_nco.sv:46: next_index[1] inverted in 'next_index + 2'd1'
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(Lines shortened; the other 20 checks passed as in the clean-clone run.) Its slacks are those of the whole
+runs: setup +45.6 ps (func SS), +65.8 ps (shift SS), hold +5.5 ps (func FF) and +4.5 ps (shift FF). The mutant
+check at the release counts 27 of 30 (90%) and 17 of 20 (85%), as the design's own bench catches them: 18 and
+20 are caught only by the extra bench of pin checks, 14, 105 and 107 are release 1.1's survivors 13, 100 and
+106 under new numbers, and 100 is proved by ``make mutant-proofs-spc6`` (``doc/verification.rst``, Six-engine
+derivative spc6). The timer's pulse-width report of this run is again empty and its width table holds register
+pins only (167,912 rows at func SS, none on a memory pin), so row ``bank-pulse-width`` of ``signoff/pending``
+stays open and ``make spc6-clock-tree`` stands in (344.4 ps at the worst bank). The run's peak memory was
+about 26 GB of the machine's 47 GB.
