@@ -220,3 +220,23 @@ the working tree's (SHA-256 3cee417ec771...), and both releases' layouts matched
    ci: spc6's steps ended after 847 s
    ci: every step passed
    ci: wall time 848 s
+
+After the release bars on spc6
+------------------------------
+
+A fresh clone of commit 2124a9b (release 2.0's records, with spc6's release-bar run) ran ``.ci/run`` with an
+empty ``HOME`` alone on the machine and passed in 949 s of wall time (15 min 49 s by ``time``). The machine was
+not idle at the start (load 3.75, 7.59 over five minutes): a first clone, started with the environment cleared
+so that the flow's install folder was unset, had failed at both levels' synthesis (the cell libraries were not
+found) after 13 minutes of the other steps, and was stopped just before. spc's steps ended after 884 s and spc6's
+after 949 s. The longest steps were spc6's mutant run (949 s), spc's function run (845 s), spc6's bench run
+(702 s) and spc6's early run (546 s). spc6's layout in the clone had the release DEF (SHA-256 3cee417ec771...),
+and both releases' layouts matched their hashes.
+
+.. code-block:: text
+
+   ci: load 3.75 7.59 6.02 at the start
+   ci: spc's steps ended after 884 s
+   ci: spc6's steps ended after 949 s
+   ci: every step passed
+   ci: wall time 949 s

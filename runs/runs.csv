@@ -55,3 +55,4 @@ ci-alone-20,edac5a1,ci,,,,0,0,,,make ci from a fresh clone alone (.ci/run with a
 signoff-clean-20,f77edc4,signoff,45.6,,4.5,0,0,39121.6,112503,release 2.0: make signoff from a clean clone in three lanes: spc6 SIGNOFF PASS 29 and spc SIGNOFF PASS 29 and spc_eco1 SIGNOFF PASS 30 (records compared); layouts a43e6d99f4e8 328d9f258ffe 3cee417ec771; every own check passed; 3 h 1 min
 ci-20,f77edc4,ci,,,,0,0,,,make ci from a fresh clone at the release 2.0 commit (.ci/run with an empty HOME): pass in 832 s beside make signoff; spc6 DEF 3cee417ec771
 spc6-release-20,1344a9e,signoff,45.6,,4.5,0,0,39121.6,112503,"release 2.0: make release-spc6 (signoff run signoff/spc6.toml --release -j 4) alone on the release layout 3cee417ec771 (spc6 inputs as at f77edc4): SIGNOFF PASS 29 passed, record compared; mutants 27 of 30 and 17 of 20 by the design bench alone; 1 h 45 min"
+ci-22,2124a9b,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) alone, after a stopped clone (load 3.75 at the start): pass in 949 s (spc 884 s; spc6 949 s); spc6 DEF 3cee417ec771 reproduced; both release hashes matched"
