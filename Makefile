@@ -269,7 +269,7 @@ function:
 CI_SPC := model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate \
           equivalence eco1 eco1-route-gate eco1-equivalence release-layouts
 CI_SPC6 := spc6-function-bench spc6-function-coverage spc6-function-mutants spc6-xcheck spc6-latency spc6-place \
-           spc6-check-floorplan spc6-early spc6-route-gate spc6-equivalence
+           spc6-check-floorplan spc6-spares-bad spc6-spare-census-bad spc6-early spc6-route-gate spc6-equivalence
 
 .PHONY: check-floorplan model-check unit function ci ci-spc ci-spc6 ci-steps release-layouts
 ci-spc: $(CI_SPC)
@@ -285,7 +285,8 @@ CI_LANE_bench := spc6-function-bench
 CI_LANE_function := function
 CI_LANE_spc := model-check unit xcheck latency place picture slvt check-floorplan gray-buses route route-gate equivalence \
                eco1 eco1-route-gate eco1-equivalence release-layouts
-CI_LANE_spc6 := spc6-xcheck spc6-latency spc6-place spc6-check-floorplan spc6-route-gate spc6-equivalence
+CI_LANE_spc6 := spc6-xcheck spc6-latency spc6-place spc6-check-floorplan spc6-spares-bad spc6-spare-census-bad \
+                spc6-route-gate spc6-equivalence
 CI_LANE_early := early
 CI_LANE_spc6-early := spc6-early
 CI_LANE_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
@@ -472,18 +473,20 @@ SIGNOFF_STEPS := gds views full-signoff xcheck latency slvt check-floorplan gray
 
 .PHONY: signoff full-signoff bench-latency
 
-# The three layouts are built first in one make. The levels' checks then run in three lanes side by side, the
+# The four layouts are built first in one make: release 1.0.1, release 1.1, release 2.1 of spc6 and release
+# 2.0 of spc6, whose DEF is checked against its hash. The levels' checks then run in three lanes side by side, the
 # steps of a lane one after another. The whole sign-off runs share one lane, because two of them at once do not
 # fit the memory, and spc6's, the longest, goes first; each level's clock corners follow its whole run, whose
 # parasitics they read. spc's and release 1.1's own checks share a lane, since their scan shift runs share a
 # folder.
-SIGNOFF_LAYOUTS := gds eco1 spc6-gds
+SIGNOFF_LAYOUTS := gds eco1 spc6-gds spc6-release-2.0
 SIGNOFF_LANES := whole spc spc6
 SIGNOFF_LANE_whole := spc6-full-signoff spc6-clock-corners full-signoff clock-corners eco1-full-signoff eco1-clock-corners
 SIGNOFF_LANE_spc := views xcheck latency slvt check-floorplan gray-buses clock-tree scan-shift equivalence bench-latency \
                     eco1-views eco1-xcheck eco1-latency eco1-slvt eco1-check-floorplan eco1-gray-buses eco1-clock-tree \
                     eco1-scan-shift eco1-equivalence eco1-bench-latency
-SIGNOFF_LANE_spc6 := spc6-views spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan spc6-gray-buses spc6-clock-tree \
+SIGNOFF_LANE_spc6 := spc6-views spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan spc6-spares-bad \
+                     spc6-spare-census-bad spc6-gray-buses spc6-clock-tree \
                      spc6-scan-shift spc6-equivalence spc6-bench-latency
 SIGNOFF_LANE_STEPS := $(SIGNOFF_LAYOUTS) $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
 

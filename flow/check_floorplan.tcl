@@ -216,16 +216,288 @@ foreach net [$block getNets] {
 verdict [expr {[dict keys $supply_layers] eq {M7}}] supply_pins "supply pins on [dict keys $supply_layers]"
 verdict [expr {[lindex [split $signal_layers -] end] eq "M7"}] routing_layers "signal layers $signal_layers, clock layers $clock_layers"
 
-# Scan flops: every flop but the reset synchronizers' first stages
+# Drivers and loads of a net: pins and ports
+proc net_drivers {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} { lappend drivers $bterm }
+    }
+    return $drivers
+}
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} { lappend loads $bterm }
+    }
+    return $loads
+}
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+# A net driven by a tie cell
+proc tied {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach driver [net_drivers $net] {
+        if {[string match *dbITerm* $driver] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Spare cells, on the final layout when CHECK_SPARES is 1 (specification, section Spare cells)
+set check_spares [expr {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) eq "1"}]
+if {$check_spares} {
+    source $::settings/spares.tcl
+
+    # Gather the spares by group
+    set groups [dict create]
+    set misnamed {}
+    set spare_count 0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        set master [$inst getMaster]
+        incr spare_count
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[regexp {^spare_(\d\d)_[a-z0-9]+_\d+$} $name -> group]} {
+            dict lappend groups $group $inst
+        } else {
+            lappend misnamed $name
+        }
+    }
+    puts [format "      spare cells: %d groups, %d cells, %.1f um2" [dict size $groups] $spare_count $spare_area]
+
+    # Count against the row area
+    set row_area [spare_row_area]
+    set least [expr {int(ceil($row_area / $spare_row_area_per_group))}]
+    verdict [expr {[dict size $groups] >= $least}] spare_count [format \
+        "%d groups, at least %d for %.0f um2 of row area outside the memories and halos (one per %g um2)" \
+        [dict size $groups] $least $row_area $spare_row_area_per_group]
+
+    # Mix of each group
+    set wanted {}
+    set group_size 0
+    foreach {kind master_name count} $spare_group {
+        for {set n 0} {$n < $count} {incr n} { lappend wanted [list ${kind}_$n $master_name] }
+        incr group_size $count
+    }
+    set wanted [lsort $wanted]
+    set odd $misnamed
+    dict for {group insts} $groups {
+        set mix [lsort [lmap inst $insts { list [string range [$inst getName] 9 end] [[$inst getMaster] getName] }]]
+        if {$mix ne $wanted} { lappend odd "group $group" }
+    }
+    verdict [expr {[llength $odd] == 0}] spare_mix \
+        "[llength $odd] groups or spares off the $group_size-cell mix [lrange $odd 0 4]"
+
+    # Inputs on the group's low tie, driven by its own TIELO
+    set loose 0
+    set inputs 0
+    dict for {group insts} $groups {
+        set low [$block findNet spare_${group}_lo]
+        set tie_ok 0
+        if {$low ne "NULL"} {
+            set drivers [net_drivers $low]
+            set tie_ok [expr {[llength $drivers] == 1 && [string match *dbITerm* [lindex $drivers 0]] &&
+                              [pin_name [lindex $drivers 0]] eq "spare_${group}_tielo_0/L"}]
+        }
+        if {!$tie_ok} { puts "      spare_${group}_lo is missing or not driven by spare_${group}_tielo_0 alone" }
+        foreach inst $insts {
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+                incr inputs
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                if {$tie_ok && $net_name eq "spare_${group}_lo"} continue
+                if {$loose < 5} { puts "      [pin_name $iterm] on $net_name" }
+                incr loose
+            }
+        }
+    }
+    verdict [expr {$loose == 0 && $inputs > 0}] spare_inputs "$loose of $inputs spare inputs off their group's TIELO net"
+
+    # Outputs unloaded, the TIEHI's net included
+    set loaded 0
+    set outputs 0
+    dict for {group insts} $groups {
+        foreach inst $insts {
+            set tie [[$inst getMaster] getName]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "INPUT"} continue
+                if {[string match TIELO* $tie]} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {[string match TIEHI* $tie] && ($net eq "NULL" || [$net getName] ne "spare_${group}_hi")} {
+                    if {$loaded < 5} { puts "      [pin_name $iterm] is not on spare_${group}_hi" }
+                    incr loaded
+                } elseif {$net ne "NULL" && [llength [net_loads $net]]} {
+                    if {$loaded < 5} { puts "      [pin_name $iterm] drives [llength [net_loads $net]] loads on [$net getName]" }
+                    incr loaded
+                }
+            }
+        }
+    }
+    verdict [expr {$loaded == 0}] spare_outputs "$loaded of $outputs spare outputs loaded or off their net"
+
+    # Flops out of the chains and trees
+    set flops 0
+    set wired 0
+    dict for {group insts} $groups {
+        foreach inst $insts {
+            if {![[$inst getMaster] isSequential]} continue
+            incr flops
+            set faults {}
+            foreach pin {D SI SE CLK} {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "spare_${group}_lo"} {
+                    lappend faults "$pin not tied"
+                }
+            }
+            set output [$inst findITerm QN]
+            if {$output eq "NULL" || ([$output getNet] ne "NULL" && [llength [net_loads [$output getNet]]])} {
+                lappend faults "QN loaded"
+            }
+            if {[llength $faults]} {
+                if {$wired < 5} { puts "      [$inst getName]: [join $faults {, }]" }
+                incr wired
+            }
+        }
+    }
+    verdict [expr {$wired == 0 && $flops > 0}] \
+        spare_flops "$wired of $flops spare flops in a chain or tree (D, SI, SE and CLK tied low, QN unloaded)"
+
+    # Clear of the memories' halos
+    set inside 0
+    dict for {group insts} $groups {
+        foreach inst $insts {
+            set box [$inst getBBox]
+            foreach {name memory_box} $boxes {
+                if {[$box xMax] > [$memory_box xMin] - $halo_x_dbu && [$box xMin] < [$memory_box xMax] + $halo_x_dbu &&
+                    [$box yMax] > [$memory_box yMin] - $halo_y_dbu && [$box yMin] < [$memory_box yMax] + $halo_y_dbu} {
+                    if {$inside < 5} { puts "      [$inst getName] in the halo of $name" }
+                    incr inside
+                }
+            }
+        }
+    }
+    verdict [expr {$inside == 0}] spare_keepout "$inside spares within [format %.2f $halo_x] x [format %.2f $halo_y] um of a memory"
+
+    # Group centres: the middle of each group's cells
+    set centres [dict create]
+    dict for {group insts} $groups {
+        set x0 {}
+        foreach inst $insts {
+            set box [$inst getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            }
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        dict set centres $group [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+
+    # Regions, each with its least number of groups
+    foreach region $spare_regions {
+        set region_name [lindex $region 0]
+        if {[catch { spare_region_box $region } box]} {
+            verdict 0 spare_region/$region_name $box
+            continue
+        }
+        set held [llength [lmap centre [dict values $centres] { expr {[spare_inside $centre $box] ? 1 : [continue]} }]]
+        verdict [expr {$held >= $spare_least}] spare_region/$region_name [format \
+            "%d groups in %.1f %.1f %.1f %.1f um (at least %d)" $held {*}[lmap v $box { um $v }] $spare_least]
+    }
+
+    # Farthest row point from its nearest group, on a 1 um grid from the core's corner. A point is given up as
+    # soon as one group lies within the worst distance so far, which keeps the search to a few seconds.
+    proc farthest_row_point {pieces centres origin_x origin_y step} {
+        set worst 0
+        set worst_point {}
+        set points 0
+        foreach piece $pieces {
+            lassign $piece px0 py0 px1 py1
+            set first_x [expr {$origin_x + (($px0 - $origin_x + $step - 1) / $step) * $step}]
+            for {set y [expr {$origin_y + (($py0 - $origin_y + $step - 1) / $step) * $step}]} {$y < $py1} {incr y $step} {
+                for {set x $first_x} {$x <= $px1} {incr x $step} {
+                    incr points
+                    set nearest -1
+                    foreach {gx gy} $centres {
+                        set d [expr {($x - $gx) * ($x - $gx) + ($y - $gy) * ($y - $gy)}]
+                        if {$d <= $worst} {
+                            set nearest -1
+                            break
+                        }
+                        if {$nearest < 0 || $d < $nearest} { set nearest $d }
+                    }
+                    if {$nearest > $worst} {
+                        set worst $nearest
+                        set worst_point [list $x $y]
+                    }
+                }
+            }
+        }
+        return [list $worst $worst_point $points]
+    }
+    set flat_centres [concat {*}[dict values $centres]]
+    if {[llength $flat_centres]} {
+        lassign [farthest_row_point [spare_row_pieces] $flat_centres [$core xMin] [$core yMin] $dbu] worst point points
+        set distance [um [expr {sqrt($worst)}]]
+        verdict [expr {$distance <= $spare_distance}] spare_distance [format \
+            "%.2f um from a row point to its nearest group at most (%g um), at %.1f %.1f um, %d points" \
+            $distance $spare_distance {*}[lmap v $point { um $v }] $points]
+    } else {
+        verdict 0 spare_distance "no groups"
+    }
+
+    # Held: dont_touch and FIRM
+    set loose_spares 0
+    dict for {group insts} $groups {
+        foreach inst $insts {
+            if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "FIRM"} continue
+            if {$loose_spares < 5} {
+                puts "      [$inst getName]: dont_touch [$inst isDoNotTouch], status [$inst getPlacementStatus]"
+            }
+            incr loose_spares
+        }
+    }
+    verdict [expr {$loose_spares == 0 && $spare_count > 0}] spare_fixed \
+        "$loose_spares of $spare_count spares not dont_touch or not FIRM"
+}
+
+# Scan flops: every flop but the reset synchronizers' first stages, each on a chain. A spare flop stays off the
+# chains while its clock is tied.
 set plain 0
+set unchained 0
+set exempt 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
         if {$plain < 5} { puts "      [$inst getName] is a $master" }
         incr plain
+        continue
     }
+    if {![string match SDFH* $master] && ![string match SDFL* $master]} continue
+    set scan_in [[$inst findITerm SI] getNet]
+    if {$scan_in ne "NULL" && [llength [net_drivers $scan_in]] && ![tied $scan_in]} continue
+    if {[string match spare_* [$inst getName]] && [tied [[$inst findITerm CLK] getNet]]} {
+        incr exempt
+        continue
+    }
+    if {$unchained < 5} { puts "      [$inst getName] is outside every chain" }
+    incr unchained
 }
-verdict [expr {$plain == 0}] scan_flops "$plain functional flops without scan"
+verdict [expr {$plain == 0 && $unchained == 0}] scan_flops \
+    "$plain functional flops without scan, $unchained scan flops outside every chain, $exempt spare flops exempt with their clock tied"
 
 puts "floorplan check: $failures failed"
 if {$failures > 0} { exit 1 }

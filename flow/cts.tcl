@@ -144,8 +144,13 @@ dict for {key iterms} $groups {
         $net_name [$best getName] [expr {double($best_distance) / $dbu}]]
     incr count
 }
+
+# Spare cells, where the settings ask for them: after the trees, so that no spare flop meets the builder, and
+# legalized with the memory clock drivers, then held there
+if {[spares_on]} { insert_spares }
 detailed_placement
 check_placement
+if {[spares_on]} { fix_spares }
 
 # Time the built trees: the port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1

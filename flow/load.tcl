@@ -42,8 +42,12 @@ proc load_constraints {} {
     set_dont_use $::dont_use
 }
 
+# Spare cells, counted at every stage that saves
+source flow/spares.tcl
+
 # Save a stage as database and DEF
 proc save_stage {folder name} {
+    spare_census $folder
     write_db $folder/$name.odb
     write_def $folder/$name.def
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Red boxes on a layout picture around the cells that an ECO added"""
+"""Red boxes on a layout picture around named cells, such as those an ECO added or the spares"""
 
 import re
 import struct

@@ -31,6 +31,7 @@ FLOP = re.compile(r"^(SDF|DFF)")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
 FIRST_STAGE_NAME = re.compile(r"_sync\.stage1\b")
 
 
@@ -242,6 +243,11 @@ class Tracer:
         self.clock_cache[cell] = port
         return port
 
+    def tied_clock(self, cell):
+        """A flop clocked from a tie cell, as a spare flop is"""
+        driver = self.netlist.drivers.get(self.netlist.cells[cell]["pins"].get("CLK"))
+        return driver is not None and bool(TIE.match(self.master(driver[0])))
+
     def first_stage(self, cell):
         """A synchronizer's first stage: a flop loaded from another clock's flop, or named so"""
         if FIRST_STAGE_NAME.search(cell):
@@ -261,6 +267,10 @@ def trace_chains(netlist, chain_clocks):
     scan_flops = sorted(cell for cell, data in netlist.cells.items() if SCAN_FLOP.match(cell_base(data["master"])))
     plain_flops = sorted(cell for cell, data in netlist.cells.items()
                          if FLOP.match(cell_base(data["master"])) and cell not in scan_flops)
+
+    # Leave out the flops with a tied clock, which no chain shifts
+    tied = [flop for flop in scan_flops if tracer.tied_clock(flop)]
+    scan_flops = [flop for flop in scan_flops if not tracer.tied_clock(flop)]
     problems = []
 
     # Find each scan flop's predecessor
@@ -329,7 +339,7 @@ def trace_chains(netlist, chain_clocks):
     missing = [flop for flop in scan_flops if flop not in placed]
     if missing:
         problems.append(("rule", f"{len(missing)} scan flops are on no chain, among them {', '.join(missing[:3])}"))
-    return chains, problems, scan_flops, plain_flops
+    return chains, problems, scan_flops, plain_flops, tied
 
 
 # Bench generation
@@ -481,8 +491,9 @@ def main():
         say(f"cannot read the netlist: {error}")
         say("SCAN SHIFT FAIL: cannot run")
         return 2
-    chains, problems, scan_flops, plain_flops = trace_chains(netlist, CHAIN_CLOCKS)
+    chains, problems, scan_flops, plain_flops, tied = trace_chains(netlist, CHAIN_CLOCKS)
     say(f"{len(netlist.cells)} cells, {len(scan_flops)} scan flops, {len(plain_flops)} flops without scan")
+    say(f"{len(tied)} scan flops with a tied clock left out of the trace")
     for chain in chains:
         problems += [(kind, f"chain {chain['index']}: {text}") for kind, text in chain["problems"]]
     for _, text in problems:

@@ -41,30 +41,41 @@ $(SPC6)/synth/spc6.v: $(SPC6)/synth/inputs.sha
 spc6-synth: $(SPC6)/synth/spc6.v
 
 ## Layout: the derivative's floorplan script, then the release's stage scripts with the derivative's settings
-SPC6_COMMON := flow/load.tcl flow/scan.tcl flow/settings/design.tcl $(SPC6_SETTINGS)/design.tcl $(SDC)
+# Release 2.1's layout, with spare cells, is built in build/spc6 and release 2.0's, without, in build/spc6-2.0.
+# The two never share a database, and the setting stands in each stage's stamp.
+SPC6_COMMON := flow/load.tcl flow/scan.tcl flow/spares.tcl flow/settings/design.tcl $(SPC6_SETTINGS)/design.tcl $(SDC)
+SPC6_R20 := build/spc6-2.0
 
-# A stage: folder, database, script, the variable that names its input, the input, more inputs, the report to show
+# A stage: folder, database, script, the variable that names its input, the input, more inputs, the report to
+# show, the build folder and the spare setting
 define spc6_stage
-$(SPC6)/$(1)/inputs.sha: $(5) $(3) $(6) $(SPC6_COMMON) FORCE
-	$$(call stamp,threads $$(SPC6_THREADS))
+$(8)/$(1)/inputs.sha: $(5) $(3) $(6) $(SPC6_COMMON) FORCE
+	$$(call stamp,threads $$(SPC6_THREADS) spare cells $(9))
 
-$(SPC6)/$(1)/$(2).odb: $(SPC6)/$(1)/inputs.sha
-	$$(call logged,$(1),$(4)=$(5) SDC_FILE=$(SDC) STAGE_DIR=$$(@D) $$(SPC6_LAYOUT) $(3))
+$(8)/$(1)/$(2).odb: $(8)/$(1)/inputs.sha
+	$$(call logged,$(1),$(4)=$(5) SDC_FILE=$(SDC) STAGE_DIR=$$(@D) SPARE_CELLS=$(9) $$(SPC6_LAYOUT) $(3))
 	@cat $$(@D)/$(7)
 endef
 
-$(eval $(call spc6_stage,floorplan,floorplan,flow/spc6/floorplan.tcl,NETLIST,$(SPC6)/synth/spc6.v,\
-    flow/memories.tcl flow/pins.tcl flow/grid.tcl flow/settings/floorplan.tcl $(SPC6_SETTINGS)/floorplan.tcl,report.txt))
-$(eval $(call spc6_stage,place,placed,flow/place.tcl,FLOORPLAN_DB,$(SPC6)/floorplan/floorplan.odb,\
-    flow/settings/place.tcl $(SPC6_SETTINGS)/place.tcl,summary.txt))
-$(eval $(call spc6_stage,cts,cts,flow/cts.tcl,PLACE_DB,$(SPC6)/place/placed.odb,\
-    flow/settings/cts.tcl $(SPC6_SETTINGS)/cts.tcl,summary.txt))
-$(eval $(call spc6_stage,grt,grt,flow/global_route.tcl,CTS_DB,$(SPC6)/cts/cts.odb,\
-    flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl,summary.txt))
-$(eval $(call spc6_stage,route,routed,flow/route.tcl,GRT_DB,$(SPC6)/grt/grt.odb,\
-    flow/route_checks.tcl flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl $(ROUTE_FINISH),checks.txt))
-$(eval $(call spc6_stage,eco,eco,flow/eco.tcl,ROUTED_DB,$(SPC6)/route/routed.odb,\
-    flow/route_checks.tcl flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl,checks.txt))
+# The stages of one build folder, with spare cells on (1) or off (0)
+define spc6_layout
+$(call spc6_stage,floorplan,floorplan,flow/spc6/floorplan.tcl,NETLIST,$(SPC6)/synth/spc6.v,\
+    flow/memories.tcl flow/pins.tcl flow/grid.tcl flow/settings/floorplan.tcl $(SPC6_SETTINGS)/floorplan.tcl,report.txt,$(1),$(2))
+$(call spc6_stage,place,placed,flow/place.tcl,FLOORPLAN_DB,$(1)/floorplan/floorplan.odb,\
+    flow/settings/place.tcl $(SPC6_SETTINGS)/place.tcl,summary.txt,$(1),$(2))
+$(call spc6_stage,cts,cts,flow/cts.tcl,PLACE_DB,$(1)/place/placed.odb,\
+    flow/settings/cts.tcl $(SPC6_SETTINGS)/cts.tcl $(SPC6_SETTINGS)/spares.tcl $(SPC6_SETTINGS)/floorplan.tcl \
+    flow/settings/floorplan.tcl,summary.txt,$(1),$(2))
+$(call spc6_stage,grt,grt,flow/global_route.tcl,CTS_DB,$(1)/cts/cts.odb,\
+    flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl,summary.txt,$(1),$(2))
+$(call spc6_stage,route,routed,flow/route.tcl,GRT_DB,$(1)/grt/grt.odb,\
+    flow/route_checks.tcl flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl $(ROUTE_FINISH),checks.txt,$(1),$(2))
+$(call spc6_stage,eco,eco,flow/eco.tcl,ROUTED_DB,$(1)/route/routed.odb,\
+    flow/route_checks.tcl flow/settings/route.tcl $(SPC6_SETTINGS)/route.tcl,checks.txt,$(1),$(2))
+endef
+
+$(eval $(call spc6_layout,$(SPC6),1))
+$(eval $(call spc6_layout,$(SPC6_R20),0))
 
 spc6-floorplan: $(SPC6)/floorplan/floorplan.odb
 spc6-place: $(SPC6)/place/placed.odb
@@ -78,6 +89,11 @@ $(SPC6)/eco/spc6.gds: $(SPC6)/eco/eco.odb
 
 spc6-gds: $(SPC6)/eco/spc6.gds
 
+# Release 2.0's layout, without spare cells, rebuilt in its own folder and checked byte for byte
+.PHONY: spc6-release-2.0
+spc6-release-2.0: $(SPC6_R20)/eco/eco.odb
+	sha256sum --strict -c flow/spc6/release-2.0.sha256
+
 .PHONY: spc6-route-gate
 spc6-route-gate: $(SPC6)/eco/eco.odb
 	python3 flow/check_route.py $(SPC6)/eco/checks.txt signoff/pending spc6
@@ -87,16 +103,19 @@ $(SPC6)/place/placed.png: $(SPC6)/place/placed.odb flow/picture.tcl $(SPC6_SETTI
 	$(call logged,picture,FLOW_SETTINGS=$(SPC6_SETTINGS) PICTURE_DEF=$(SPC6)/place/placed.def PICTURE_PNG=$@ \
 	    $(PICTURE) flow/picture.tcl)
 
-$(SPC6)/eco/routed.png: $(SPC6)/eco/eco.odb flow/picture.tcl $(SPC6_SETTINGS)/design.tcl
-	$(call logged,picture,FLOW_SETTINGS=$(SPC6_SETTINGS) PICTURE_DEF=$(SPC6)/eco/eco.def PICTURE_PNG=$@ \
+# The routed layout with its spare groups marked in red
+$(SPC6)/eco/routed.png: $(SPC6)/eco/eco.odb flow/picture.tcl $(SPC6_SETTINGS)/design.tcl scripts/mark_picture.py
+	$(call logged,picture,FLOW_SETTINGS=$(SPC6_SETTINGS) PICTURE_DEF=$(SPC6)/eco/eco.def PICTURE_PNG=$(@D)/plain.png \
 	    $(PICTURE) flow/picture.tcl)
+	cut -d' ' -f1 $(SPC6)/eco/spares.txt > $(@D)/spare-names.txt
+	python3 scripts/mark_picture.py $(SPC6)/eco/eco.def $(@D)/spare-names.txt $(@D)/plain.png $@
 
 spc6-picture: $(SPC6)/place/placed.png $(SPC6)/eco/routed.png
 
 ## The block's own checks on the spc6 layout and sources, beside the sign-off run of signoff/spc6.toml
 SPC6_DB := $(SPC6)/eco/eco.odb
 SPC6_CHECK = FLOW_SETTINGS=$(SPC6_SETTINGS)
-SPC6_CHECKS := spc6-gds spc6-views spc6-full-signoff spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan \
+SPC6_CHECKS := spc6-gds spc6-release-2.0 spc6-views spc6-full-signoff spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan spc6-spares-bad spc6-spare-census-bad \
                spc6-gray-buses spc6-clock-tree spc6-clock-corners spc6-scan-shift spc6-equivalence spc6-bench-latency
 
 .PHONY: spc6-full-signoff spc6-slvt spc6-check-floorplan spc6-gray-buses spc6-clock-tree spc6-clock-corners \
@@ -133,9 +152,13 @@ spc6-slvt: spc6-eco
 	$(PYTHON3) scripts/slvt_share.py --label synthesized $(SPC6)/synth/spc6.v
 	$(PYTHON3) scripts/slvt_share.py --label final $(SPC6)/eco/spc6.v
 
-# The floorplan check reads the placed design, as for spc
-spc6-check-floorplan: spc6-place
-	$(SPC6_CHECK) CHECK_DB=$(SPC6)/place/placed.odb $(SPC6_LAYOUT) flow/check_floorplan.tcl
+# The floorplan check reads the placed design, as for spc, then the final one with its spare cells. Both run
+# before the verdict.
+spc6-check-floorplan: spc6-place spc6-eco
+	$(SPC6_CHECK) CHECK_DB=$(SPC6)/place/placed.odb $(SPC6_LAYOUT) flow/check_floorplan.tcl; placed=$$?; \
+	    $(SPC6_CHECK) CHECK_SPARES=1 CHECK_DB=$(SPC6_DB) $(SPC6_LAYOUT) flow/check_floorplan.tcl; final=$$?; \
+	    echo "spc6 floorplan check: placed layout status $$placed, final layout status $$final"; \
+	    test $$placed -eq 0 && test $$final -eq 0
 
 spc6-gray-buses: spc6-eco
 	$(MAKE) --no-print-directory gray-buses CHECK_DB=$(SPC6_DB) $(SPC6_CHECK)
@@ -194,3 +217,17 @@ include spc6/latency.mk
 include spc6/clock.mk
 include spc6/checks.mk
 include spc6/proofs.mk
+
+# The spare census of save_stage on four bad copies of the final layout: a spare removed, resized, moved or
+# no longer dont_touch. Each must stop the stage.
+SPC6_CENSUS_BAD := build/spare-census-bad
+.PHONY: spc6-spare-census-bad
+spc6-spare-census-bad: $(SPC6)/eco/eco.odb
+	@rm -rf $(SPC6_CENSUS_BAD); mkdir -p $(SPC6_CENSUS_BAD)/cts
+	cp $(SPC6)/cts/spares.txt $(SPC6_CENSUS_BAD)/cts/
+	@for case in removed resized moved undone; do \
+	    SPARE_CELLS=1 CENSUS_CASE=$$case CENSUS_DB=$(SPC6)/eco/eco.odb CENSUS_DIR=$(SPC6_CENSUS_BAD) \
+	        $(SPC6_LAYOUT) flow/spare_census_bad.tcl > $(SPC6_CENSUS_BAD)/$$case.log 2>&1 \
+	        || { tail -20 $(SPC6_CENSUS_BAD)/$$case.log; exit 1; }; \
+	    grep -h "^Spare cells\|^census case" $(SPC6_CENSUS_BAD)/$$case.log; \
+	done
