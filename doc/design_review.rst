@@ -360,3 +360,55 @@ range of the seven-term sum and its four carry-save levels, output at cycle 7 an
 last write-back before the bus completes, ID and STATUS at six engines, the IR drop (about 1.6%), the scan chain
 lengths, the bench's time, the insertion delay and skew, and the lengths of the residual broadcast and the engine
 outputs (218 um, up from 166 um).
+
+Release 2.1: spare cells of spc6
+--------------------------------
+
+The review of release 2.1's plan found S1 to S4. Each is fixed in the specification (section Spare cells) or
+the flow and is covered by a test or a run. The results are those of the release 2.1 layout (DEF
+44b4ea86b2cc) built at commit f0b4013.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - Spare cells placed after global placement meet the repair of placement and of the tree stage, which
+       can remove a buffer without a load or resize a gate, so spares could be lost or changed unseen.
+     - high
+     - The spares go in right after the trees are built, before the tree stage's repair. Each is tied and
+       dont_touch as it is made, with its group's tie nets, and held (FIRM) once the stage has legalized it.
+     - the census in the log of every stage after the tree stage (1,176 spares in each of global route,
+       route and ECO, none removed, resized or moved), make spc6-spare-census-bad (a spare removed, resized,
+       moved or no longer dont_touch each stops the stage), make spc6-check-floorplan (every spare item
+       passes on the final layout)
+   * - S2
+     - Spare flops without scan cannot serve an ECO that adds a pipeline flop, because the flop would stay
+       off the chains.
+     - medium
+     - The spare flops are SDFHx1 scan flops with D, SI, SE and CLK tied low. The floorplan check's scan item
+       and the scan chain script exempt a spare flop only while its CLK is on a tie net, so a used one must be
+       stitched into a chain.
+     - make spc6-check-floorplan (168 spare flops exempt with their clock tied, 0 scan flops outside a
+       chain), make spc6-spares-bad (a spare flop with its clock on a clock net fails the spare_flops and
+       scan_flops items and the scan trace), make spc6-scan-shift
+   * - S3
+     - Releases 2.0 and 2.1 would share one build folder, so building one release's layout would overwrite
+       the other's.
+     - medium
+     - Release 2.0's layout is built in build/spc6-2.0 with spare cells off, and release 2.1's in build/spc6.
+       The setting stands in every stage's stamp.
+     - make spc6-release-2.0 (DEF SHA-256 3cee417ec771..., rebuilt byte for byte in build/spc6-2.0), which
+       make signoff runs with the layouts
+   * - S4
+     - The group count did not follow from its rule.
+     - minor
+     - One group per 400 um2 of row area outside the memories and their halos, on a 20 um grid, and at least
+       two in every region.
+     - the tree stage's log (28,789 um2, so at least 72 groups; 74 on the grid, 84 in all), make
+       spc6-check-floorplan (84 groups; every row point within 19.78 um of a group)

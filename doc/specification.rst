@@ -1314,6 +1314,158 @@ register at cycle 8 at most, the write-back at cycle 12 at most, the correction
 registered by cycle 14, and the same stage count in every slice. The latency
 check reports all three for every bank.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 of ``spc6`` adds groups of spare cells to the layout, so that a
+late change of function can be made in the metal layers alone. The late
+changes expected in this block are small: a register field or its decode, an
+enable or gating term in an engine's update or in the scheduler, a status bit,
+or a pipeline flop. Each needs a few two-input gates, an and-or term, an
+inverter and at times a flop, and a group holds exactly that mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use in an ECO
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - decode and enable terms
+   * - INVx1
+     - 2
+     - the polarity of a term
+   * - AOI22x1, OAI21x1
+     - 1 each
+     - a select or a gating term in one cell
+   * - XOR2x1
+     - 1
+     - a compare or a toggle
+   * - BUFx4
+     - 1
+     - a new net with a long run or many loads
+   * - SDFHx1
+     - 2
+     - a status bit or a pipeline flop
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the group's high and low levels
+   * - Group
+     - 14
+     - 1.79 um2 by the cell LEF
+
+All are LVT cells. The gates are the smallest drives that synthesis may use,
+and the flop is the scan flop of the chains, so that a used spare flop can be
+stitched into a chain in metal. A group is placed as two short rows around its
+point, the flops and ties on one row and the gates on the row above.
+
+The count follows from the row area outside the memories and their halos
+(1.08 um on every side), with one group for each 400 um2 of it. The tree stage
+lays a 20 um grid over the core and places a group in every tile whose rows
+are at least half free, at the free point nearest the tile's centre. It then
+adds groups to every region that holds fewer than two, counting a group only
+when it lies 2 um inside the region, because the region's registers still move
+a little in later repair. Last, it adds a group at the row point farthest from
+every group until no point lies more than 22 um from one, which keeps 3 um of
+the 25 um bound for legalization. The ends of the two outer engine channels
+need this, because their tiles are mostly memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - spc6
+   * - Row area outside the memories and halos
+     - 28,789 um2
+   * - Groups at one per 400 um2
+     - at least 72
+   * - Groups on the 20 um grid
+     - 74
+   * - Groups added so that every region has two
+     - 7
+   * - Groups added for the 25 um bound
+     - 3
+   * - Groups
+     - 84
+   * - Spare cells
+     - 1,176, 150.6 um2
+
+The regions are the parts of the block where a late change is most likely, and
+they are found from the design, not from fixed coordinates. A region of
+registers is the middle 80% of the spread of its registers' places in x and in
+y. An engine's region is the channel between its two bank columns, clear of the
+halos, over the height of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Found from
+   * - Lane receiver N (0 to 3)
+     - the registers of ``gen_lane[N].u_receiver``
+   * - Scheduler
+     - the registers of ``u_scheduler``
+   * - Engine slice E (0 to 5)
+     - the channel between ``gen_engine[E].u_engine.gen_bank[0]`` and
+       ``gen_bank[1]``
+   * - Summing stage and output registers
+     - the registers of ``u_summing``
+   * - Register block
+     - the registers of ``u_registers``
+
+Every region must hold at least two groups, so that a change there still finds
+a group nearby when the nearest one is used. No point of a row outside the
+memories and halos may lie more than 25 um from the nearest group. The corner
+of a 20 um tile lies 14.1 um from its centre, and the bound leaves room for a
+group moved off a halo and for tiles mostly covered by memory, which get no
+group. The floorplan check takes the count, the mix, the regions and the
+distance on the final layout.
+
+Every input of a group's cells, the flops' D, SI, SE and CLK included, is tied
+low through the group's own TIELO, so no spare input floats and no tie net
+leaves its group. The outputs are left open. The TIEHI drives a net of its own
+with no load, and is kept for an ECO that needs a high level. A group's TIELO
+drives 28 pins. The cell libraries and the constraints set no fan-out limit, so
+the timer holds the tie net to the TIELO's max_capacitance of 46.08 fF, which
+the sign-off's electrical check judges. Spares are named
+``spare_GG_KIND_N`` (GG the group), and the tie nets ``spare_GG_lo`` and
+``spare_GG_hi``.
+
+The spares are placed at the clock tree stage, right after the trees are
+built, so that the builder never sees a spare flop and the stage's repair, the
+router and every later step see the spares in place. Each spare is set
+dont_touch as it is made, with its group's tie nets, because repair would
+otherwise remove a buffer without a load or resize a gate (design review, S1).
+The stage's detailed placement legalizes the spares, and they are then held
+(FIRM), so no later legalization moves them. Each later stage counts its
+spares against the tree stage's list when it saves, and stops if a spare was
+removed, changed cell, moved or lost dont_touch. Its log reads, for example:
+
+.. code-block:: text
+
+   Spare cells: 1176 in this stage, 1176 in the tree stage's list, 0 removed, 0 resized, moved or no longer dont_touch
+
+A spare flop is exempt from the floorplan check's scan item and from the scan
+chain script only while its CLK is on a tie net. To take a spare into use in a
+metal-only ECO, you:
+
+* remove its inputs from the group's tie net in metal,
+* wire its inputs and output to the logic,
+* for a flop, stitch it into the nearest chain of its clock, with SI from the
+  chain and SE on scan_en, and hang its CLK on the nearest leaf of that clock
+  that drives registers (a leaf that clocks a memory is passed over, as for
+  release 1.1's flops).
+
+Once its CLK is on a clock net, the floorplan check's scan item and the scan
+chain script count a used spare flop again, so it must then be on a chain.
+
+Release 2.0's layout, without spare cells, stays buildable byte for byte in
+its own folder, build/spc6-2.0, while release 2.1's is built in build/spc6.
+The setting stands in each stage's stamp, so the two never share a database.
+``make spc6-release-2.0`` rebuilds release 2.0's layout and compares its DEF
+with the release's hash.
+
 Test
 ----
 
