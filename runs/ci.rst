@@ -4,11 +4,12 @@ Continuous integration
 ``make ci`` runs the model's self-test, the unit benches, sign-off's function checks (lock, design, bench and
 mutants), the X and latency checks, the flow from synthesis to the routed ECO with its own checks, sign-off's
 early checks, the route gate and the equivalence of the routed netlist. You run it as CI does, from a fresh
-clone with no build folder:
+clone with no build folder and an empty ``HOME``. From the top of your checkout, clone it into a folder beside
+it and run ``.ci/run`` there:
 
 .. code-block:: text
 
-   git clone /work/main /tmp/ci-clone && cd /tmp/ci-clone && bash .ci/run
+   git clone . ../spc-ci && cd ../spc-ci && HOME= bash .ci/run
 
 On commit 6af8e85 it passed end to end in 679 s of wall time, on 8 threads for the layout, while other jobs
 shared the machine:

@@ -51,14 +51,14 @@ be the seven-term sum, the residual to the westmost slice and the engine outputs
 is among the worst: each already has a cycle of its own, and placement put the summing stage in front of the
 east pins. The worst endpoints are inside the engines, in the phase detector's sum of products.
 
-========================================================================================  ========
-Worst setup paths at placement, SS (``build/spc6/place/setup.txt``)                       Slack
-========================================================================================  ========
-gen_engine[4].u_engine.u_pll.slice_q[0][10] to gen_engine[4].u_engine.u_pll.detector[21]  25.1 ps
-gen_engine[4].u_engine.u_pll.slice_q[0][6] to gen_engine[4].u_engine.u_pll.detector[35]   28.4 ps
-gen_engine[1].u_engine.slope_q[7][2] to gen_engine[1].u_engine.u_pll.slice_q[0][22]       29.4 ps
-gen_engine[0].u_engine.odd_bin[1] to gen_engine[0].u_engine.u_interpolator.slice_q[0][19] 32.9 ps
-========================================================================================  ========
+=========================================================================================  ========
+Worst setup paths at placement, SS (``build/spc6/place/setup.txt``)                        Slack
+=========================================================================================  ========
+gen_engine[4].u_engine.u_pll.slice_q[0][10] to gen_engine[4].u_engine.u_pll.detector[21]   25.1 ps
+gen_engine[4].u_engine.u_pll.slice_q[0][6] to gen_engine[4].u_engine.u_pll.detector[35]    28.4 ps
+gen_engine[1].u_engine.slope_q[7][2] to gen_engine[1].u_engine.u_pll.slice_q[0][22]        29.4 ps
+gen_engine[0].u_engine.odd_bin[1] to gen_engine[0].u_engine.u_interpolator.slice_q[0][19]  32.9 ps
+=========================================================================================  ========
 
 The worst hold slack at placement was 10.6 ps, before the clock tree. No stage was added for six engines,
 so the loop keeps release 1.1's cycles (``runs/spc6-latency.rst``).

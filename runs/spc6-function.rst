@@ -195,7 +195,7 @@ Reference model
 
    cd build/spc6/src && python3 -m model selftest
    build/signoff-bench6-bench/bench/obj/bench +test=workload +trace +period_ns=0.7407 > build/bench6/trace/workload.log
-   cd build/spc6/src && python3 -m model replay /work/main/build/bench6/trace/workload.log --engines 6
+   cd build/spc6/src && python3 -m model replay ../../bench6/trace/workload.log --engines 6
 
 The self-test passed all 25 cases. Its canceller takes six engines by default.
 The bench hands ENGINE_COUNT to its own model at power-on (``model.engines = engine_count`` in ``power_on``), and

@@ -219,16 +219,18 @@ Bad inputs
 ``make views-bad`` (``tests/views/run_bad_views.sh``) makes three bad copies and fails unless each check fails
 on its copy:
 
-=====================================  ====================================================================
-Bad copy                               Check's result
-=====================================  ====================================================================
-lane_clk0 moved up one M4 track        ``FAIL lane_clk0: 1 layout shapes not in the LEF ['M4 (0.000 91.872
-(48 nm) in the abstract                0.084 91.896)'], 1 LEF shapes not in the layout [...]``
-core_clk's high pulse width 3 ps       ``FAIL SS func pulse_width core_clk high_slack: model 1.4 ps
-lower in the SS func model             optimistic (flat 4.8, model 6.3)``
-every table of smp_data[0] 20 ps       ``FAIL SS func clock_to_output smp_data[0] late_rise: model 20.4 ps
-lower in the SS func model             optimistic (flat 371.1, model 350.7)``
-=====================================  ====================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Bad copy
+     - Check's result
+   * - lane_clk0 moved up one M4 track (48 nm) in the abstract
+     - ``FAIL lane_clk0: 1 layout shapes not in the LEF ['M4 (0.000 91.872 0.084 91.896)'], 1 LEF shapes not in
+       the layout [...]``
+   * - core_clk's high pulse width 3 ps lower in the SS func model
+     - ``FAIL SS func pulse_width core_clk high_slack: model 1.4 ps optimistic (flat 4.8, model 6.3)``
+   * - every table of smp_data[0] 20 ps lower in the SS func model
+     - ``FAIL SS func clock_to_output smp_data[0] late_rise: model 20.4 ps optimistic (flat 371.1, model 350.7)``
 
 A copy with one M4 obstruction cut back under a wire failed with ``FAIL M4: 384 routed shapes outside the
 LEF's obstructions and pins``. Before the 0.5 ps margin, the copy 3 ps low passed at 1.9 ps optimistic,
