@@ -241,3 +241,22 @@ and both releases' layouts matched their hashes.
    ci: spc6's steps ended after 949 s
    ci: every step passed
    ci: wall time 949 s
+
+With spc6's spare cells
+-----------------------
+
+A fresh clone of commit ef2a72b (release 2.1's spare stage, checks and bad copies) ran ``.ci/run`` with an
+empty ``HOME`` and passed in 1,015 s of wall time. It ran beside the whole sign-off run of spc6's release 2.1
+layout, the views and the scan shift simulation, so the machine was loaded from the start (load 9.64). CI now
+runs the floorplan check on spc6's final layout too, the three bad copies of the spare items
+(``spc6-spares-bad``, 38 s) and the census's four bad copies (``spc6-spare-census-bad``, 9 s). spc's steps ended
+after 933 s and spc6's after 1,015 s, with spc6's mutant run the longest step. spc6's layout in the clone had
+release 2.1's DEF (SHA-256 44b4ea86b2cc...), and both older releases' layouts matched their hashes.
+
+.. code-block:: text
+
+   ci: load 9.64 5.81 4.41 at the start
+   ci: spc's steps ended after 933 s
+   ci: spc6's steps ended after 1015 s
+   ci: every step passed
+   ci: wall time 1015 s

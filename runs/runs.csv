@@ -56,3 +56,6 @@ signoff-clean-20,f77edc4,signoff,45.6,,4.5,0,0,39121.6,112503,release 2.0: make 
 ci-20,f77edc4,ci,,,,0,0,,,make ci from a fresh clone at the release 2.0 commit (.ci/run with an empty HOME): pass in 832 s beside make signoff; spc6 DEF 3cee417ec771
 spc6-release-20,1344a9e,signoff,45.6,,4.5,0,0,39121.6,112503,"release 2.0: make release-spc6 (signoff run signoff/spc6.toml --release -j 4) alone on the release layout 3cee417ec771 (spc6 inputs as at f77edc4): SIGNOFF PASS 29 passed, record compared; mutants 27 of 30 and 17 of 20 by the design bench alone; 1 h 45 min"
 ci-22,2124a9b,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) alone, after a stopped clone (load 3.75 at the start): pass in 949 s (spc 884 s; spc6 949 s); spc6 DEF 3cee417ec771 reproduced; both release hashes matched"
+spc6-spares-first,d0607ab,eco,25.3,0,4.4,0,0,24967,,"first build of spc6's spare stage (working tree before f0b4013): 78 groups, 1092 cells; the floorplan check's distance item failed at 31.04 um (192 row points over 25 um at the ends of engine 0's and engine 5's channels); bank pulse width 344.4 ps"
+spc6-eco-21,f0b4013,eco,13.6,0,5.0,0,0,24965,,"spc6 release 2.1 layout (DEF 44b4ea86b2cc) with 84 spare groups (1176 cells): route gate passed; floorplan check with the spare items passed (utilization 65.3%, farthest row point 19.78 um); worst bank 344.4 ps (11.4 ps margin); release 2.0's layout rebuilt in build/spc6-2.0 with its hash"
+ci-23,ef2a72b,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) beside the whole sign-off run of spc6's release 2.1 layout: pass in 1015 s (spc 933 s; spc6 1015 s); spc6 DEF 44b4ea86b2cc reproduced; both release hashes matched"

@@ -15,9 +15,8 @@ The sign-off run uses four cores, so that a level of this size fits the machine'
 11 minutes beside other runs. A second whole run on the same layout, with ``--record``, wrote spc6's row of
 ``runs/signoff.csv`` and gave SIGNOFF PASS (section Second whole run).
 
-.. image:: spc6-routed.png
-   :alt: Routed spc6: lane buffers on the west edge, six slices of four banks against the north and south edges,
-         mode table in the north-east corner
+The picture of the routed layout (``runs/spc6-routed.png``) now shows release 2.1's layout, in the spare
+cell record of spc6.
 
 Layout stages
 -------------
