@@ -16,19 +16,19 @@ spc,timed_endpoints,61712
 spc,wire_length_um,443256
 spc6,bench_latency_spread_ns,0.741
 spc6,bench_output_msps,983.05
-spc6,cell_area_um2,16854.7
+spc6,cell_area_um2,16934.9
 spc6,core_area_um2,38220
 spc6,die_area_um2,39121.6
 spc6,excepted_endpoints,8110
 spc6,exceptions,14
-spc6,hold_slack_ns,0.004476
+spc6,hold_slack_ns,0.003653
 spc6,max_delays_ns,0.6
 spc6,period_ns,0.7407
-spc6,power_mw,328.759
-spc6,setup_slack_ns,0.045595
+spc6,power_mw,328.412
+spc6,setup_slack_ns,0.014002
 spc6,synth_cells,99307
 spc6,timed_endpoints,88559
-spc6,wire_length_um,706896
+spc6,wire_length_um,708833
 spc_eco1,bench_latency_spread_ns,0.74
 spc_eco1,bench_output_msps,983.05
 spc_eco1,cell_area_um2,11626.9
