@@ -839,8 +839,10 @@ ID reads 0x5350_0264 (Colesberg-SPC interface, section Six-engine derivative spc
 notes holds for spc6 except what this section gives. Its views carry the name ``spc6`` in every file, macro,
 cell and library, so that one chip library holds spc and spc6 side by side. ``make spc6-views`` writes them into
 ``build/spc6/views/`` from spc6's final layout (Hand-off views of the final layout, section The six-engine
-derivative spc6). The figures of this section come from the layout built at commit 85c4a7e (DEF SHA-256
-3cee417ec771), its whole sign-off run and the own checks on it (spc6 sign-off record).
+derivative spc6). You receive spc6 as release 2.1, which is release 2.0 with spare cells in its rows for a
+later metal-only ECO (sections Spare cells and What changed from release 2.0 below). The figures of this section
+come from release 2.1's layout, built at commit f0b4013 (DEF SHA-256 44b4ea86b2cc), from the whole sign-off run
+of that layout and from the own checks on it (spc6 spare cell record).
 
 .. list-table:: Where spc6 differs from spc
    :header-rows: 1
@@ -866,9 +868,12 @@ derivative spc6). The figures of this section come from the layout built at comm
    * - Scan flops, longest chain
      - 14,581, 2,022 flops
      - 20,967, 2,932 flops
+   * - Spare cells
+     - none
+     - 1,176 in 84 groups (150.6 um2)
    * - Power of the workload at TT
      - 227.1 mW (release 1.0.1)
-     - 328.8 mW
+     - 328.4 mW
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -967,29 +972,29 @@ figures, not against spc's.
      - TT
      - FF
    * - core_clk
-     - 247.5
+     - 247.6
      - 186.5
      - 152.2
    * - lane_clk0
-     - 76.0
-     - 56.6
-     - 46.0
+     - 76.3
+     - 56.9
+     - 46.2
    * - lane_clk1
-     - 83.9
-     - 62.7
-     - 50.8
+     - 84.1
+     - 62.9
+     - 50.9
    * - lane_clk2
-     - 81.1
-     - 60.1
-     - 48.9
+     - 81.2
+     - 60.2
+     - 49.0
    * - lane_clk3
-     - 99.9
-     - 74.8
-     - 60.7
+     - 100.3
+     - 75.1
+     - 60.9
    * - pclk
-     - 80.4
-     - 59.0
-     - 47.2
+     - 80.6
+     - 59.1
+     - 47.3
 
 .. list-table:: spc6's clock insertion and skew on extracted wires, in ps (``make spc6-clock-corners``)
    :header-rows: 1
@@ -1001,59 +1006,59 @@ figures, not against spc's.
      - Skew
    * - core_clk
      - SS
-     - 263.0
-     - 306.3
-     - 43.4
+     - 260.6
+     - 306.2
+     - 45.6
    * - core_clk
      - TT
-     - 197.1
-     - 231.4
+     - 196.5
+     - 230.8
      - 34.3
    * - core_clk
      - FF
-     - 159.0
-     - 190.9
-     - 31.9
+     - 159.7
+     - 190.1
+     - 30.4
    * - lane_clk0
      - SS
      - 86.5
      - 95.8
-     - 9.4
+     - 9.3
    * - lane_clk1
      - SS
      - 94.9
-     - 99.2
-     - 4.2
+     - 99.3
+     - 4.4
    * - lane_clk2
      - SS
-     - 92.0
-     - 108.1
-     - 16.1
+     - 92.1
+     - 108.2
+     - 16.2
    * - lane_clk3
      - SS
-     - 111.0
-     - 128.5
-     - 17.5
+     - 111.7
+     - 128.7
+     - 17.0
    * - lane_clk3
      - TT
-     - 82.4
-     - 96.5
-     - 14.2
+     - 82.7
+     - 96.6
+     - 14.0
    * - lane_clk3
      - FF
-     - 66.0
-     - 78.3
-     - 12.3
+     - 66.2
+     - 78.4
+     - 12.1
    * - pclk
      - SS
-     - 90.7
-     - 92.0
-     - 1.3
+     - 90.8
+     - 92.2
+     - 1.4
    * - pclk
      - FF
-     - 52.2
-     - 54.1
-     - 1.8
+     - 52.3
+     - 54.2
+     - 1.9
 
 The insertion delay at core_clk is about 30 ps longer than spc's, because the tree reaches 140 um from the
 pin. The core_clk pin now meets a BUFx12f, which presents 3.0 fF at SS, and not the root inverter's 10 fF. The
@@ -1062,8 +1067,8 @@ the banks 11.5 ps of their high phase (Clock tree of spc6 in the Colesberg-SPC s
 as for spc, from a clock cell close to the pin.
 
 The timing models carry the pulse width at core_clk referred to the pin. At zero slew the SS func model asks
-for 355.1 ps high and 360.5 ps low, together 715.6 ps of the 740.7 ps period, so your clock may
-lose up to 25.1 ps of duty cycle at the pin, against 32.9 ps on spc. The high phase is bound by a template
+for 354.9 ps high and 360.5 ps low, together 715.4 ps of the 740.7 ps period, so your clock may
+lose up to 25.3 ps of duty cycle at the pin, against 32.9 ps on spc. The high phase is bound by a template
 bank's clock pin and the low phase by the mode table's memory. The 48 bank pins keep at least 344.4 ps of
 either phase at SS on the final layout, 11.4 ps above the 333 ps they need (``make spc6-clock-tree``).
 
@@ -1071,7 +1076,7 @@ Port timing and loads
 ~~~~~~~~~~~~~~~~~~~~~
 
 The port delays of the constraints are spc's (section Port timing), counted from spc6's mean arrivals. The
-models' clock-to-output arcs run from 144.5 to 442.5 ps at SS and from 81.0 to 254.3 ps at FF over the 81
+models' clock-to-output arcs run from 145.1 to 437.0 ps at SS and from 81.3 to 252.2 ps at FF over the 81
 outputs, at 4 fF and zero clock slew. Other inputs load as on spc. ``constraints/spc6_chip.sdc`` applies spc's
 chip-level budgets with spc6's mean arrivals, and the models agree with flat timing under it (see Views of
 spc6). To time the chip flat with ``spc6.v``, carry the block's exceptions as section Using the constraints and
@@ -1090,30 +1095,31 @@ memories and is an estimate.
    * - Figure
      - spc6
    * - Workload power at TT, func mode
-     - 328.8 mW
+     - 328.4 mW
    * - Clock network
      - 17.6 mW
    * - Registers
-     - 45.8 mW
+     - 45.7 mW
    * - Combinational cells
-     - 25.3 mW
+     - 25.1 mW
    * - Memories, from their abstract models and the allowances (2.0 mW per bank)
      - 240.0 mW
    * - Leakage, within the total
      - 4.0 mW
    * - Static drop, VDD
-     - 6.74 mV (0.96%) at memory_clock_driver_15, (156.2, 3.0) um
+     - 6.69 mV (0.96%) at gen_engine[4].u_engine.gen_bank[0].u_bank.u_macro, (170.9, 122.1) um
    * - Static drop, VSS
-     - 8.88 mV (1.27%) at clkbuf_6_5__f_core_clk, (104.8, 116.6) um
+     - 8.87 mV (1.27%) at clkbuf_6_5__f_core_clk, (104.8, 116.6) um
 
 The specification's limit is 3% per rail. Against a chip budget of 5% static from bump to cell, shared by the
-VDD drop and the VSS rise, spc6's own drop takes 15.6 mV, or 45% of it.
+VDD drop and the VSS rise, spc6's own drop takes 15.6 mV, or 44% of it.
 
 Scan
 ~~~~
 
 spc6 has 12 chains of 20,967 scan flops in all, on the same clocks and ports as spc's. The 22 flops with an
-asynchronous clear stay outside them. The scan shift simulation shifted a pattern through every chain of the
+asynchronous clear stay outside them, and so do the 168 spare flops while their clock is tied (section Spare
+cells). The scan shift simulation shifted a pattern through every chain of the
 final netlist and read every bit as the table says (``make spc6-scan-shift``).
 
 .. list-table:: Scan chains of spc6's final netlist
@@ -1142,21 +1148,179 @@ final netlist and read every bit as the table says (``make spc6-scan-shift``).
 
 The longest chain sets one load of 2,932 shift cycles, or 29.32 us at 100 MHz.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 places 84 groups of spare cells in spc6's rows, 1,176 cells and 150.6 um2 in all, so that a late
+change of function can be made in the metal layers alone (Colesberg-SPC specification, section Spare cells).
+Each group holds the 14 LVT cells below, 1.79 um2, as two short rows around its centre, with the flops and ties
+on one row and the gates on the row above.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - KIND in the name
+     - In a group
+   * - NAND2x1, NOR2x1
+     - nand2, nor2
+     - 2 each
+   * - INVx1
+     - inv
+     - 2
+   * - AOI22x1, OAI21x1
+     - aoi22, oai21
+     - 1 each
+   * - XOR2x1
+     - xor2
+     - 1
+   * - BUFx4
+     - buf
+     - 1
+   * - SDFHx1, the scan flop of the chains
+     - sdfh
+     - 2
+   * - TIEHIx1, TIELOx1
+     - tiehi, tielo
+     - 1 each
+
+The groups lie on a 20 um grid over the core. Every region where a late change is likely (each lane receiver,
+the scheduler, each engine slice, the summing stage and the register block) holds at least two, and no point of
+a row outside the memories and their halos lies more than 25 um from a group (19.78 um at worst).
+
+A spare is named ``spare_GG_KIND_N``, with GG its group (00 to 83) and N its count within the group from 0, for
+example ``spare_05_nand2_1``. Every input of a group's cells, the flops' D, SI, SE and CLK included, is tied low
+through the group's own TIELO on net ``spare_GG_lo``, and every output is left open. The TIEHI drives net
+``spare_GG_hi``, which has no load, for an ECO that needs a high level. The spares and their tie nets are
+dont_touch and the spares are placed FIRM, so no repair or legalization of the block's flow removes, resizes or
+moves them. The views carry them like any other cell: ``spc6.v`` holds the spares and their 168 tie nets, the
+SPEF files their parasitics and ``spc6.gds`` their cells. They add no pin.
+
+A later metal-only ECO takes a spare into use without moving a cell. For each spare it uses, the ECO:
+
+* removes the spare's inputs from ``spare_GG_lo`` in metal,
+* wires its inputs and its output to the logic,
+* for a flop, stitches it into the nearest scan chain of its clock, with SI from the chain and SE on scan_en,
+  and connects its CLK to the nearest leaf of that clock that drives registers (a leaf that clocks a memory is
+  passed over).
+
+Once its CLK is on a clock net, the floorplan check and the scan chain script count a used flop as a scan
+flop, so it must be on a chain. Its only output is QN, so the chain grows by one flop and one inversion. The
+ECO's release then gives the changed chains' lengths and scan_out polarities, as section Release 1.1 does for
+spc.
+
+Take the group nearest the change from the table below, which ``make spc6-spare-table`` writes from the final
+layout's DEF.
+
+.. Generated by scripts/spare_table.py from build/spc6/eco/eco.def (sha256 44b4ea86b2cc).
+
+.. table:: Spare cell groups of spc6 and their centres. Each group holds 14 cells: 1 AOI22x1_ASAP7_75t_L, 1 BUFx4_ASAP7_75t_L, 2 INVx1_ASAP7_75t_L, 2 NAND2x1_ASAP7_75t_L, 2 NOR2x1_ASAP7_75t_L, 1 OAI21x1_ASAP7_75t_L, 2 SDFHx1_ASAP7_75t_L, 1 TIEHIx1_ASAP7_75t_L, 1 TIELOx1_ASAP7_75t_L, 1 XOR2x1_ASAP7_75t_L.
+
+   =====  ======  ======  =====  ===========  ============
+   Group  x (um)  y (um)  Cells  Low tie net  High tie net
+   =====  ======  ======  =====  ===========  ============
+   00     11.10   11.07   14     spare_00_lo  spare_00_hi
+   01     71.12   11.21   14     spare_01_lo  spare_01_hi
+   02     111.11  11.07   14     spare_02_lo  spare_02_hi
+   03     151.06  11.07   14     spare_03_lo  spare_03_hi
+   04     190.89  11.21   14     spare_04_lo  spare_04_hi
+   05     251.07  11.07   14     spare_05_lo  spare_05_hi
+   06     269.87  11.07   14     spare_06_lo  spare_06_hi
+   07     11.10   31.05   14     spare_07_lo  spare_07_hi
+   08     34.64   31.46   14     spare_08_lo  spare_08_hi
+   09     47.01   31.46   14     spare_09_lo  spare_09_hi
+   10     71.25   31.05   14     spare_10_lo  spare_10_hi
+   11     111.29  30.91   14     spare_11_lo  spare_11_hi
+   12     151.39  31.19   14     spare_12_lo  spare_12_hi
+   13     191.13  31.19   14     spare_13_lo  spare_13_hi
+   14     214.68  31.45   14     spare_14_lo  spare_14_hi
+   15     226.91  31.59   14     spare_15_lo  spare_15_hi
+   16     250.96  31.32   14     spare_16_lo  spare_16_hi
+   17     270.05  31.19   14     spare_17_lo  spare_17_hi
+   18     11.18   50.89   14     spare_18_lo  spare_18_hi
+   19     31.08   51.30   14     spare_19_lo  spare_19_hi
+   20     51.14   51.03   14     spare_20_lo  spare_20_hi
+   21     71.25   51.30   14     spare_21_lo  spare_21_hi
+   22     91.37   51.17   14     spare_22_lo  spare_22_hi
+   23     111.35  51.16   14     spare_23_lo  spare_23_hi
+   24     131.11  51.03   14     spare_24_lo  spare_24_hi
+   25     151.23  51.17   14     spare_25_lo  spare_25_hi
+   26     170.99  51.17   14     spare_26_lo  spare_26_hi
+   27     191.21  51.17   14     spare_27_lo  spare_27_hi
+   28     211.22  50.90   14     spare_28_lo  spare_28_hi
+   29     231.23  51.17   14     spare_29_lo  spare_29_hi
+   30     250.99  51.17   14     spare_30_lo  spare_30_hi
+   31     269.87  51.03   14     spare_31_lo  spare_31_hi
+   32     11.10   71.28   14     spare_32_lo  spare_32_hi
+   33     31.02   71.01   14     spare_33_lo  spare_33_hi
+   34     51.14   71.01   14     spare_34_lo  spare_34_hi
+   35     71.33   71.28   14     spare_35_lo  spare_35_hi
+   36     91.39   71.28   14     spare_36_lo  spare_36_hi
+   37     110.73  71.41   14     spare_37_lo  spare_37_hi
+   38     131.14  71.28   14     spare_38_lo  spare_38_hi
+   39     151.28  71.14   14     spare_39_lo  spare_39_hi
+   40     170.99  71.28   14     spare_40_lo  spare_40_hi
+   41     191.08  71.01   14     spare_41_lo  spare_41_hi
+   42     211.09  71.01   14     spare_42_lo  spare_42_hi
+   43     231.15  71.01   14     spare_43_lo  spare_43_hi
+   44     250.91  71.41   14     spare_44_lo  spare_44_hi
+   45     269.57  70.74   14     spare_45_lo  spare_45_hi
+   46     11.61   91.12   14     spare_46_lo  spare_46_hi
+   47     31.05   91.26   14     spare_47_lo  spare_47_hi
+   48     51.08   91.26   14     spare_48_lo  spare_48_hi
+   49     71.17   91.12   14     spare_49_lo  spare_49_hi
+   50     91.07   90.99   14     spare_50_lo  spare_50_hi
+   51     111.02  91.12   14     spare_51_lo  spare_51_hi
+   52     131.25  91.26   14     spare_52_lo  spare_52_hi
+   53     151.09  91.26   14     spare_53_lo  spare_53_hi
+   54     171.05  91.26   14     spare_54_lo  spare_54_hi
+   55     190.81  91.53   14     spare_55_lo  spare_55_hi
+   56     211.14  90.99   14     spare_56_lo  spare_56_hi
+   57     231.09  91.12   14     spare_57_lo  spare_57_hi
+   58     251.07  91.26   14     spare_58_lo  spare_58_hi
+   59     269.97  90.99   14     spare_59_lo  spare_59_hi
+   60     10.88   111.24  14     spare_60_lo  spare_60_hi
+   61     34.59   111.24  14     spare_61_lo  spare_61_hi
+   62     71.17   111.24  14     spare_62_lo  spare_62_hi
+   63     111.11  110.84  14     spare_63_lo  spare_63_hi
+   64     151.15  111.51  14     spare_64_lo  spare_64_hi
+   65     191.11  110.84  14     spare_65_lo  spare_65_hi
+   66     214.68  111.10  14     spare_66_lo  spare_66_hi
+   67     269.76  111.38  14     spare_67_lo  spare_67_hi
+   68     11.10   129.87  14     spare_68_lo  spare_68_hi
+   69     70.88   130.00  14     spare_69_lo  spare_69_hi
+   70     111.11  129.87  14     spare_70_lo  spare_70_hi
+   71     151.12  129.74  14     spare_71_lo  spare_71_hi
+   72     191.05  130.14  14     spare_72_lo  spare_72_hi
+   73     269.87  129.87  14     spare_73_lo  spare_73_hi
+   74     10.66   115.97  14     spare_74_lo  spare_74_hi
+   75     10.93   121.37  14     spare_75_lo  spare_75_hi
+   76     11.02   83.56   14     spare_76_lo  spare_76_hi
+   77     10.99   90.99   14     spare_77_lo  spare_77_hi
+   78     10.69   56.16   14     spare_78_lo  spare_78_hi
+   79     6.72    70.20   14     spare_79_lo  spare_79_hi
+   80     226.91  123.93  14     spare_80_lo  spare_80_hi
+   81     40.96   2.43    14     spare_81_lo  spare_81_hi
+   82     220.94  2.43    14     spare_82_lo  spare_82_hi
+   83     43.93   137.43  14     spare_83_lo  spare_83_hi
+   =====  ======  ======  =====  ===========  ============
+
 Views of spc6
 ~~~~~~~~~~~~~
 
 The views are spc's set with the name spc6: ``spc6.lef``, ``spc6_SS_func.lib`` to ``spc6_FF_shift.lib``,
-``spc6_SS.spef`` to ``spc6_FF.spef`` (parasitics of 119,541 nets), ``spc6.v``, ``spc6_func.sdc``,
+``spc6_SS.spef`` to ``spc6_FF.spef`` (parasitics of 119,570 nets), ``spc6.v``, ``spc6_func.sdc``,
 ``spc6_shift.sdc`` and ``spc6.gds``, with what each leaves out as in section Views. The abstract check found all
 284 pins, supplies included, at the layout's layers, shapes and places to 1 nm, and every routed shape on M1
 to M7 and V1 to V6 inside the abstract's obstructions and pins. Over 8,856 figures in func and shift at SS, TT
 and FF the models agree with flat timing within 2.1 ps, and none of the judged figures is more than
-0.9 ps optimistic. No pulse width is optimistic.
+1.1 ps optimistic. No pulse width is optimistic.
 
 Results handed over with the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These own checks ran on spc6's final layout (spc6 sign-off record):
+The gray bus check ran on release 2.1's layout. The two latency checks simulate the RTL, which is release
+2.0's, so their results are release 2.0's (spc6 sign-off record).
 
 .. list-table::
    :header-rows: 1
@@ -1166,13 +1330,59 @@ These own checks ran on spc6's final layout (spc6 sign-off record):
      - spc6
    * - Gray pointer buses, delay per bit (``make spc6-gray-buses``)
      - at most 600 ps
-     - 137.1 ps worst (write3)
+     - 129.0 ps worst (write3)
    * - Gray pointer buses, skew per bus
      - at most 100 ps
-     - 23.0 ps worst (write3)
+     - 21.9 ps worst (read3)
    * - Pin-to-output latency over 10 resets and re-locks (``make spc6-bench-latency``)
      - repeats to one core cycle
      - spread 0.741 ns
    * - Buffer read to output, read to write-back, correction (``make spc6-latency``)
      - 8, 12 and 14 cycles at most
      - 7, 11 and 14 cycles at every lane and bank
+
+What changed from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds the spare cells of section Spare cells, 84 groups of 1,176 cells and 150.6 um2, at the clock
+tree stage. The RTL, ports, clocks, modes, constraints and limits are release 2.0's, and so are the outline and
+the pins, which the abstract check found at the layout's places to 1 nm. Every view was rebuilt from release
+2.1's layout, and the figures below changed with it. ``make spc6-release-2.0`` still rebuilds release 2.0's
+layout (commit 85c4a7e, DEF SHA-256 3cee417ec771) byte for byte.
+
+.. list-table:: Figures of this section that changed with the spare cells
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Utilization at the end, floorplan check
+     - 65.1%
+     - 65.3%
+   * - core_clk mean arrival at the port registers, SS
+     - 247.5 ps
+     - 247.6 ps
+   * - Lane clocks' and pclk's mean arrival at the port registers, SS
+     - 76.0 to 99.9 ps
+     - 76.3 to 100.3 ps
+   * - Workload power at TT, func mode
+     - 328.8 mW
+     - 328.4 mW
+   * - Static drop, VDD and VSS
+     - 6.74 and 8.88 mV
+     - 6.69 and 8.87 mV
+   * - core_clk pulse width asked by the SS func model, high and low
+     - 355.1 and 360.5 ps
+     - 354.9 and 360.5 ps
+   * - Clock-to-output arcs of the models, SS and FF
+     - 144.5 to 442.5 and 81.0 to 254.3 ps
+     - 145.1 to 437.0 and 81.3 to 252.2 ps
+   * - Nets in the SPEF files
+     - 119,541
+     - 119,570
+   * - Gray pointer buses, worst bit and worst skew
+     - 137.1 ps (write3), 23.0 ps (write3)
+     - 129.0 ps (write3), 21.9 ps (read3)
+
+The worst template bank clock pin keeps 344.4 ps of its phase at SS, 11.4 ps above 333 ps, as in release 2.0,
+and the scan chains, the latencies in cycles and the latency spread are unchanged.

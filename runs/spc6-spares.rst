@@ -141,3 +141,89 @@ flops with a tied clock and traces the same 12 chains of 20,967 flops as release
 Before the script knew spare flops, the first build's netlist gave 158 faults from its 156 spare flops (their
 SI from a tie cell, SE not from scan_en, on no chain). The script now leaves a flop out only while its clock
 is tied, and the bad copy with a clocked spare flop shows that such a flop is reported again.
+
+Whole sign-off run
+------------------
+
+``make spc6-full-signoff SIGNOFF_FLAGS=--record`` ran on the layout of commit f0b4013 (four cores, beside CI, the
+views and the scan shift simulation for part of its time). It took 1 hour 50 minutes, and the process tree peaked
+at 21.3 GB, sampled every 20 s. It renewed spc6's row of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 1344 s
+   PASS  electrical   13 of 13 items passed, 4318 s
+   PASS  slack        42 of 42 items passed, 4327 s
+   PASS  constrained  19 of 19 items passed, 5682 s
+   PASS  drc          3 of 3 items passed, 6352 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spc6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The spares needed no entry in the sign-off configuration. The structure check (constant outputs, unread inputs,
+undriven nets), the equivalence and RTL checks, the electrical check with the 28-pin tie nets, the constrained
+check with the 168 spare flops' clocks tied, and LVS took them as built.
+
+==================================  ===============================  ===============================
+Figure                              Release 2.0 (3cee417ec771)       Release 2.1 (44b4ea86b2cc)
+==================================  ===============================  ===============================
+Spare cells                         none                             84 groups, 1,176 cells, 150.6 um2
+Cells placed (sign-off)             112,503                          113,618
+Cell area                           16,854.7 um2                     16,934.9 um2
+Utilization at the end              65.1%                            65.3%
+Setup slack, func                   SS +45.6, TT +202.6, FF +270.2   SS +14.0, TT +204.9, FF +278.2
+Setup slack, shift                  SS +65.8, FF +276.1              SS +70.9, FF +278.2
+Hold slack, func                    SS +20.2, TT +10.7, FF +5.5      SS +20.3, TT +10.9, FF +3.7
+Hold slack, shift                   SS +20.2, TT +10.2, FF +4.5      SS +20.3, TT +10.3, FF +3.7
+core_clk insertion at SS, skew      263.0 to 306.3 ps, 43.4 ps       260.6 to 306.2 ps, 45.6 ps
+Lanes at SS, worst insertion, skew  128.5 ps, 17.5 ps                128.7 ps, 17.0 ps
+core_clk mean at the registers, SS  247.5 ps                         247.6 ps
+Worst bank pin, clock tree check    344.4 ps (11.4 ps margin)        344.4 ps (11.4 ps margin)
+Static IR drop                      1.27% (8.88 mV)                  1.27% (8.87 mV)
+Power at the workload               328.8 mW                         328.4 mW
+Leakage                             3.97 mW                          3.95 mW
+Wire length                         706,896 um                       708,833 um
+Router markers, DRC, LVS            0, 0, pass                       0, 0, pass
+Workload rate, latency spread       983.05 MS/s, 0.741 ns            983.05 MS/s, 0.741 ns
+Mutants, coverage                   96.7% and 85.0%, 99.1%/97.6%     the same
+==================================  ===============================  ===============================
+
+Slacks in ps. Release 2.0's figures are from its whole run with ``--record`` (``runs/spc6-signoff.rst``, section
+Release layout) and its release-bar run. The spares cost 31.6 ps of setup slack at SS in func mode. The worst
+paths stay inside the engines, the NCO's phase register after a mode switch and the PLL's detector, where the
+groups in the slices' channels took room that the repair had used. Hold at FF lost 0.8 ps. Leakage came out
+0.02 mW lower, because the repair's own cells differ between the two layouts; the change was not broken down. The
+figures were read from the run's report; the clock figures come from ``make spc6-clock-corners`` on its
+parasitics.
+
+Own checks
+----------
+
+=============================================  ========  ===================================================
+Check                                          Result    Figures
+=============================================  ========  ===================================================
+make spc6-check-floorplan                      pass      placed and final layouts, 0 failed; spare items
+                                                         as above
+make spc6-spares-bad, spc6-spare-census-bad    pass      every bad copy failed its own items
+make spc6-release-2.0                          pass      build/spc6-2.0/eco/eco.def matches 3cee417ec771
+make spc6-clock-tree                           pass      48 bank pins, worst 344.4 ps low phase (11.4 ps
+                                                         margin) at gen_engine[4] bank 3; core_clk 258.3 to
+                                                         301.9 ps, skew 43.6 ps on extracted wires
+make spc6-clock-corners                        pass      core_clk late 260.6 to 306.2 ps at SS with the
+                                                         memory pins, skew 45.6 ps; lanes at most 128.7 ps,
+                                                         skew at most 17.0 ps; TT 196.5 to 230.8 ps, FF
+                                                         159.7 to 190.1 ps
+make spc6-views                                pass      abstract 284 pins to 1 nm, every routed shape
+                                                         inside; models within 2.1 ps of flat timing over
+                                                         8,856 figures, at most 1.1 ps optimistic
+make spc6-gray-buses                           pass      8 buses, worst bit 129.0 ps (write3), skew 21.9 ps
+                                                         (read3)
+make spc6-scan-shift                           pass      12 chains, 20,967 flops, 168 spare flops left out
+make spc6-slvt                                 pass      final netlist 8.22%, synthesized 3.39%
+make spc6-equivalence                          pass      ECO netlist equal to the spc6 RTL, 103 s
+=============================================  ========  ===================================================
+
+The views were written again after ``constraints/spc6_chip.sdc`` took this run's mean arrivals (at most 0.4 ps
+from release 2.0's). The latency, four-state and latency-repeatability checks read the RTL, which release 2.1
+leaves as it was, and passed in CI and in the whole run's bench (spread 0.741 ns). Not run on release 2.1 yet:
+``make signoff`` from a clean clone and the release bars (``make release-spc6``).
