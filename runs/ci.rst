@@ -260,3 +260,20 @@ release 2.1's DEF (SHA-256 44b4ea86b2cc...), and both older releases' layouts ma
    ci: spc6's steps ended after 1015 s
    ci: every step passed
    ci: wall time 1015 s
+
+At release 2.1's records
+------------------------
+
+A fresh clone of commit 9b02474 (release 2.1's layout, its whole sign-off record, renewed constraints, views and
+notes) ran ``.ci/run`` with an empty ``HOME`` and passed in 1,037 s. It started on an idle machine (load 0.37)
+together with the release-bar run of spc6 (``make release-spc6``), which ran beside it throughout. spc's steps
+ended after 950 s and spc6's after 1,037 s. spc6's layout in the clone had release 2.1's DEF (SHA-256
+44b4ea86b2cc...), and both older releases' layouts matched their hashes.
+
+.. code-block:: text
+
+   ci: load 0.37 0.08 0.03 at the start
+   ci: spc's steps ended after 950 s
+   ci: spc6's steps ended after 1037 s
+   ci: every step passed
+   ci: wall time 1037 s

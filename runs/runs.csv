@@ -60,3 +60,5 @@ spc6-spares-first,d0607ab,eco,25.3,0,4.4,0,0,24967,,"first build of spc6's spare
 spc6-eco-21,f0b4013,eco,13.6,0,5.0,0,0,24965,,"spc6 release 2.1 layout (DEF 44b4ea86b2cc) with 84 spare groups (1176 cells): route gate passed; floorplan check with the spare items passed (utilization 65.3%, farthest row point 19.78 um); worst bank 344.4 ps (11.4 ps margin); release 2.0's layout rebuilt in build/spc6-2.0 with its hash"
 ci-23,ef2a72b,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) beside the whole sign-off run of spc6's release 2.1 layout: pass in 1015 s (spc 933 s; spc6 1015 s); spc6 DEF 44b4ea86b2cc reproduced; both release hashes matched"
 spc6-signoff-21,f0b4013,signoff,14.0,,3.7,0,0,39121.6,113618,"whole sign-off run of spc6's release 2.1 layout (DEF 44b4ea86b2cc) with --record (-j 4; 1 h 50 min; peak 21.3 GB): SIGNOFF PASS 28 passed; IR 1.27%; power 328.4 mW; every own check passed; views with models within 2.1 ps (at most 1.1 ps optimistic)"
+ci-24,9b02474,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) beside make release-spc6: pass in 1037 s (spc 950 s; spc6 1037 s); spc6 DEF 44b4ea86b2cc reproduced; both release hashes matched"
+spc6-release-21,9b02474,signoff,14.0,,3.7,0,0,39121.6,113618,"make release-spc6 (signoff run signoff/spc6.toml --release -j 4) on release 2.1's layout 44b4ea86b2cc beside CI: SIGNOFF PASS 29 passed, record 17 of 17 compared; 1 h 33 min; peak 21.4 GB"

@@ -227,3 +227,15 @@ The views were written again after ``constraints/spc6_chip.sdc`` took this run's
 from release 2.0's). The latency, four-state and latency-repeatability checks read the RTL, which release 2.1
 leaves as it was, and passed in CI and in the whole run's bench (spread 0.741 ns). Not run on release 2.1 yet:
 ``make signoff`` from a clean clone and the release bars (``make release-spc6``).
+
+Release bars
+------------
+
+``make release-spc6`` ran the sign-off with the release bars on the same layout (working tree at commit 9b02474),
+beside CI from a fresh clone for its first 17 minutes. It took 1 hour 33 minutes and peaked at 21.4 GB.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5571 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
