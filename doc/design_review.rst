@@ -94,8 +94,9 @@ are named by their plusargs (see the verification plan).
      - high
      - Every change of reference lane restarts the scheduler: the group in
        progress finishes, the stamps are discarded, the new reference lane is
-       flushed and the first trigger is its next frame start. Groups start
-       only when the previous one has ended.
+       flushed once that group has left the scheduler, and the first trigger
+       is its first frame start visible after the flush. Groups start only
+       when the previous one has ended.
      - test=reference_change, test=latency
    * - R11
      - lane_clk0 stops while lane_rst_n0 stays high. Its lock level stays 1,
@@ -135,7 +136,7 @@ are named by their plusargs (see the verification plan).
        possible from the ports.
      - low
      - The switch edge is the NCO step of the next announced group, and
-       MODE_GROUP records that group.
+       MODE_GROUP gives the number of groups issued before it.
      - test=mode_change
    * - R16
      - With RELEASE above 66 and 12 words of skew, the leading lane's buffer
@@ -160,7 +161,7 @@ are named by their plusargs (see the verification plan).
        their buffers overflow when FRAME_LEN is above about 15.
      - high
      - The other lanes are flushed until the reference lane has its head. A
-       lane that leads it joins one frame later.
+       lane that leads it joins at the first frame start left in its buffer.
      - front-end unit bench (no overflow), test=reference_change
    * - R19
      - The void rule zeroes the prediction of reads from S - 11, but a read

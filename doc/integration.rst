@@ -549,10 +549,10 @@ One more edge can pass where a release falls close to an edge, because the synch
      - The fifth pclk edge after the later of presetn and core_rst_n rises. The access then usually ends three
        to five pclk cycles later (Colesberg-SPC interface, section Register bus).
    * - lane_dataN
-     - The receiver classifies words from the fifth lane_clkN edge after the later of lane_rst_nN and
-       core_rst_n rises, and only while LANES.ENABLE[N] is set, which reaches the lane two lane_clkN edges
-       after the write. It stores samples from the first sample after the third marker in place, two to three
-       frames after the lane is enabled. The core side of the buffer leaves reset about five lane_clkN cycles
+     - The first word that the receiver classifies is the one at the pins at the fourth lane_clkN edge after
+       the later of lane_rst_nN and core_rst_n rises. Words are classified only while LANES.ENABLE[N] is set,
+       which reaches the lane two lane_clkN edges after the write. It stores samples from the first sample
+       after the third marker in place, two to three frames after the lane is enabled. The core side of the buffer leaves reset about five lane_clkN cycles
        and three core_clk cycles after the release.
    * - smp_valid, smp_tag, smp_data
      - The reference lane's first sample after lock leaves RELEASE + 7 + p core cycles after its entry becomes
@@ -562,10 +562,11 @@ One more edge can pass where a release falls close to an edge, because the synch
 The register bus during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bus side sees core_rst_n through its own synchronizer in pclk. An access that reaches its access phase
-from the third pclk edge after core_rst_n falls to the fourth pclk edge after it rises ends after one wait
-state, with pslverr high and prdata 0, and is not performed. An access whose request was already with the core
-when core_rst_n fell also ends with pslverr, and it may have been performed before the reset. The bus
+The bus side sees core_rst_n through its own synchronizer in pclk. An access whose first access cycle ends at
+a pclk edge from the third after core_rst_n falls to the fourth after it rises ends after one wait state, with
+pslverr high and prdata 0, and is not performed. An access already in progress when core_rst_n falls ends with
+pslverr if it has not ended by the third pclk edge after the fall (the fourth where the fall is close to an
+edge), and otherwise it ends as usual. Either way it may have been performed before the reset. The bus
 outputs are not held at 0 during a core reset, only during presetn.
 
 Test

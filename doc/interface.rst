@@ -215,8 +215,9 @@ Register map
      - STATUS
      - RO
      - 0x0000_0000
-     - [3:0] locked in the core's view, [7:4] admitted, [9:8] active reference lane,
-       [10] scheduler running, [11] clear in progress, [12] HOLD, the level that the engines sample,
+     - [3:0] locked in the core's view, [7:4] admitted, [9:8] active reference lane, 0 while no lane is
+       locked in the core's view, [10] scheduler running, from the first group after a restart until the
+       next restart, [11] clear in progress, [12] HOLD, the level that the engines sample,
        [23:16] engine enables in force
    * - 0x014
      - ERRORS
@@ -228,12 +229,13 @@ Register map
      - GROUPS
      - RO
      - 0x0000_0000
-     - number of groups issued since core reset, modulo 2^32
+     - number of groups released since core reset, a group whose slots were all empty included,
+       modulo 2^32
    * - 0x01C
      - MODE_GROUP
      - RO
      - 0x0000_0000
-     - GROUPS at the first group of the mode in force
+     - the number of groups issued before the first group of the mode in force
    * - 0x020
      - CONTROL
      - RW
@@ -264,9 +266,10 @@ was 0 before the write, so that the lanes see a static value, and ENABLE can be
 set in the same write. A write to LANES that changes REF_LANE restarts the
 scheduler.
 
-RELEASE. The release delay in core cycles. Values below 16 are taken as 16.
-Values above 66 can overflow a buffer when the skew reaches 12 words. A write
-restarts the scheduler, and the value takes effect at that restart.
+RELEASE. The release delay in core cycles. Values below 16 act as 16 and read
+back as written. Values above 66 can overflow a buffer when the skew reaches 12
+words. A write restarts the scheduler, and the value takes effect at that
+restart.
 
 ERRORS. Each bit is set by its event and cleared by writing 1 to it. Deskew
 error N: lane N's entry was missing or failed its identity check in a group.
@@ -360,7 +363,9 @@ Requests that meet
    * - A register access during a core reset
      - It ends at once with pslverr and is not performed.
    * - An access in progress when core_rst_n is asserted
-     - It ends with pslverr. It may have been performed before the reset.
+     - It ends with pslverr if it has not ended by the third pclk edge after the
+       fall (the fourth where the fall is close to an edge), and otherwise it
+       ends as usual. Either way it may have been performed before the reset.
    * - An access in progress when presetn is asserted
      - It is dropped on the bus side. It may have been performed, and is never
        performed twice.
@@ -371,8 +376,10 @@ Requests that meet
        edge between may be held or not. Every group before it keeps the old
        level and every group after it takes the new one.
    * - A change of reference lane during traffic
-     - The group in progress finishes, and the scheduler restarts at the new
-       reference lane's next frame start. Samples between are discarded.
+     - The group in progress finishes and the new reference lane's buffer is
+       flushed (specification, section Restart, seek and admission). The
+       scheduler restarts at the first frame start of the new reference lane
+       that becomes visible after that flush. Samples between are discarded.
    * - A write of LANES that sets ENABLE and FRAME_LEN while every lane is
        disabled
      - Both take effect.

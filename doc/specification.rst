@@ -117,9 +117,9 @@ While locked, every sample is written. A sample with ``count`` equal to
 FRAME_LEN means that the marker is missing: it starts the next frame, with the
 frame number incremented, and counts as an error. A marker with ``count``
 below FRAME_LEN is misplaced: it counts as an error and is otherwise ignored. A
-marker in its place clears the error count. A second error in a row unlocks the
-lane. The word that causes it is not written, and the search starts over with it
-(a marker sets the counter to 1).
+marker in its place clears the error count and takes its frame number. A
+second error in a row unlocks the lane. The word that causes it is not written,
+and the search starts over with it (a marker sets the counter to 1).
 
 A write into a full buffer (32 entries) is dropped. It unlocks the lane and sets
 the lane's overflow level, which stays set until the lane locks again. The lane
@@ -182,8 +182,8 @@ Reference lane
 ~~~~~~~~~~~~~~
 
 The active reference lane is LANES.REF_LANE when that lane is locked in the
-core's view, and otherwise the lowest-numbered locked lane. The scheduler runs
-while there is an active reference lane. Its words time the release of groups.
+core's view, and otherwise the lowest-numbered locked lane. The scheduler needs
+an active reference lane. Its words time the release of groups.
 
 Groups and slots
 ~~~~~~~~~~~~~~~~
@@ -223,8 +223,10 @@ Restart, seek and admission
 A restart happens when the active reference lane changes (including from none
 or to none), when RELEASE is written or REF_LANE is changed, and when the reference lane's
 entry fails its identity check or is missing at release. At a restart the group
-in progress finishes, the stamps are discarded, the reference lane's buffer is
-flushed, and every lane leaves the groups and seeks.
+in progress finishes. Once it has left the scheduler, at most nine core_clk
+edges after the cause (edges T + 2 to T + 9 for a register write that the core
+takes at edge T), the stamps are discarded, the reference lane's buffer is
+flushed of every visible entry, and every lane leaves the groups and seeks.
 
 A locked lane that is not admitted seeks. It reads the entry at its read pointer
 whenever one is visible and no read of its own is in flight. An entry without
@@ -250,8 +252,9 @@ From a restart until the reference lane has its head, the other lanes are
 flushed, because a head parked on an old frame start would fill its buffer
 while the reference lane looks for a frame start. Once the reference lane has
 its head H, N is H and the other lanes seek. A lane that leads the reference
-lane may have flushed its entry of frame H, and it is admitted one frame
-later.
+lane may have flushed its entries of frame H and of any later frame that began
+within its lead, and it is admitted at the first frame start left in its
+buffer.
 
 Identity check and deskew error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,7 +487,8 @@ after the clear. The prediction of a void sample is 0 when it is read after
 S - 4. A read at S - 4 or earlier has already left the engine (at edge
 r + 3) with the old mode's prediction, which it keeps. Groups issued before the switch do not change
 I or the stored corrections after it. Samples keep flowing uncorrected during
-the clear. MODE_GROUP records the number of the first group of the new mode.
+the clear. MODE_GROUP records the number of groups issued before the first
+group of the new mode.
 
 A MODE write completes on the register bus after the switch. A mode change that
 arrives during a clear restarts the clear from address 0 at its own switch edge.

@@ -98,14 +98,14 @@ must equal the number of groups seen.
 
 After a restart, a lane that lags the reference lane by two words or more must
 join at the reference lane's first frame start, and any other lane at the next
-one. A lane that is disabled or reset while a group that admitted it is in
-progress may get a deskew error for that group, so reference_change clears the
-flag after the disable of lane 2 and after the reset of lane 0, and then requires
-that no deskew error is set while the lane is out. Until REF_LANE's lane has
-locked, the lowest-numbered locked lane is the reference (Colesberg-SPC
-specification, section Reference lane), so where REF_LANE's lane may still be
-unlocked the checker takes the lowest-numbered lane of a restart's first group as
-its reference.
+one, because every lead in the tests is shorter than a frame. A lane that is
+disabled or reset while a group that admitted it is in progress may get a deskew
+error for that group, so reference_change clears the flag after the disable of
+lane 2 and after the reset of lane 0, and then requires that no deskew error is
+set while the lane is out. Until REF_LANE's lane has locked, the lowest-numbered
+locked lane is the reference (Colesberg-SPC specification, section Reference
+lane), so where REF_LANE's lane may still be unlocked the checker takes the
+lowest-numbered lane of a restart's first group as its reference.
 
 The latency of the reference lane is measured for every sample from the lane
 clock edge at which the word is at the pin to the output edge. It must lie in a
