@@ -150,6 +150,15 @@ The write pointer is six bits (five address bits and a wrap bit) and crosses to
 the core in Gray code. The read pointer crosses back the same way. Both cross
 through two-flop synchronizers.
 
+A Gray code can be synchronized only while it changes by one bit at a time, but
+a flush moves the read pointer by as many entries as the buffer holds, up to 31,
+in one cycle. The code that crosses to the lane side is therefore taken from a
+copy of the read pointer that moves by at most one entry per core cycle toward
+it. While the core reads normally the copy equals the read pointer. After a
+flush it lags by the flushed entries and catches up in at most 31 core cycles,
+plus one for each entry read meanwhile. A read pointer seen late only makes the
+write side see the buffer fuller than it is.
+
 Core side of a buffer
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -299,7 +308,9 @@ became visible, at most 124.2 cycles. At one word every 4.32 cycles this is
 28.8 word times, so at most 29 entries have arrived after it, and 30 entries
 are occupied with the one being read. The write side sees the read pointer
 through its own synchronizer, two lane cycles late, which adds at most one
-more entry: 31 of 32. RELEASE above 66 can overflow a buffer at full skew, and
+more entry: 31 of 32. The copy that crosses lags the read pointer only after a
+flush, while the entries that the write side still counts are ones it has
+already written, so the lag adds nothing to this budget. RELEASE above 66 can overflow a buffer at full skew, and
 the interface document gives the register's range.
 
 Canceller engines
@@ -675,7 +686,7 @@ Crossings
      - two-flop synchronizer
    * - core_clk
      - lane_clkN
-     - read pointer, 6-bit Gray
+     - read pointer, 6-bit Gray, one bit per core cycle
      - two-flop synchronizer
    * - lane_clkN
      - core_clk
@@ -736,7 +747,9 @@ output rises only after lane clock edges have cleared the write pointer and the
 lock level, so the core never reads a stale pointer. The read side also waits
 until it has seen that level low since its own reset began, because a level
 left high from before a short lane reset, or from before the lane clock
-stopped, would otherwise release it at once.
+stopped, would otherwise release it at once. For the same reason the lane's
+synchronized overflow level reads 0 while the read side is in reset, so a level
+left high on the lane side gives no overflow event after a core reset.
 
 What a reset of one domain alone does:
 
@@ -1139,35 +1152,42 @@ change while they run. One of them has the worst setup slack in shift (42.9 ps
 at SS, to the parity bit of lane 3's buffer) and the fifth worst in func.
 
 
-Release 1.1 ECO
----------------
+ECOs of releases 1.2 and 2.2
+----------------------------
 
-Release 1.1 is built as an ECO on the routed layout of release 1.0.1, which
-stays buildable as it is. The patched RTL is synthesized with the release's own
+Release 1.2 of spc is release 1.1's adaptation hold together with the buffer
+crossing mend (sections Buffer entry and Resets), built as one ECO on the
+routed layout of release 1.0.1, which stays buildable as it is. Release 2.2 of
+spc6 is the crossing mend as an ECO on release 2.1's routed layout, whose spare
+cells it keeps. In both, the patched RTL is synthesized with the release's own
 script, and the cones of the registers and memory pins whose function changed
-are copied into the layout beside five new flops. Every start cell keeps its
+are copied into the layout beside the new flops. Every start cell keeps its
 place and size, the new cells go into free sites near their loads, and only the
-new nets may be buffered. The ECO's own sign-off configuration holds the pins,
-their order, the outline, the placement and the clock tree frozen against
-release 1.0.1's layout, with the swept gates and the five new flops listed.
+new nets may be buffered. Each level's sign-off configuration holds the pins,
+their order, the outline, the placement and the clock tree frozen against the
+start layout, with the swept gates and the new flops listed.
 
-The goals come from the patch's synthesized size. The patched RTL synthesizes
-to 72 more cells and 5 more registers than the release, and the cones of the
-nine changed endpoints and five new flops hold 110 cells. With room for repair
-buffers and tie cells, the ECO adds at most 160 cells. Each added cell touches
-about three nets, and the router moves some neighbours, so at most 500 nets are
-rerouted. A trial of the ECO stage on the layout ran before these goals were
-written down, and gave 118 cells and 350 nets.
+The goals come from each patch's synthesized size. On spc the cones of 41
+changed endpoints and 29 new flops (5 hold registers and the 24 flops of the
+four buffers' read pointer copies) hold 560 cells, and on spc6 the cones of 32
+endpoints and 24 new flops hold 446. With room for repair buffers and tie cells,
+the ECOs add at most 650 and 600 cells. Each added cell touches about three nets,
+and the router moves some neighbours, so at most 1,800 and 1,500 nets are
+rerouted. A trial of each ECO stage ran before these goals were written down,
+and gave 568 cells and 1,123 nets on spc, 503 cells and 779 nets on spc6.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Goal
+     - Goal, release 1.2
+     - Goal, release 2.2
    * - cells_added (repair buffers included)
-     - at most 160
+     - at most 650
+     - at most 600
    * - nets_rerouted
-     - at most 500
+     - at most 1,800
+     - at most 1,500
 
 Release 2.0: the six-engine derivative spc6
 -------------------------------------------
@@ -1180,10 +1200,11 @@ and ID reads 0x5350_0264. The top and its views are named ``spc6``, so one chip
 library can hold both blocks. Its limits are those of ``spc`` with its own
 cells ceiling and die area goal.
 
-The derivative is built from release 1.1's patched sources. Its own patches
-rename the top, set ENGINE_COUNT to 6 and set the testbenches to six engines.
-No RTL change of function has been needed so far. Releases 1.0.1 and 1.1 are
-built from the same checkout and their layouts do not change.
+The derivative is built from spc's patched sources, release 1.1's for its
+release 2.1 layout and release 1.2's for the ECO of release 2.2. Its own patches
+rename the top, set ENGINE_COUNT to 6 and set the testbenches to six engines,
+and no RTL change of function is its own. Release 1.0.1 is built from the same
+checkout and its layout does not change.
 
 Sizes at six engines
 ~~~~~~~~~~~~~~~~~~~~

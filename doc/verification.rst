@@ -522,6 +522,42 @@ update but no slot, live flag or NCO state, so the harnesses and lemmas are used
 right-hand side of mutant 100's assignment set to 1) gave no proof because the induction step failed, after 21 s
 and 6 s.
 
+Buffer crossing runs
+--------------------
+
+Releases 1.2 and 2.2 mend two faults of the elastic buffers' crossings (specification, sections Buffer entry
+and Resets), and ``eco/crossings-tb.patch`` and ``eco/crossings-tests.patch`` add the tests that find them. Each
+failed on the RTL before the mend and passes on the mended RTL, at four and at six engines.
+
+``+test=core_reset`` gains two cases after its own checks, at the ports only. In the first, lane 0 and then
+lane 2 leads the others by 12 words with RELEASE at 127 and FRAME_LEN at 40, so its buffer overflows. Once
+ERRORS shows the overflow and STATUS shows the lane still unlocked, the lane's clock stops with its reset
+released, and 20 ns later core_rst_n is held low for 50 ns. ERRORS must read 0 at 100 ns and at 400 ns after
+the release. In the second, every clock runs while lane 3 overflows, and core_rst_n is held low for 0.3, 1, 2,
+4, 6 and 8.5 ns in turn, each followed by a read of ERRORS 100 ns after the release that must give 0. The
+bench's checker marks no reset shorter than about six core cycles, so each case starts with a 50 ns reset that
+sets the new skews, and the run ends with aligned traffic at RELEASE 64 and the usual comparison of GROUPS. A
+reset of 8.5 ns came out clean before the mend as well, and 6 ns failed at about six seeds in ten, because the
+lane side then leaves its reset within the same core cycles as the core side.
+
+The four-state reset check starts with core_clk and pclk running, no lane clock and every reset asserted, and
+requires the first read of ERRORS after core_rst_n and presetn are released to be exactly 0. Before the mend it
+read 0x000000x0, because lane 0's overflow flop holds its power-up value, which the simulator starts at X. The
+lane resets stay asserted until the lane clocks start. With them released first, the mended RTL also reads X,
+because its mask depends on the lane side's reset level, which no lane clock has cleared. In two states that
+mask holds the level at 0 whichever value the level starts at, which the simulator's random two-state starts
+confirmed in 12 of 12 starts.
+
+The front end unit bench (``tests/unit/spc_frontend_tb.sv``, run on the patched sources by ``make eco1-unit``)
+checks on every core_clk edge that each buffer's read pointer Gray register, which feeds the lane side's
+synchronizer, changes in at most one bit, except in the edge after its read side was in reset. It flushes buffers
+with up to 22 entries at a reference lane change, a restart with RELEASE unchanged (the bench has no register
+block, so its restart input stands in for the write) and a stopped lane clock, and it disables a lane during
+traffic. It prints the entries that each flush steps over and fails unless at least one flush and one lock fall
+stepped over 17 or more. Before the mend it found 18 changes of four to six bits over 679,465 edges; after it,
+none. A capture of such a change in the middle would give the lane side a pointer that the core never held,
+and in two of the 18 one that shows a full buffer, which no simulation with ideal flops can show at the ports.
+
 Six-engine derivative spc6
 --------------------------
 
