@@ -135,7 +135,7 @@ $(BUILD)/eco/spc.gds: $(BUILD)/eco/eco.odb
 
 ## Hand-off views of the final layout: abstract, timing models, netlist, parasitics, constraints and GDS
 # The layout whose views are written: the block's ECO stage, or with VIEWS_FROM=build/eco1/eco VIEWS_NAME=eco1
-# VIEWS=build/eco1/views, release 1.1's. VIEWS_TOP names the files, the abstract's macro and the models' cell,
+# VIEWS=build/eco1/views, release 1.2's. VIEWS_TOP names the files, the abstract's macro and the models' cell,
 # and must be the layout's top and that of the settings in FLOW_SETTINGS.
 VIEWS_FROM ?= $(BUILD)/eco
 VIEWS_NAME ?= eco
@@ -262,14 +262,15 @@ function:
 	signoff run signoff/spc.toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-function
 
 ## Continuous integration: the steps of spc and spc6 in lanes side by side, at pinned core counts
-# spc: function, own checks, the flow at full size through the routed ECO, release 1.1's ECO through detailed
+# spc: function, own checks, the flow at full size through the routed ECO, release 1.2's ECO through detailed
 # routing with its netlist proved against the patched RTL, and both releases' layouts against their hashes.
 # spc6: function (in three runs), reset and latency checks, the flow through the routed ECO stage and its netlist
 # proved.
 CI_SPC := model-check unit function xcheck latency place picture slvt check-floorplan gray-buses early route route-gate \
-          equivalence eco1 eco1-route-gate eco1-equivalence release-layouts
+          equivalence eco1-unit eco1-xcheck eco1 eco1-route-gate eco1-equivalence release-layouts
 CI_SPC6 := spc6-function-bench spc6-function-coverage spc6-function-mutants spc6-xcheck spc6-latency spc6-place \
-           spc6-check-floorplan spc6-spares-bad spc6-spare-census-bad spc6-early spc6-route-gate spc6-equivalence
+           spc6-check-floorplan spc6-spares-bad spc6-spare-census-bad spc6-early spc6-route-gate spc6-equivalence \
+           spc6-release-layouts
 
 .PHONY: check-floorplan model-check unit function ci ci-spc ci-spc6 ci-steps release-layouts
 ci-spc: $(CI_SPC)
@@ -284,9 +285,9 @@ CI_LANE_coverage := spc6-function-coverage
 CI_LANE_bench := spc6-function-bench
 CI_LANE_function := function
 CI_LANE_spc := model-check unit xcheck latency place picture slvt check-floorplan gray-buses route route-gate equivalence \
-               eco1 eco1-route-gate eco1-equivalence release-layouts
+               eco1-unit eco1-xcheck eco1 eco1-route-gate eco1-equivalence release-layouts
 CI_LANE_spc6 := spc6-xcheck spc6-latency spc6-place spc6-check-floorplan spc6-spares-bad spc6-spare-census-bad \
-                spc6-route-gate spc6-equivalence
+                spc6-route-gate spc6-equivalence spc6-release-layouts
 CI_LANE_early := early
 CI_LANE_spc6-early := spc6-early
 CI_LANE_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
@@ -341,7 +342,7 @@ ci:
 	echo "==== spc"; cat build/ci/spc.log; echo "==== spc6"; cat build/ci/spc6.log; \
 	[ $$status -eq 0 ] && echo "ci: every step passed" || { echo "ci: failed"; exit 1; }
 
-# Releases 1.0.1 and 1.1 rebuild byte for byte
+# Releases 1.0.1 and 1.2 rebuild byte for byte
 release-layouts: eco1
 	sha256sum --strict -c flow/release-layouts.sha256
 
@@ -352,9 +353,11 @@ clean:
 EQUIV_DB ?= $(BUILD)/eco/eco.odb
 include tools/equivalence.mk
 
-## Release 1.1 sources: the released RTL, model and testbench with the ECO's patches applied to a copy
+## Release 1.2 sources: the released RTL, model and testbench with the ECO's patches applied to a copy: release
+## 1.1's adaptation hold, then the buffer crossing mend
 ECO_SRC := build/eco1/src
-ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch eco/tests.patch)
+ECO_PATCHES := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch eco/tests.patch eco/crossings-rtl.patch \
+                           eco/crossings-tb.patch eco/crossings-tests.patch)
 ECO_RELEASED := $(shell find rtl model tb tests macros -type f -not -name '*.pyc' | sort)
 
 $(ECO_SRC)/inputs.sha: $(ECO_RELEASED) $(ECO_PATCHES) FORCE
@@ -370,7 +373,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 .PHONY: eco-src eco-synth
 eco-src: $(ECO_SRC)/applied
 
-## Release 1.1 synthesis: the patched copy with the release's own synthesis script
+## Release 1.2 synthesis: the patched copy with the release's own synthesis script
 ECO_BUILD := build/eco1
 ECO_RTL_WORDS = $(shell sed -e "s@//.*@@" $(ECO_SRC)/files.f)
 
@@ -383,7 +386,7 @@ $(ECO_BUILD)/synth/spc.v: $(ECO_BUILD)/synth/inputs.sha
 
 eco-synth: $(ECO_BUILD)/synth/spc.v
 
-## Release 1.1 ECO stage on release 1.0.1's routed layout: the changed cones found by random simulation of both
+## Release 1.2 ECO stage on release 1.0.1's routed layout: the changed cones found by random simulation of both
 ## synthesized netlists, copied into the layout, placed, stitched, repaired and routed
 ECO_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*) \
               $(foreach memory,fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
@@ -418,9 +421,9 @@ $(ECO_BUILD)/eco/routed.png: $(ECO_BUILD)/eco/eco1.odb flow/picture_eco.tcl scri
 eco1-route-gate: $(ECO_BUILD)/eco/eco1.odb
 	python3 flow/check_route.py $(ECO_BUILD)/eco/checks.txt signoff/pending
 
-## Release 1.1 checks: the ECO's sign-off and the block's own checks on the ECO layout and the patched sources
+## Release 1.2 checks: the ECO's sign-off and the block's own checks on the ECO layout and the patched sources
 ECO_DB := $(ECO_BUILD)/eco/eco1.odb
-ECO_CHECKS := eco1 eco1-views eco1-full-signoff eco1-xcheck eco1-latency eco1-slvt eco1-check-floorplan eco1-gray-buses \
+ECO_CHECKS := eco1 eco1-views eco1-full-signoff eco1-unit eco1-xcheck eco1-latency eco1-slvt eco1-check-floorplan eco1-gray-buses \
               eco1-clock-tree eco1-clock-corners eco1-scan-shift eco1-equivalence eco1-bench-latency
 
 .PHONY: $(filter-out eco1,$(ECO_CHECKS)) release-eco1
@@ -428,10 +431,15 @@ eco1-views: eco1
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_BUILD)/eco VIEWS_NAME=eco1 VIEWS=$(ECO_BUILD)/views
 
 eco1-full-signoff: eco1 eco-src
-	signoff run signoff/spc_eco1.toml --out build/signoff-eco1-full
+	signoff run signoff/spc_eco1.toml --out build/signoff-eco1-full $(SIGNOFF_FLAGS)
 
 release-eco1: eco1 eco-src
 	signoff run signoff/spc_eco1.toml --release --out build/signoff-eco1-release
+
+# The unit benches on the patched copy, whose front end bench checks the buffers' read pointer crossing
+eco1-unit: eco-src
+	$(ECO_SRC)/tests/unit/run_engine_tb.sh
+	$(ECO_SRC)/tests/unit/run_frontend_tb.sh
 
 eco1-xcheck: eco-src
 	SIMULATOR_4STATE='$(SIMULATOR_4STATE)' CHECKS_BUILD=$(abspath $(ECO_BUILD)/checks) $(ECO_SRC)/tests/xcheck/run_xcheck.sh
@@ -464,7 +472,7 @@ eco1-bench-latency: eco-src
 	    sys.exit(0 if spread is not None and spread <= round(0.7407, 3) else 1)"
 
 ## Sign-off: every result from the committed files to GDS, the sign-off command and the project's own checks, for
-## release 1.0.1 (spc), release 1.1 (spc_eco1) and the six-engine derivative spc6
+## release 1.0.1 (spc), release 1.2 (spc_eco1) and the six-engine derivative spc6 (release 2.2)
 # Each step runs even when an earlier one fails, and the target fails if any did, so that one run lists all
 # the open work.
 FINAL_DB := $(BUILD)/eco/eco.odb
@@ -473,19 +481,19 @@ SIGNOFF_STEPS := gds views full-signoff xcheck latency slvt check-floorplan gray
 
 .PHONY: signoff full-signoff bench-latency
 
-# The four layouts are built first in one make: release 1.0.1, release 1.1, release 2.1 of spc6 and release
-# 2.0 of spc6, whose DEF is checked against its hash. The levels' checks then run in three lanes side by side, the
+# The layouts are built first in one make: release 1.0.1, release 1.2's ECO on it, and spc6's release 2.1 with
+# release 2.2's ECO on it. The levels' checks then run in three lanes side by side, the
 # steps of a lane one after another. The whole sign-off runs share one lane, because two of them at once do not
 # fit the memory, and spc6's, the longest, goes first; each level's clock corners follow its whole run, whose
-# parasitics they read. spc's and release 1.1's own checks share a lane, since their scan shift runs share a
+# parasitics they read. spc's and release 1.2's own checks share a lane, since their scan shift runs share a
 # folder.
-SIGNOFF_LAYOUTS := gds eco1 spc6-gds spc6-release-2.0
+SIGNOFF_LAYOUTS := gds eco1 spc6-gds
 SIGNOFF_LANES := whole spc spc6
 SIGNOFF_LANE_whole := spc6-full-signoff spc6-clock-corners full-signoff clock-corners eco1-full-signoff eco1-clock-corners
 SIGNOFF_LANE_spc := views xcheck latency slvt check-floorplan gray-buses clock-tree scan-shift equivalence bench-latency \
-                    eco1-views eco1-xcheck eco1-latency eco1-slvt eco1-check-floorplan eco1-gray-buses eco1-clock-tree \
+                    eco1-views eco1-unit eco1-xcheck eco1-latency eco1-slvt eco1-check-floorplan eco1-gray-buses eco1-clock-tree \
                     eco1-scan-shift eco1-equivalence eco1-bench-latency
-SIGNOFF_LANE_spc6 := spc6-views spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan spc6-spares-bad \
+SIGNOFF_LANE_spc6 := spc6-release-layouts spc6-views spc6-xcheck spc6-latency spc6-slvt spc6-check-floorplan spc6-spares-bad \
                      spc6-spare-census-bad spc6-gray-buses spc6-clock-tree \
                      spc6-scan-shift spc6-equivalence spc6-bench-latency
 SIGNOFF_LANE_STEPS := $(SIGNOFF_LAYOUTS) $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))

@@ -1,4 +1,4 @@
-# Release 1.1 ECO: the patch's cones on release 1.0.1's routed layout
+# Functional ECO: the patch's cones on a routed layout
 
 set timing_corners {slow fast}
 source flow/load.tcl
@@ -79,12 +79,17 @@ dict for {name source} $eco_sources {
     }
 }
 
+# A new flop keeps its netlist name, with the brackets escaped as in the names that the layout read
+proc eco_escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # New flops, as scan flops like every other: SE on the nearest flop's scan enable, SI and CLK joined below
 set new_cells {}
 dict for {name entry} $eco_new_flops {
     lassign $entry master pins
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master -> size vt]} { error "new flop $name is a $master" }
-    set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] [eco_escaped $name]]
     dict for {pin net} $pins {
         if {$pin eq "CLK"} continue
         eco_connect [$flop findITerm $pin] [eco_net $net]
@@ -122,6 +127,8 @@ for {set pass 0} {$pass < 50} {incr pass} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential] || [string match SDF* [$master getName]]} continue
+        # Spare cells drive nothing on purpose
+        if {[$inst isDoNotTouch]} continue
         if {[lsearch -glob $physical [$master getName]] >= 0} continue
         set used 0
         set outputs 0
@@ -217,7 +224,7 @@ proc leaf_clocks_memory {net} {
 set file [open $reports/flops.txt w]
 dict for {name entry} $eco_new_flops {
     lassign $entry master pins clock
-    set flop [$block findInst $name]
+    set flop [$block findInst [eco_escaped $name]]
     lassign [$flop getLocation] fx fy
     set best ""
     set distance 1e30
@@ -250,10 +257,15 @@ close $file
 save_stage $reports scan
 
 ## Repair on estimated wires of the new nets, with the start cells untouched
-# Only the new cells and the data nets that they touch may change; the clock and scan enable nets stay
+# Only the new cells and the data nets that they touch may change; the clock and scan enable nets stay. The
+# cells and nets that the start layout keeps, such as spare cells and their ties, are kept again at the end.
+set kept_cells [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+set kept_nets [lmap net [$block getNets] {
+    expr {[$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND} ? $net : [continue]}
+}]
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
-set new_cells [lmap name [lsort -unique [concat [lmap cell $new_cells { $cell getName }] [dict keys $eco_new_flops]]] {
+set new_cells [lmap name [lsort -unique [concat [lmap cell $new_cells { $cell getName }] [lmap name [dict keys $eco_new_flops] { eco_escaped $name }]]] {
     $block findInst $name
 }]
 foreach cell $new_cells {
@@ -276,6 +288,8 @@ check_placement
 # Lift the marks again: the fillers must join the supply nets, which a kept net refuses
 unset_dont_touch [get_nets *]
 unset_dont_touch [get_cells *]
+foreach inst $kept_cells { $inst setDoNotTouch 1 }
+foreach net $kept_nets { $net setDoNotTouch 1 }
 save_stage $reports repair
 
 ## Route what changed, fill and check
@@ -303,5 +317,5 @@ puts $file "cells_added $added\ncells_removed [llength $removed]"
 close $file
 puts "ECO: $added cells added, [llength $removed] removed"
 save_stage $reports eco1
-write_verilog $reports/spc.v
+write_verilog $reports/$::top.v
 write_checks $reports $timing_corners $reports/drc_check.txt

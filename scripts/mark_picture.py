@@ -62,7 +62,7 @@ def write_png(path, width, height, colour, rows):
 
 
 def main(def_path, cells_path, png_path, out_path):
-    names = {line.strip() for line in open(cells_path) if line.strip()}
+    names = {line.strip().replace("\\", "") for line in open(cells_path) if line.strip()}
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]

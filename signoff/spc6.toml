@@ -1,12 +1,13 @@
-# Colesberg-SPC six-engine derivative spc6: release 1.1's function at ENGINE_COUNT 6, laid out flat
+# Colesberg-SPC six-engine derivative spc6: release 1.2's function at ENGINE_COUNT 6, laid out flat, as the
+# crossing mend's ECO on release 2.1's layout
 include = "signoff/spc6.limits.toml"
 design = "designs/spc6.json"
 patience = 3
 
 [files]
 synth = "build/spc6/synth/spc6.v"
-def = "build/spc6/eco/eco.def"
-gds = "build/spc6/eco/spc6.gds"
+def = "build/spc6/eco1/eco1.def"
+gds = "build/spc6/eco1/spc6.gds"
 
 # modes of the one constraint file
 [[mode]]
@@ -105,3 +106,87 @@ plusargs = [
   "+test=hold_mode +port_checks",
   "+test=hold_reset +port_checks",
 ]
+
+# the ECO's own goals (specification, section ECOs of releases 1.2 and 2.2)
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
+# release 2.1's layout, which the ECO changes only where the crossing mend asks
+[frozen]
+start = "build/spc6/eco/eco.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_152713_",
+  "_152715_",
+  "_152718_",
+  "_152719_",
+  "_152720_",
+  "_163016_",
+  "_163017_",
+  "_163018_",
+  "_163019_",
+  "_163020_",
+  "_163021_",
+  "_163296_",
+  "_163299_",
+  "_163302_",
+  "_163307_",
+  "_163308_",
+  "_163309_",
+  "_163310_",
+  "_163311_",
+  "_163313_",
+  "_163416_",
+  "_163417_",
+  "_163664_",
+  "_163667_",
+  "_163681_",
+  "_163682_",
+  "_163683_",
+  "_163684_",
+  "_165259_",
+  "_165260_",
+  "_172726_",
+  "_172751_",
+  "_174606_",
+  "_174609_",
+  "_174613_",
+  "_174614_",
+  "_174615_",
+  "_174616_",
+  "_174617_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[0\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[1\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[2\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[3\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[4\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[5\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[0\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[1\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[2\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[3\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[4\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[5\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[0\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[1\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[2\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[3\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[4\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[5\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[0\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[1\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[2\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[3\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[4\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[5\\]$_DFF_P_",
+  "rebuffer378",
+  "rebuffer379",
+  "rebuffer380",
+  "rebuffer381",
+]
+reason = "the 43 gates drove only the old cones of the changed registers, and were swept once the new cones drove them; the 24 flops are the new read pointer copies of the four buffers, each a new sink on an existing leaf of the core clock tree"

@@ -1,4 +1,4 @@
-# Colesberg-SPC release 1.1: the adaptation hold as an ECO on release 1.0.1's routed layout
+# Colesberg-SPC release 1.2: the adaptation hold and the buffer crossing mend as an ECO on release 1.0.1's routed layout
 include = "signoff/spc_eco1.limits.toml"
 design = "designs/spc_eco1.json"
 patience = 3
@@ -106,14 +106,14 @@ plusargs = [
   "+test=hold_reset +port_checks",
 ]
 
-# the ECO's own goals (specification, section Release 1.1 ECO)
+# the ECO's own goals (specification, section ECOs of releases 1.2 and 2.2)
 [[goal]]
 figure = "cells_added"
-max = 160
+max = 650
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 1800
 
 # release 1.0.1's layout, which the ECO changes only where the patch asks
 [frozen]
@@ -146,6 +146,70 @@ except = [
   "_101616_",
   "_101619_",
   "_101638_",
+  "_101856_",
+  "_101860_",
+  "_101915_",
+  "_101936_",
+  "_101944_",
+  "_101965_",
+  "_110602_",
+  "_110603_",
+  "_110604_",
+  "_110605_",
+  "_110606_",
+  "_110607_",
+  "_110608_",
+  "_110609_",
+  "_111086_",
+  "_111200_",
+  "_111201_",
+  "_111202_",
+  "_111203_",
+  "_111204_",
+  "_111205_",
+  "_111206_",
+  "_111207_",
+  "_111208_",
+  "_111472_",
+  "_111475_",
+  "_111478_",
+  "_111511_",
+  "_111543_",
+  "_111555_",
+  "_111556_",
+  "_111557_",
+  "_111570_",
+  "_111571_",
+  "_111694_",
+  "_111711_",
+  "_111712_",
+  "_111743_",
+  "_111768_",
+  "_111769_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[0\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[1\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[2\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[3\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[4\\]$_DFF_P_",
+  "gen_lane\\[0\\].u_buffer.cross_pointer\\[5\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[0\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[1\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[2\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[3\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[4\\]$_DFF_P_",
+  "gen_lane\\[1\\].u_buffer.cross_pointer\\[5\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[0\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[1\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[2\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[3\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[4\\]$_DFF_P_",
+  "gen_lane\\[2\\].u_buffer.cross_pointer\\[5\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[0\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[1\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[2\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[3\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[4\\]$_DFF_P_",
+  "gen_lane\\[3\\].u_buffer.cross_pointer\\[5\\]$_DFF_P_",
   "rebuffer269",
   "rebuffer270",
   "rebuffer271",
@@ -155,4 +219,4 @@ except = [
   "u_scheduler.u_unpack.sample_hold$_DFF_P_",
   "u_scheduler.u_unpack.word_hold$_DFF_P_",
 ]
-reason = "the 29 gates drove only the old cones of the changed registers and endpoints, and were swept once the new cones drove them; the five flops are the new hold registers, each a new sink on an existing leaf of the core clock tree"
+reason = "the 69 gates drove only the old cones of the changed registers and endpoints, and were swept once the new cones drove them; the 29 flops are the five hold registers and the read pointer copies of the four buffers, each a new sink on an existing leaf of the core clock tree"

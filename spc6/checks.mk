@@ -66,6 +66,6 @@ spc6-spares-bad: spc6-spares-bad-group spc6-spares-bad-floating spc6-spares-bad-
 
 # Table of the groups for the integration notes
 $(SPC6)/spare-table.rst: $(SPC6_DB) scripts/spare_table.py
-	$(PYTHON3) scripts/spare_table.py $(SPC6)/eco/eco.def --out $@
+	$(PYTHON3) scripts/spare_table.py $(SPC6_ECO)/eco1.def --out $@
 
 spc6-spare-table: $(SPC6)/spare-table.rst
