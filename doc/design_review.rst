@@ -405,7 +405,8 @@ the flow and is covered by a test or a run. The results are those of the release
      - Release 2.0's layout is built in build/spc6-2.0 with spare cells off, and release 2.1's in build/spc6.
        The setting stands in every stage's stamp.
      - make spc6-release-2.0 (DEF SHA-256 3cee417ec771..., rebuilt byte for byte in build/spc6-2.0), which
-       make signoff runs with the layouts
+       make signoff ran with the layouts until commit f567aee; from release 2.2 the build holds release 2.1's
+       layout and its ECO only
    * - S4
      - The group count did not follow from its rule.
      - minor

@@ -2,10 +2,12 @@ Colesberg-SPC interface
 =======================
 
 This document gives what is seen at the ports and registers of ``spc`` in
-release 1.1. The function behind them is described in the Colesberg-SPC
+release 1.2. The function behind them is described in the Colesberg-SPC
 specification. Release 1.1 adds the adaptation hold (register CONTROL and STATUS
 bit 12) and a new version number in ID, and is otherwise the same as release
-1.0 at its ports and registers.
+1.0 at its ports and registers. Release 1.2 keeps release 1.1's ports, registers
+and ID, and mends the elastic buffers' crossings, so that ERRORS reads 0 after a
+core reset until a new event and no flush sets a false overflow.
 
 Parameters
 ----------
@@ -250,7 +252,7 @@ Register map
 Register details
 ~~~~~~~~~~~~~~~~
 
-ID. The version is 0x02 in release 1.1, so the register reads 0x5350_0244 with
+ID. The version is 0x02 in releases 1.1 and 1.2, so the register reads 0x5350_0244 with
 four engines. Releases 1.0 and 1.0.1 read 0x5350_0144 (version 0x01) and have
 no CONTROL register. In those releases 0x020 is a reserved address.
 

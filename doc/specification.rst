@@ -1485,11 +1485,9 @@ metal-only ECO, you:
 Once its CLK is on a clock net, the floorplan check's scan item and the scan
 chain script count a used spare flop again, so it must then be on a chain.
 
-Release 2.0's layout, without spare cells, stays buildable byte for byte in
-its own folder, build/spc6-2.0, while release 2.1's is built in build/spc6.
-The setting stands in each stage's stamp, so the two never share a database.
-``make spc6-release-2.0`` rebuilds release 2.0's layout and compares its DEF
-with the release's hash.
+The setting stands in each stage's stamp, so a layout with spare cells and one
+without never share a database. Release 2.1's layout, which release 2.2's ECO
+starts from, is built with them in build/spc6.
 
 Test
 ----
