@@ -7,15 +7,17 @@ corrected complex sample per core cycle on the east edge. Its registers sit on a
 and its 12 scan chains enter and leave at the south edge. The function, ports and registers are given in the
 Colesberg-SPC specification and the Colesberg-SPC interface.
 
-You receive the block as the hand-off views of its signed-off layout, release 1.0.1. Its layout is the one of
-release 1.0 (commit 6948bf1), byte for byte, which passed the whole sign-off run and the release run (Whole
-sign-off, sections Release 1.0 and Release 1.0.1). The layouts built from commits 6c83ea4 and 41b7a60 are the
-same too, so the figures of their runs quoted below hold for it. Release 1.0.1 changes the views only: timing
-models for both modes, with pulse widths and reset bounds from flat timing, each checked against flat timing of
-the layout, and an abstract whose pins and obstructions are checked against the layout.
-``make views`` writes them into ``build/spc/views/`` (Hand-off views of the final layout). You place the block
-as a macro, reach its signal pins at its edges and its supplies on M7, and time it with one timing model per
-corner and chip mode, or flat with its netlist and parasitics.
+You receive the block as release 1.2, the hand-off views of its signed-off layout. Release 1.2 is a functional
+ECO on the routed layout of release 1.0.1, which adds the adaptation hold of release 1.1 and mends the elastic
+buffers' crossings (section Release 1.2). The ECO keeps the outline, every pin, the placement of every cell that
+it kept and the clock tree, so the figures of these notes are those of release 1.0.1's layout (commit 35d3874,
+byte for byte the layout of release 1.0, commit 6948bf1) unless section Release 1.2 gives others. The views
+carry timing models for both modes, with pulse widths and reset bounds from flat timing, each checked against
+flat timing of the layout, and an abstract whose pins and obstructions are checked against the layout.
+``make views VIEWS_FROM=build/eco1/eco VIEWS_NAME=eco1 VIEWS=build/eco1/views`` writes release 1.2's views
+into ``build/eco1/views/``, and ``make views`` release 1.0.1's into ``build/spc/views/`` (Hand-off views of the
+final layout). You place the block as a macro, reach its signal pins at its edges and its supplies on M7, and
+time it with one timing model per corner and chip mode, or flat with its netlist and parasitics.
 
 Abstract
 --------
@@ -552,8 +554,8 @@ One more edge can pass where a release falls close to an edge, because the synch
      - The first word that the receiver classifies is the one at the pins at the fourth lane_clkN edge after
        the later of lane_rst_nN and core_rst_n rises. Words are classified only while LANES.ENABLE[N] is set,
        which reaches the lane two lane_clkN edges after the write. It stores samples from the first sample
-       after the third marker in place, two to three frames after the lane is enabled. The core side of the buffer leaves reset about five lane_clkN cycles
-       and three core_clk cycles after the release.
+       after the third marker in place, two to three frames after the lane is enabled. The core side of the
+       buffer leaves reset about five lane_clkN cycles and three core_clk cycles after the release.
    * - smp_valid, smp_tag, smp_data
      - The reference lane's first sample after lock leaves RELEASE + 7 + p core cycles after its entry becomes
        visible to the core, with p the reference lane's number, and the other admitted paths leave beside it
@@ -793,64 +795,87 @@ Three limits apply to every view:
   arcs do not. Derate the model's cell delays by 0.95 early and 1.05 late, as you derate your own cells, and
   the clock-to-output arcs then agree with flat timing. A timer does not derate setup and hold arcs.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds the adaptation hold: the CONTROL register at 0x020 and bit 12 of STATUS, and ID reads
-0x5350_0244 (Colesberg-SPC interface, section Registers). It was built as a functional ECO on the routed
-layout of release 1.0.1, so the block you place is the same. The sign-off's frozen check holds the outline, every
-pin's shape, the pin order, the place of every cell that was kept and the clock tree's cells and places
-against release 1.0.1's layout. The ECO added 118 cells and removed 29 near the register column and the
-scheduler, and rerouted 350 nets (Release 1.1 ECO record).
+Release 1.2 has release 1.1's ports, registers and ID (0x5350_0244): the adaptation hold, with the CONTROL
+register at 0x020 and bit 12 of STATUS (Colesberg-SPC interface, section Registers). It also mends two faults of
+the elastic buffers' crossings that release 1.1 has (Colesberg-SPC specification, sections Buffer entry and
+Resets): ERRORS now reads 0 after a core reset until a new event, also when a lane clock has stopped or a lane
+side leaves its reset after the core side, and a flush no longer lets a lane see a full buffer that it does not
+have. Software cannot tell release 1.2 from release 1.1 by ID.
 
-``make views VIEWS_FROM=build/eco1/eco VIEWS_NAME=eco1 VIEWS=build/eco1/views`` writes release 1.1's views,
-with the same files and checks as release 1.0.1's. The abstract's pins are identical to release 1.0.1's, and its
-obstructions differ only over the rerouted area. The models agree with flat timing of the ECO layout within
-1.6 ps over the same 8,856 figures, and core_clk's pulse width at SS in func mode is 352.9 ps high and 354.9 ps
-low, as in release 1.0.1.
+Release 1.2 is one functional ECO on the routed layout of release 1.0.1, so the block you place is the same. The
+sign-off's frozen check holds the outline, every pin's shape, the pin order, the place of every cell that was
+kept and the clock tree's cells and places against release 1.0.1's layout. The ECO added 568 cells and removed
+69, in the four lane buffers at the west edge, the scheduler and the register column, and rerouted 1,123 nets
+(Buffer crossing record).
 
-The ECO put each new flop into the scan chain of its nearest flop on core_clk, so two chains change:
+Release 1.2's views have the same files and checks as release 1.0.1's. The abstract's pin sections are
+identical to release 1.0.1's, and only its obstructions differ. The models agree with flat timing of
+the ECO layout within 1.6 ps over the same 8,856 figures, and core_clk's pulse width at SS in func mode is
+352.9 ps high and 354.9 ps low, as in release 1.0.1. The clock tree keeps its buffers and their places, and
+its insertion at SS on extracted wires moves by 0.5 ps at most (clock corners: core_clk 231.3 to 274.2 ps, skew
+42.9 ps; lanes 117.7 ps at most, skew 17.9 ps). The
+Gray buses keep their worst bit at 123.9 ps, and their worst skew is 18.7 ps (18.6 ps in release 1.0.1).
+The mean clock arrivals at the port registers (section Mean arrival at the port registers) move by 0.1 ps or
+less but for lane_clk0, whose arrival is 81.0, 59.9 and 48.2 ps at SS, TT and FF, against 80.6, 59.6 and
+48.0 ps. ``constraints/spc_chip.sdc`` keeps release 1.0.1's table for both releases, and release
+1.2's models agree with flat timing under it (``make eco1-views``). The workload's power at TT is 227.2 mW
+(227.1 mW), and the static drops are release 1.0.1's, 7.77 mV on VDD and 9.39 mV on VSS.
 
-.. list-table:: Scan chains that differ in release 1.1
+The ECO put each of its 29 new flops into the scan chain of its nearest flop on core_clk, so four chains change:
+
+.. list-table:: Scan chains that differ in release 1.2
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - scan_out[N] gives
-   * - 3
+   * - 0
      - core_clk
-     - 2,020
-     - the bit as shifted in
-   * - 4
+     - 2,041
+     - the inverted bit
+   * - 1
+     - core_clk
+     - 2,019
+     - the inverted bit
+   * - 2
      - core_clk
      - 2,022
      - the bit as shifted in
+   * - 4
+     - core_clk
+     - 2,019
+     - the inverted bit
 
-The other ten chains are as in the table of section Test. The final netlist holds 14,581 scan flops, and the
-longest chain sets one load of 2,022 shift cycles, or 20.22 us at 100 MHz. The scan shift simulation of ``make
-signoff`` follows these lengths and inversions on the ECO's netlist.
+The other eight chains are as in the table of section Test. The final netlist holds 14,605 scan flops, and the
+longest chain sets one load of 2,041 shift cycles, or 20.41 us at 100 MHz. The scan shift simulation of ``make
+signoff`` traced these lengths and inversions on the ECO's netlist and shifted a pattern through every chain
+(Buffer crossing record, section Own checks).
 
 Six-engine derivative spc6
 --------------------------
 
-``spc6`` is release 1.1's block with six canceller engines (ENGINE_COUNT = 6), 24 template banks and 29
+``spc6`` is release 1.2's block with six canceller engines (ENGINE_COUNT = 6), 24 template banks and 29
 memories. It has the same function, ports, clocks, modes, resets, register map and port budgets as spc, and
 ID reads 0x5350_0264 (Colesberg-SPC interface, section Six-engine derivative spc6). Everything else in these
 notes holds for spc6 except what this section gives. Its views carry the name ``spc6`` in every file, macro,
 cell and library, so that one chip library holds spc and spc6 side by side. ``make spc6-views`` writes them into
 ``build/spc6/views/`` from spc6's final layout (Hand-off views of the final layout, section The six-engine
-derivative spc6). You receive spc6 as release 2.1, which is release 2.0 with spare cells in its rows for a
-later metal-only ECO (sections Spare cells and What changed from release 2.0 below). The figures of this section
-come from release 2.1's layout, built at commit f0b4013 (DEF SHA-256 44b4ea86b2cc), from the whole sign-off run
-of that layout and from the own checks on it (spc6 spare cell record).
+derivative spc6). You receive spc6 as release 2.2: release 2.1's layout, with its spare cells for a later
+metal-only ECO, and a functional ECO on it that mends the elastic buffers' crossings as release 1.2 does for
+spc (sections Spare cells and What changed from release 2.1 below). The figures of this section come from
+release 2.2's layout (DEF SHA-256 0b1bccccf2ce), from its whole sign-off run and the own checks on it in ``make
+signoff`` at commit 51f4e91 (Buffer crossing record).
 
 .. list-table:: Where spc6 differs from spc
    :header-rows: 1
 
    * - Item
-     - spc (release 1.1)
-     - spc6
+     - spc (release 1.2)
+     - spc6 (release 2.2)
    * - Engines, template banks, memories
      - 4, 16, 21
      - 6, 24, 29
@@ -867,14 +892,14 @@ of that layout and from the own checks on it (spc6 spare cell record).
      - 10.1 to 10.7 fF (a CKINVDCx16)
      - 3.1 fF (a BUFx12f ahead of the CKINVDCx16 root)
    * - Scan flops, longest chain
-     - 14,581, 2,022 flops
-     - 20,967, 2,932 flops
+     - 14,605, 2,041 flops
+     - 20,991, 2,954 flops
    * - Spare cells
      - none
      - 1,176 in 84 groups (150.6 um2)
    * - Power of the workload at TT
-     - 227.1 mW (release 1.0.1)
-     - 328.4 mW
+     - 227.2 mW
+     - 328.5 mW
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -973,9 +998,9 @@ figures, not against spc's.
      - TT
      - FF
    * - core_clk
-     - 247.6
-     - 186.5
-     - 152.2
+     - 247.7
+     - 186.6
+     - 152.3
    * - lane_clk0
      - 76.3
      - 56.9
@@ -983,7 +1008,7 @@ figures, not against spc's.
    * - lane_clk1
      - 84.1
      - 62.9
-     - 50.9
+     - 51.0
    * - lane_clk2
      - 81.2
      - 60.2
@@ -1022,7 +1047,7 @@ figures, not against spc's.
      - 30.4
    * - lane_clk0
      - SS
-     - 86.5
+     - 86.6
      - 95.8
      - 9.3
    * - lane_clk1
@@ -1043,7 +1068,7 @@ figures, not against spc's.
    * - lane_clk3
      - TT
      - 82.7
-     - 96.6
+     - 96.7
      - 14.0
    * - lane_clk3
      - FF
@@ -1096,13 +1121,13 @@ memories and is an estimate.
    * - Figure
      - spc6
    * - Workload power at TT, func mode
-     - 328.4 mW
+     - 328.5 mW
    * - Clock network
      - 17.6 mW
    * - Registers
      - 45.7 mW
    * - Combinational cells
-     - 25.1 mW
+     - 25.2 mW
    * - Memories, from their abstract models and the allowances (2.0 mW per bank)
      - 240.0 mW
    * - Leakage, within the total
@@ -1118,10 +1143,11 @@ VDD drop and the VSS rise, spc6's own drop takes 15.6 mV, or 44% of it.
 Scan
 ~~~~
 
-spc6 has 12 chains of 20,967 scan flops in all, on the same clocks and ports as spc's. The 22 flops with an
+spc6 has 12 chains of 20,991 scan flops in all, on the same clocks and ports as spc's. The 22 flops with an
 asynchronous clear stay outside them, and so do the 168 spare flops while their clock is tied (section Spare
-cells). The scan shift simulation shifted a pattern through every chain of the
-final netlist and read every bit as the table says (``make spc6-scan-shift``).
+cells). Release 2.2's ECO put each of its 24 new flops into the chain of its nearest flop on core_clk: 23 into
+chain 0 and one into chain 2. The scan shift simulation shifted a pattern through every chain of the final
+netlist and read every bit as the table says (``make spc6-scan-shift``).
 
 .. list-table:: Scan chains of spc6's final netlist
    :header-rows: 1
@@ -1130,11 +1156,15 @@ final netlist and read every bit as the table says (``make spc6-scan-shift``).
      - Clock
      - Flops
      - scan_out[N] gives
-   * - 0, 1, 2, 4, 5
+   * - 0
+     - core_clk
+     - 2,954
+     - the bit as shifted in
+   * - 1, 4, 5
      - core_clk
      - 2,931 each
      - the inverted bit
-   * - 3, 6
+   * - 2, 3, 6
      - core_clk
      - 2,932 each
      - the bit as shifted in
@@ -1147,7 +1177,7 @@ final netlist and read every bit as the table says (``make spc6-scan-shift``).
      - 84
      - the bit as shifted in
 
-The longest chain sets one load of 2,932 shift cycles, or 29.32 us at 100 MHz.
+The longest chain sets one load of 2,954 shift cycles, or 29.54 us at 100 MHz.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1207,13 +1237,13 @@ A later metal-only ECO takes a spare into use without moving a cell. For each sp
 
 Once its CLK is on a clock net, the floorplan check and the scan chain script count a used flop as a scan
 flop, so it must be on a chain. Its only output is QN, so the chain grows by one flop and one inversion. The
-ECO's release then gives the changed chains' lengths and scan_out polarities, as section Release 1.1 does for
+ECO's release then gives the changed chains' lengths and scan_out polarities, as section Release 1.2 does for
 spc.
 
 Take the group nearest the change from the table below, which ``make spc6-spare-table`` writes from the final
 layout's DEF.
 
-.. Generated by scripts/spare_table.py from build/spc6/eco/eco.def (sha256 44b4ea86b2cc).
+.. Generated by scripts/spare_table.py from build/spc6/eco1/eco1.def (sha256 0b1bccccf2ce).
 
 .. table:: Spare cell groups of spc6 and their centres. Each group holds 14 cells: 1 AOI22x1_ASAP7_75t_L, 1 BUFx4_ASAP7_75t_L, 2 INVx1_ASAP7_75t_L, 2 NAND2x1_ASAP7_75t_L, 2 NOR2x1_ASAP7_75t_L, 1 OAI21x1_ASAP7_75t_L, 2 SDFHx1_ASAP7_75t_L, 1 TIEHIx1_ASAP7_75t_L, 1 TIELOx1_ASAP7_75t_L, 1 XOR2x1_ASAP7_75t_L.
 
@@ -1310,7 +1340,7 @@ Views of spc6
 ~~~~~~~~~~~~~
 
 The views are spc's set with the name spc6: ``spc6.lef``, ``spc6_SS_func.lib`` to ``spc6_FF_shift.lib``,
-``spc6_SS.spef`` to ``spc6_FF.spef`` (parasitics of 119,570 nets), ``spc6.v``, ``spc6_func.sdc``,
+``spc6_SS.spef`` to ``spc6_FF.spef`` (parasitics of 120,030 nets), ``spc6.v``, ``spc6_func.sdc``,
 ``spc6_shift.sdc`` and ``spc6.gds``, with what each leaves out as in section Views. The abstract check found all
 284 pins, supplies included, at the layout's layers, shapes and places to 1 nm, and every routed shape on M1
 to M7 and V1 to V6 inside the abstract's obstructions and pins. Over 8,856 figures in func and shift at SS, TT
@@ -1320,8 +1350,8 @@ and FF the models agree with flat timing within 2.1 ps, and none of the judged f
 Results handed over with the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gray bus check ran on release 2.1's layout. The two latency checks simulate the RTL, which is release
-2.0's, so their results are release 2.0's (spc6 sign-off record).
+The Gray bus check ran on release 2.2's layout, and the two latency checks simulate release 2.2's RTL (Buffer
+crossing record, section Own checks).
 
 .. list-table::
    :header-rows: 1
@@ -1331,10 +1361,10 @@ The gray bus check ran on release 2.1's layout. The two latency checks simulate 
      - spc6
    * - Gray pointer buses, delay per bit (``make spc6-gray-buses``)
      - at most 600 ps
-     - 129.0 ps worst (write3)
+     - 129.7 ps worst (write3)
    * - Gray pointer buses, skew per bus
      - at most 100 ps
-     - 21.9 ps worst (read3)
+     - 20.6 ps worst (read3)
    * - Pin-to-output latency over 10 resets and re-locks (``make spc6-bench-latency``)
      - repeats to one core cycle
      - spread 0.741 ns
@@ -1342,48 +1372,50 @@ The gray bus check ran on release 2.1's layout. The two latency checks simulate 
      - 8, 12 and 14 cycles at most
      - 7, 11 and 14 cycles at every lane and bank
 
-What changed from release 2.0
+What changed from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 adds the spare cells of section Spare cells, 84 groups of 1,176 cells and 150.6 um2, at the clock
-tree stage. The RTL, ports, clocks, modes, constraints and limits are release 2.0's, and so are the outline and
-the pins, which the abstract check found at the layout's places to 1 nm. Every view was rebuilt from release
-2.1's layout, and the figures below changed with it. ``make spc6-release-2.0`` still rebuilds release 2.0's
-layout (commit 85c4a7e, DEF SHA-256 3cee417ec771) byte for byte.
+Release 2.2 mends the elastic buffers' crossings (Colesberg-SPC specification, sections Buffer entry and
+Resets) by a functional ECO on release 2.1's routed layout. ERRORS reads 0 after a core reset until a new
+event, also after a stopped lane clock or a short core reset, and a flush no longer lets a lane see a full
+buffer that it does not have. The ports, registers, ID, clocks, modes and port budgets are unchanged, so
+software cannot tell release 2.2 from release 2.1 by ID. The sign-off's frozen check holds the outline, every
+pin, the order of the pins, the place of every kept cell and the clock tree against release 2.1's layout; the
+ECO added 503 cells (24 flops) and removed 43 in the four lane buffers and the scheduler, rerouted 779 nets, and
+kept all 1,176 spare cells in place and unused. Every view was rebuilt from release 2.2's layout, and the
+figures below changed with it.
 
-.. list-table:: Figures of this section that changed with the spare cells
+.. list-table:: Figures of this section that changed with the ECO
    :header-rows: 1
 
    * - Figure
-     - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - Utilization at the end, floorplan check
-     - 65.1%
      - 65.3%
-   * - core_clk mean arrival at the port registers, SS
-     - 247.5 ps
-     - 247.6 ps
-   * - Lane clocks' and pclk's mean arrival at the port registers, SS
-     - 76.0 to 99.9 ps
-     - 76.3 to 100.3 ps
+     - 65.5%
+   * - Mean arrival at the port registers, core_clk at SS, TT and FF
+     - 247.6, 186.5 and 152.2 ps
+     - 247.7, 186.6 and 152.3 ps
+   * - Mean arrival at the port registers, lane_clk1 at FF
+     - 50.9 ps
+     - 51.0 ps
+   * - Scan flops, chain 0, chain 2, longest load
+     - 20,967; 2,931 and 2,931 flops, both giving the inverted bit; 2,932 cycles
+     - 20,991; 2,954 and 2,932 flops, both giving the bit as shifted in; 2,954 cycles
    * - Workload power at TT, func mode
-     - 328.8 mW
      - 328.4 mW
-   * - Static drop, VDD and VSS
-     - 6.74 and 8.88 mV
-     - 6.69 and 8.87 mV
-   * - core_clk pulse width asked by the SS func model, high and low
-     - 355.1 and 360.5 ps
-     - 354.9 and 360.5 ps
-   * - Clock-to-output arcs of the models, SS and FF
-     - 144.5 to 442.5 and 81.0 to 254.3 ps
-     - 145.1 to 437.0 and 81.3 to 252.2 ps
+     - 328.5 mW
    * - Nets in the SPEF files
-     - 119,541
      - 119,570
+     - 120,030
    * - Gray pointer buses, worst bit and worst skew
-     - 137.1 ps (write3), 23.0 ps (write3)
      - 129.0 ps (write3), 21.9 ps (read3)
+     - 129.7 ps (write3), 20.6 ps (read3)
 
-The worst template bank clock pin keeps 344.4 ps of its phase at SS, 11.4 ps above 333 ps, as in release 2.0,
-and the scan chains, the latencies in cycles and the latency spread are unchanged.
+The worst template bank clock pin keeps 344.4 ps of its phase at SS, 11.4 ps above 333 ps, and the engine
+clock gates keep 355.1 ps at the worst gate and lose 13.4 ps at most after it (bounds 347 and 14 ps), as on
+release 2.1's layout (clock tree check on both layouts). The static drop and
+the pulse widths that the models ask for at core_clk are release 2.1's, and the latencies in cycles and the
+latency spread are unchanged. Release 2.1's layout is still built, in ``build/spc6``, as the ECO's start, and
+release 2.0's layout rebuilds at commit f567aee with ``make spc6-release-2.0``.

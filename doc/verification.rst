@@ -558,6 +558,17 @@ stepped over 17 or more. Before the mend it found 18 changes of four to six bits
 none. A capture of such a change in the middle would give the lane side a pointer that the core never held,
 and in two of the 18 one that shows a full buffer, which no simulation with ideal flops can show at the ports.
 
+The crossing mend adds lines to the buffer and moves the numbers of the drawn mutants. In the whole sign-off runs
+of ``make signoff`` at commit 51f4e91, release 1.2's design bench caught 27 of 30 and 18 of 20, and 29 of 30 with
+the extra bench; the survivors are 13 (all), 101 and 107 (control), the same changes at the same lines as release
+1.1's 13, 100 and 106. spc6's design bench caught 27 of 30 and 17 of 20, and 29 of 30 with the extra bench; the
+survivors are 14 (all), 106 and 108 (control), the same three changes, and 101 (control), the engine 5 change
+that section Six-engine derivative spc6 gives as mutant 100. The proof harnesses are keyed by the change, not by
+the number: ``make mutant-proofs-eco1`` on release 1.2's patched RTL passed 106, 13 and 100 of section Proofs
+(38 s, 485 s and 2 s), and ``make mutant-proofs-spc6`` on release 2.2's sources passed spc6-100 in 215 s, with
+its control giving a counterexample. The four-engine harnesses were not run at six engines. Coverage rose to
+99.7% of lines and 97.9% of branches at both levels, by the design's bench alone.
+
 Six-engine derivative spc6
 --------------------------
 

@@ -1,6 +1,9 @@
 Release 1.1 ECO: the adaptation hold on release 1.0.1's layout
 ===============================================================
 
+Release 1.2 builds this ECO again together with the elastic buffer crossing mend, as one ECO on the same start
+layout; its record is ``runs/crossings.rst``. The figures below are release 1.1's.
+
 Release 1.1 adds the adaptation hold (specification, section Adaptation hold) as a functional ECO on the routed
 layout of release 1.0.1 (ECO stage DEF a43e6d99f4e8...). The RTL, model, testbench and test changes are patches
 in ``eco/`` that ``make eco-src`` applies to a copy in ``build/eco1/src``, so the released design still builds

@@ -62,3 +62,8 @@ ci-23,ef2a72b,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOM
 spc6-signoff-21,f0b4013,signoff,14.0,,3.7,0,0,39121.6,113618,"whole sign-off run of spc6's release 2.1 layout (DEF 44b4ea86b2cc) with --record (-j 4; 1 h 50 min; peak 21.3 GB): SIGNOFF PASS 28 passed; IR 1.27%; power 328.4 mW; every own check passed; views with models within 2.1 ps (at most 1.1 ps optimistic)"
 ci-24,9b02474,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) beside make release-spc6: pass in 1037 s (spc 950 s; spc6 1037 s); spc6 DEF 44b4ea86b2cc reproduced; both release hashes matched"
 spc6-release-21,9b02474,signoff,14.0,,3.7,0,0,39121.6,113618,"make release-spc6 (signoff run signoff/spc6.toml --release -j 4) on release 2.1's layout 44b4ea86b2cc beside CI: SIGNOFF PASS 29 passed, record 17 of 17 compared; 1 h 33 min; peak 21.4 GB"
+crossings-tests,51f4e91,function,,,,,,,,"crossing tests before the mend (copy of release 1.1's patched sources with the test patches, without eco/crossings-rtl.patch) and after it (build/eco1/src): core_reset seed 1 BENCH FAIL (9 errors) then BENCH PASS; xcheck ERRORS 000000x0 before any lane clock (XCHECK FAIL) then PASS; front end unit bench 18 Gray changes of more than one bit over 679465 edges (2 could show a full buffer) then 0"
+eco1-crossings,51f4e91,eco,36.1,0,5.6,0,0,17405,,"release 1.2 ECO stage (hold and crossing mend) on release 1.0.1's layout: 41 changed endpoints, 29 new flops, 531 cone cells; 568 cells added, 69 removed; setup repair from -85.1 ps; 0 router markers; DEF c617d4e6c2df"
+spc6-eco1-crossings,51f4e91,eco,9.8,0,5.2,0,0,25016,,"release 2.2 ECO stage (crossing mend) on release 2.1's layout: 32 changed endpoints, 24 new flops, 422 cone cells; 503 cells added, 43 removed; setup repair from -89.2 ps; spares 1176 kept at every step; 0 router markers; DEF 0b1bccccf2ce"
+signoff-clean-22,51f4e91,signoff,8.7,,3.7,0,0,39121.6,114078,"make signoff SIGNOFF_FLAGS=--record with an empty build folder in the project's folder: four layouts matched their hashes; SIGNOFF PASS spc6 29 passed (3552 s), spc 28 passed (995 s), spc_eco1 29 passed (1299 s), record not applicable with --record; every own check passed; 6110 s; peak 27.6 GB; spc_eco1 setup +37.1 ps hold +3.8 ps"
+mutant-proofs-22,51f4e91,proof,,,,,,,,"make mutant-proofs-eco1 on release 1.2's patched RTL: PASS for 106 13 100 (38 s 485 s 2 s); make mutant-proofs-spc6: PASS for spc6-100 (215 s) and counterexample for the control"

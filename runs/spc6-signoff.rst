@@ -15,8 +15,8 @@ The sign-off run uses four cores, so that a level of this size fits the machine'
 11 minutes beside other runs. A second whole run on the same layout, with ``--record``, wrote spc6's row of
 ``runs/signoff.csv`` and gave SIGNOFF PASS (section Second whole run).
 
-The picture of the routed layout (``runs/spc6-routed.png``) now shows release 2.1's layout, in the spare
-cell record of spc6.
+The picture of the routed layout (``runs/spc6-routed.png``) now shows release 2.2's layout, release 2.1's with
+the crossing ECO (Buffer crossing record).
 
 Layout stages
 -------------

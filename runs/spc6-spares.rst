@@ -17,12 +17,13 @@ rebuilt from the same commit in its own folder and matched its hash:
    build/spc6-2.0/eco/eco.def: OK
 
 .. image:: spc6-routed.png
-   :alt: Routed spc6 release 2.1: lane buffers on the west edge, six slices of four banks against the north and
-         south edges, mode table in the north-east corner, the 84 spare groups marked in red
+   :alt: Routed spc6 release 2.2 (release 2.1 with the crossing ECO): lane buffers on the west edge, six slices
+         of four banks against the north and south edges, mode table in the north-east corner, the 84 spare
+         groups marked in red
 
-``make spc6-picture`` drew the routed layout and marked each 5 um tile that holds a spare in red
-(``scripts/mark_picture.py``). The committed picture is that file scaled to 1,400 pixels and 64 colours by
-ImageMagick's ``convert``.
+``make spc6-picture`` drew the routed layout (now release 2.2's, whose spares are release 2.1's) and marked
+each 5 um tile that holds a spare in red (``scripts/mark_picture.py``). The committed picture is that file
+scaled to 1,400 pixels and 64 colours by ImageMagick's ``convert``.
 
 The spare stage
 ---------------
