@@ -277,3 +277,31 @@ ended after 950 s and spc6's after 1,037 s. spc6's layout in the clone had relea
    ci: spc6's steps ended after 1037 s
    ci: every step passed
    ci: wall time 1037 s
+
+At releases 1.2 and 2.2
+-----------------------
+
+A fresh clone of commit 872cbeb (releases 1.2 and 2.2 with their sign-off records) ran ``.ci/run`` with an
+empty ``HOME`` and passed in 664 s. It started on an idle machine (load 0.00), together with the release-bar run
+of release 1.2 (``make release-eco1``), which ran beside it throughout. spc's steps ended after 619 s, with
+release 1.2's ECO (203 s), its route gate and its equivalence with the patched RTL, and spc6's after 664 s,
+with spc6's mutant run the longest step. All four layouts in the clone matched their hashes. CI now runs the
+unit benches and the four-state check on release 1.2's patched sources (``eco1-unit``, 23 s; ``eco1-xcheck``,
+1 s) and builds spc6 through release 2.2's ECO.
+
+.. code-block:: text
+
+   ci: load 0.00 0.22 2.65 at the start
+   ci: spc: eco1 passed in 203 s, ended at 560 s
+   build/spc/eco/eco.def: OK
+   build/eco1/eco/eco1.def: OK
+   ci: spc: release-layouts passed in 1 s, ended at 619 s
+   ci: spc6: spc6-function-mutants passed in 664 s, ended at 664 s
+   build/spc6/eco/eco.def: OK
+   build/spc6/eco1/eco1.def: OK
+   ci: spc6: spc6-release-layouts passed in 2 s, ended at 629 s
+   ci: every step passed
+   ci: wall time 664 s
+
+The clone of commit 6ade0ec, whose code is the same, passed in 623 s beside a ``make signoff`` run, which the
+machine's restart then ended; its log was lost with the restart.

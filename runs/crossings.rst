@@ -308,9 +308,9 @@ renewed table (models within 2.1 ps of flat timing, at most 1.1 ps optimistic). 
 CI
 --
 
-A fresh clone of commit 6ade0ec, whose code is that of 51f4e91, ran ``.ci/run`` with an empty ``HOME`` beside a
-``make signoff`` run and passed in 623 s (spc's steps 593 s, spc6's 623 s), with all four layouts matching their
-hashes. Its log was lost with the machine's restart.
+A fresh clone of commit 872cbeb, which first held this record, ran ``.ci/run`` with an empty ``HOME`` beside the
+release-bar run of release 1.2 and passed in 664 s (spc's steps 619 s, spc6's 664 s), with all four layouts
+matching their hashes (Continuous integration, section At releases 1.2 and 2.2).
 
 Not run
 -------

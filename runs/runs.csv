@@ -67,3 +67,4 @@ eco1-crossings,51f4e91,eco,36.1,0,5.6,0,0,17405,,"release 1.2 ECO stage (hold an
 spc6-eco1-crossings,51f4e91,eco,9.8,0,5.2,0,0,25016,,"release 2.2 ECO stage (crossing mend) on release 2.1's layout: 32 changed endpoints, 24 new flops, 422 cone cells; 503 cells added, 43 removed; setup repair from -89.2 ps; spares 1176 kept at every step; 0 router markers; DEF 0b1bccccf2ce"
 signoff-clean-22,51f4e91,signoff,8.7,,3.7,0,0,39121.6,114078,"make signoff SIGNOFF_FLAGS=--record with an empty build folder in the project's folder: four layouts matched their hashes; SIGNOFF PASS spc6 29 passed (3552 s), spc 28 passed (995 s), spc_eco1 29 passed (1299 s), record not applicable with --record; every own check passed; 6110 s; peak 27.6 GB; spc_eco1 setup +37.1 ps hold +3.8 ps"
 mutant-proofs-22,51f4e91,proof,,,,,,,,"make mutant-proofs-eco1 on release 1.2's patched RTL: PASS for 106 13 100 (38 s 485 s 2 s); make mutant-proofs-spc6: PASS for spc6-100 (215 s) and counterexample for the control"
+ci-29,872cbeb,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) beside make release-eco1: pass in 664 s (spc 619 s; spc6 664 s); all four layouts matched their hashes"
