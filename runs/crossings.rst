@@ -305,6 +305,24 @@ table from the sign-off's clock_arrival figures of the layout, and release 2.2's
 renewed table (models within 2.1 ps of flat timing, at most 1.1 ps optimistic). The clock tree check of release
 2.1's layout, run beside, gave the same gate figures, 355.1 ps and 13.4 ps.
 
+Release bars
+------------
+
+After ``make signoff``, the release bars ran on the same two ECO layouts in the same folder, at commit 872cbeb,
+one after the other: ``make release-eco1`` beside CI (below), then ``make release-spc6`` alone. At a release
+only the design's own bench counts for mutants and coverage.
+
+.. code-block:: text
+
+   make release-eco1:  SIGNOFF PASS spc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+                       record 17 of 17 items passed; 19 min 27 s
+   make release-spc6:  SIGNOFF PASS spc6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+                       record 17 of 17 items passed; 55 min 1 s
+
+By the design's bench alone, release 1.2 caught 27 of 30 and 18 of 20 (survivors 13, 18, 20; 101, 107) and
+release 2.2 27 of 30 and 17 of 20 (14, 18, 20; 101, 106, 108), against bars of 26 and 14. The machine's used
+memory peaked at 38.6 GB, with CI and ``make release-eco1`` running together.
+
 CI
 --
 
@@ -315,8 +333,6 @@ matching their hashes (Continuous integration, section At releases 1.2 and 2.2).
 Not run
 -------
 
-* The release bars (``make release-eco1``, ``make release-spc6``) on the new layouts. The whole runs count the
-  extra bench; the design bench alone is above every bar (table above).
 * ``make signoff`` in a fresh clone. The run above started from an empty build folder in the project's folder.
 * A gate-level or timing simulation of the crossing itself. The unit bench checks the Gray code at the register
   that feeds the synchronizer, and the Gray bus check bounds the bits' skew; no run captures a code mid-change.

@@ -68,3 +68,5 @@ spc6-eco1-crossings,51f4e91,eco,9.8,0,5.2,0,0,25016,,"release 2.2 ECO stage (cro
 signoff-clean-22,51f4e91,signoff,8.7,,3.7,0,0,39121.6,114078,"make signoff SIGNOFF_FLAGS=--record with an empty build folder in the project's folder: four layouts matched their hashes; SIGNOFF PASS spc6 29 passed (3552 s), spc 28 passed (995 s), spc_eco1 29 passed (1299 s), record not applicable with --record; every own check passed; 6110 s; peak 27.6 GB; spc_eco1 setup +37.1 ps hold +3.8 ps"
 mutant-proofs-22,51f4e91,proof,,,,,,,,"make mutant-proofs-eco1 on release 1.2's patched RTL: PASS for 106 13 100 (38 s 485 s 2 s); make mutant-proofs-spc6: PASS for spc6-100 (215 s) and counterexample for the control"
 ci-29,872cbeb,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) beside make release-eco1: pass in 664 s (spc 619 s; spc6 664 s); all four layouts matched their hashes"
+release-12,872cbeb,signoff,37.1,,3.8,0,0,27462.3,77939,"release 1.2: make release-eco1 (signoff run signoff/spc_eco1.toml --release) on the ECO layout c617d4e6c2df beside CI: SIGNOFF PASS 30 passed, record 17 of 17 compared; 19 min 27 s; design bench 27 of 30 and 18 of 20"
+release-22,872cbeb,signoff,8.7,,3.7,0,0,39121.6,114078,"release 2.2: make release-spc6 (signoff run signoff/spc6.toml --release -j 4) alone on the ECO layout 0b1bccccf2ce: SIGNOFF PASS 30 passed, record 17 of 17 compared; 55 min 1 s; design bench 27 of 30 and 17 of 20"
