@@ -305,3 +305,6 @@ unit benches and the four-state check on release 1.2's patched sources (``eco1-u
 
 The clone of commit 6ade0ec, whose code is the same, passed in 623 s beside a ``make signoff`` run, which the
 machine's restart then ended; its log was lost with the restart.
+
+A fresh clone of commit dc92214, which adds the records of the release bars, passed alone in 515 s (load 0.06 at
+the start).

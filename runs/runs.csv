@@ -70,3 +70,4 @@ mutant-proofs-22,51f4e91,proof,,,,,,,,"make mutant-proofs-eco1 on release 1.2's 
 ci-29,872cbeb,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) beside make release-eco1: pass in 664 s (spc 619 s; spc6 664 s); all four layouts matched their hashes"
 release-12,872cbeb,signoff,37.1,,3.8,0,0,27462.3,77939,"release 1.2: make release-eco1 (signoff run signoff/spc_eco1.toml --release) on the ECO layout c617d4e6c2df beside CI: SIGNOFF PASS 30 passed, record 17 of 17 compared; 19 min 27 s; design bench 27 of 30 and 18 of 20"
 release-22,872cbeb,signoff,8.7,,3.7,0,0,39121.6,114078,"release 2.2: make release-spc6 (signoff run signoff/spc6.toml --release -j 4) alone on the ECO layout 0b1bccccf2ce: SIGNOFF PASS 30 passed, record 17 of 17 compared; 55 min 1 s; design bench 27 of 30 and 17 of 20"
+ci-29b,dc92214,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) alone: pass in 515 s; all four layouts matched their hashes"
