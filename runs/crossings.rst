@@ -169,7 +169,7 @@ legalizing moves                   117 cells over up to 12 rows    146 cells ove
 spare cells                        none                            1,176 kept, unchanged at every
                                                                    step (census)
 router markers, shorts, unrouted   0, 0, 0                         0, 0, 0
-setup / hold at the stage (SS, FF) +36.1 ps / +5.6 ps              +9.8 ps / +5.2 ps
+stage setup SS / hold FF           +36.1 ps / +5.6 ps              +9.8 ps / +5.2 ps
 layout (ECO DEF SHA-256)           c617d4e6c2df                    0b1bccccf2ce
 =================================  ==============================  ==============================
 
@@ -188,13 +188,13 @@ Slack of the changed paths
 
 Worst slack of each class in the whole sign-off runs, read by ``scripts/eco_slack_record.py --classes
 crossings`` from the runs' endpoint tables, in ps. For spc, "before" is release 1.0.1's run and "after" release
-1.2's, both in the same ``make signoff``; spc6's start layout had no whole run in it, so its "before" is release
-2.1's recorded figure for every endpoint only.
+1.2's, both in the same ``make signoff``; spc6's start layout had no whole run in it, so its columns give release
+2.2 only; release 2.1's recorded figures were +14.0 ps of setup at SS and +3.7 ps of hold at FF.
 
 ==========================================  ======  ======  ======  ======  ======  ======
-Class (func mode)                           spc SS          spc FF          spc6 SS  spc6 FF
+Class (func mode)                           spc SS          spc FF          spc6    spc6
 ------------------------------------------  --------------  --------------  ------  ------
-(setup / hold)                              before  after   before  after   after   after
+(setup / hold)                              before  after   before  after   SS      FF
 ==========================================  ======  ======  ======  ======  ======  ======
 read pointer Gray registers (24), setup     81.5    40.2    314.0   229.8   28.7    215.3
 read pointer Gray registers, hold           88.2    62.0    40.1    25.2    75.6    32.3
