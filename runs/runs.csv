@@ -71,3 +71,4 @@ ci-29,872cbeb,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOM
 release-12,872cbeb,signoff,37.1,,3.8,0,0,27462.3,77939,"release 1.2: make release-eco1 (signoff run signoff/spc_eco1.toml --release) on the ECO layout c617d4e6c2df beside CI: SIGNOFF PASS 30 passed, record 17 of 17 compared; 19 min 27 s; design bench 27 of 30 and 18 of 20"
 release-22,872cbeb,signoff,8.7,,3.7,0,0,39121.6,114078,"release 2.2: make release-spc6 (signoff run signoff/spc6.toml --release -j 4) alone on the ECO layout 0b1bccccf2ce: SIGNOFF PASS 30 passed, record 17 of 17 compared; 55 min 1 s; design bench 27 of 30 and 17 of 20"
 ci-29b,dc92214,ci,,,,0,0,,,"make ci from a fresh clone (.ci/run with an empty HOME) alone: pass in 515 s; all four layouts matched their hashes"
+signoff-clean-22b,6b366e5,signoff,8.7,,3.7,0,0,39121.6,114078,"make signoff from a fresh clone: four layouts byte for byte; SIGNOFF PASS spc6 29, spc 28, spc_eco1 29 (lock not applicable outside the project folder; record compared 17 of 17 each); every own check passed; 5898 s; peak 30.0 GB"
