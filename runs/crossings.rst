@@ -328,8 +328,9 @@ make signoff from a fresh clone
 
 ``make signoff`` then ran in a fresh clone of commit 6b366e5 (the sources of 51f4e91, with the arrival table of
 spc6's chip constraints and the records) with an empty build folder, alone on the machine. It rebuilt the
-four layouts byte for byte and ended with every step passed after 5,898 s (1 hour 38 minutes); the machine's used memory peaked at 30.0 GB. Outside the project's folder the lock
-check is not applicable, and the record check compared every figure with ``runs/signoff.csv``:
+four layouts byte for byte and ended with every step passed after 5,898 s (1 hour 38 minutes); the machine's
+used memory peaked at 30.0 GB. Outside the project's folder the lock check is not applicable, and the record
+check compared every figure with ``runs/signoff.csv``:
 
 .. code-block:: text
 
